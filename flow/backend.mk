@@ -1,10 +1,11 @@
 ROUTE_THREADS ?= 8
 VIEWS := $(BUILD)/views
 
-.PHONY: cts clock-report clock-report-selftest global_route route gds views picture-routed
+.PHONY: cts clock-report clock-report-selftest global_route detail_route route gds views picture-routed
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/route.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -42,8 +43,15 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp $(BUILD)/cts.odb
 $(BUILD)/route.stamp: FORCE
 	$(call stamp,$@,flow/route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC))
 
-$(BUILD)/final.odb: $(BUILD)/route.stamp $(BUILD)/global_route.odb
+$(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/global_route.odb
 	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@grep "DRT-0199" $(BUILD)/route.log | tail -1
+
+$(BUILD)/route_repair.stamp: FORCE
+	$(call stamp,$@,flow/route_repair.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC))
+
+$(BUILD)/final.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
+	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl > $(BUILD)/route_repair.log 2>&1 || { tail -20 $(BUILD)/route_repair.log; exit 1; }
 	@cat $(BUILD)/reports/route.txt
 
 $(BUILD)/gds.stamp: FORCE

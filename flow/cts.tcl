@@ -249,15 +249,29 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $other_nets] -buf_list $cts_buf
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 
+# Inverters inside a tree (the SPI transmit registers' falling edge) get no tree of their own and
+# drive their registers directly, so they are sized up, and their fan-out is split below.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input ne "NULL" && $output ne "NULL" && [$input getSigType] eq "CLOCK" && [llength [load_iterms $output]] > 2} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_inverter]
+        $output setSigType CLOCK
+        puts $report "clock inverter [$inst getName] driving [llength [load_iterms $output]] registers sized to $clock_inverter"
+    }
+}
+
 # The tree builder's first buffer on a net can drive up to 16 others, against the kit's fan-out limit
-# of 8, so such loads are split by position behind buffers of the driver's own size.
+# of 8, so such loads are split by position behind buffers.
 set split_count 0
 foreach net [$block getNets] {
     set loads [load_iterms $net]
     if {[$net getSigType] ne "CLOCK" || [llength $loads] <= $max_clock_fanout} {
         continue
     }
-    set master [[[driver $net] getMaster] getName]
     set positions [lmap iterm $loads {list $iterm {*}[pin_center $iterm]}]
     set spread_x [expr {[tcl::mathfunc::max {*}[lmap item $positions {lindex $item 1}]] - [tcl::mathfunc::min {*}[lmap item $positions {lindex $item 1}]]}]
     set spread_y [expr {[tcl::mathfunc::max {*}[lmap item $positions {lindex $item 2}]] - [tcl::mathfunc::min {*}[lmap item $positions {lindex $item 2}]]}]
@@ -268,7 +282,7 @@ foreach net [$block getNets] {
         set group [lrange $positions $first [expr {$first + $size - 1}]]
         set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-        clock_buffer $master clk_fanout_buffer_$split_count $x $y clk_fanout_$split_count [lmap item $group {lindex $item 0}]
+        clock_buffer $cts_root_buffer clk_fanout_buffer_$split_count $x $y clk_fanout_$split_count [lmap item $group {lindex $item 0}]
         incr split_count
     }
 }
@@ -326,20 +340,6 @@ set y [expr {min(max($y, [microns [$core yMin]] + 10.0), [microns [$core yMax]] 
 move_to $register $x $y
 move_to $launch_inverter [expr {$x - 6.0}] $y
 puts $report "$output_port register [$register getName] clocked from the $clock_port pad by [$launch_inverter getName]"
-
-# Inverters inside a tree (the SPI transmit registers' falling edge) get no tree of their own and
-# drive their registers directly, so they are sized up.
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {$input ne "NULL" && $output ne "NULL" && [$input getSigType] eq "CLOCK" && [llength [load_iterms $output]] > 2} {
-        $inst swapMaster [[ord::get_db] findMaster $clock_inverter]
-        puts $report "clock inverter [$inst getName] driving [llength [load_iterms $output]] registers sized to $clock_inverter"
-    }
-}
 
 # propagated clocks from here on
 set ::clock_tree_built 1

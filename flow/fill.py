@@ -14,7 +14,7 @@ um = 1.0 / layout.dbu
 tile = int(250 * um)
 margin = int(5 * um)
 metal_spacing = 1.2
-cell_pitch = 6.5
+cell_pitch = {10: 6.0, 30: 6.5, 50: 6.5, 67: 6.5}
 metals = (8, 10, 30, 50, 67)
 top_metals = (126, 134)
 fill_layers = [1, 5, *metals, *top_metals]
@@ -147,7 +147,7 @@ for column, x in enumerate(range(die.left, die.right, tile)):
                 squares += place(free, small, small, small + spacing, small + spacing)
             else:
                 half = int(0.5 * um)
-                pitch = int(cell_pitch * um)
+                pitch = int(cell_pitch[number] * um)
                 cells = pya.Region()
                 for cell_x in range(box.left - box.left % pitch, box.right, pitch):
                     for cell_y in range(box.bottom - box.bottom % pitch, box.top, pitch):

@@ -31,5 +31,5 @@ set balance_steps 12
 # repair after the tree; the flow's own mode holds test_mode by case analysis
 set case_analysis_ports {test_mode}
 set setup_margin 0.0
-set hold_margin 0.05
+set hold_margin 0.1
 set insertion_limit 3.5

@@ -23,5 +23,5 @@ set layer_rc {
     Metal5 6.84051E-04 8.57431E-05
 }
 set coupling_factor 1.3
-set route_slew_margin 20
+set route_slew_margin 30
 set route_cap_margin 20
