@@ -136,7 +136,7 @@ picture: $(BUILD)/place.odb
 # continuous integration: sign-off of the sources, the flow through global placement and scan stitching, the
 # floorplan and scan rules, and the sign-off's early checks on that database
 CI_STEPS := \
-	"signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/function" \
+	"signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/function" \
 	"$(MAKE) ci-flow" \
 	"$(MAKE) check-floorplan-selftest" \
 	"signoff run signoff/$(TOP).toml --early $(BUILD)/scan.odb --out build/ci/early"

@@ -1,11 +1,12 @@
 ROUTE_THREADS ?= 8
 VIEWS := $(BUILD)/views
 
-.PHONY: cts clock-report clock-report-selftest global_route detail_route route gds views picture-routed
+.PHONY: cts clock-report clock-report-selftest global_route detail_route route_repair route gds views picture-routed
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/route.odb
+route_repair: $(BUILD)/route_repair.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -16,22 +17,27 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
 	@cat $(BUILD)/reports/cts.txt
 
-# insertion delay and skew at every sink, at both corners
+# insertion delay and skew at every sink, at both corners; the tables go to CLOCK_OUT
 CLOCK_DB ?= $(BUILD)/cts.odb
 CLOCK_SPEF ?=
 CLOCK_CASE ?=
-export CLOCK_SPEF CLOCK_CASE
+CLOCK_OUT ?= $(BUILD)/reports
+export CLOCK_SPEF CLOCK_CASE CLOCK_OUT
 clock-report: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_OUT)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl
 	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(OPENROAD) scripts/clock_report.tcl
 
 # a trunk slowed past the limit must be rejected
-clock-report-selftest: $(BUILD)/cts.odb
-	@if CLOCK_DB=$(BUILD)/cts.odb CLOCK_CORNER=slow CLOCK_CASE=tests/cases/clock_slow_trunk.tcl \
-			$(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock_selftest.log 2>&1; then \
+CLOCK_SELFTEST_DB ?= $(BUILD)/cts.odb
+CLOCK_SELFTEST_LOG ?= $(BUILD)/clock_selftest.log
+clock-report-selftest: $(CLOCK_SELFTEST_DB)
+	@mkdir -p $(CLOCK_OUT) $(dir $(CLOCK_SELFTEST_LOG))
+	@if CLOCK_DB=$(CLOCK_SELFTEST_DB) CLOCK_CORNER=slow CLOCK_CASE=tests/cases/clock_slow_trunk.tcl \
+			$(OPENROAD) scripts/clock_report.tcl > $(CLOCK_SELFTEST_LOG) 2>&1; then \
 		echo "the clock report passed a slowed trunk"; exit 1; \
 	fi
-	@grep "^FAIL" $(BUILD)/clock_selftest.log || { echo "the clock report stopped without a finding"; exit 1; }
+	@grep "^FAIL" $(CLOCK_SELFTEST_LOG) || { echo "the clock report stopped without a finding"; exit 1; }
 
 $(BUILD)/global_route.stamp: FORCE
 	$(call stamp,$@,flow/global_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC))
@@ -50,9 +56,34 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/global_route.odb
 $(BUILD)/route_repair.stamp: FORCE
 	$(call stamp,$@,flow/route_repair.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC))
 
-$(BUILD)/final.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
+$(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
 	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl > $(BUILD)/route_repair.log 2>&1 || { tail -20 $(BUILD)/route_repair.log; exit 1; }
 	@cat $(BUILD)/reports/route.txt
+
+# the last misses, mended on the routed database a mode and a corner at a time, then routed in detail
+$(BUILD)/eco.stamp: FORCE
+	$(call stamp,$@,flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC))
+
+ECO_ROUND = ECO_MODE=$(1) ECO_CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=eco_$(1)_$(2) ECO_SPEF=route_repair \
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD)/eco_$(1)_$(2).log; exit 1; }; \
+	cat $(BUILD)/reports/eco_$(1)_$(2).txt
+
+$(BUILD)/eco_func_slow.odb: $(BUILD)/eco.stamp $(BUILD)/route_repair.odb
+	@$(call ECO_ROUND,func,slow,route_repair)
+
+$(BUILD)/eco_func_fast.odb: $(BUILD)/eco_func_slow.odb
+	@$(call ECO_ROUND,func,fast,eco_func_slow)
+
+$(BUILD)/eco_shift_slow.odb: $(BUILD)/eco_func_fast.odb
+	@$(call ECO_ROUND,shift,slow,eco_func_fast)
+
+$(BUILD)/eco_shift_fast.odb: $(BUILD)/eco_shift_slow.odb
+	@$(call ECO_ROUND,shift,fast,eco_shift_slow)
+
+$(BUILD)/final.odb: $(BUILD)/eco_shift_fast.odb
+	ECO_INPUT=eco_shift_fast openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl \
+		> $(BUILD)/eco_route.log 2>&1 || { tail -20 $(BUILD)/eco_route.log; exit 1; }
+	@cat $(BUILD)/reports/final.txt
 
 $(BUILD)/gds.stamp: FORCE
 	$(call stamp,$@,flow/gds.tcl flow/gds.py flow/fill.py $(COMMON) flow/settings/floorplan.tcl)

@@ -61,8 +61,9 @@ proc via_array {swire x1 y1 x2 y2} {
 }
 
 proc box {swire layer x1 y1 x2 y2} {
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] \
-        [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] STRIPE
+    set corners [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$corners STRIPE
+    lappend ::feed_boxes [list [[$swire getNet] getName] $layer {*}$corners]
 }
 
 set core_box [$block getCoreArea]
@@ -79,6 +80,7 @@ set vdd_port [list [ord::microns_to_dbu 23.5] [ord::microns_to_dbu 38.5]]
 set vss_bus [list [ord::microns_to_dbu 2.0] [ord::microns_to_dbu 20.0]]
 
 set feeds 0
+set feed_boxes {}
 set fed {}
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
@@ -148,6 +150,90 @@ foreach inst [$block getInsts] {
 }
 dict for {net_name pads} $fed {
     puts $report "$net_name fed from [join [lsort $pads] {, }]"
+}
+
+# A strap of the other rail that runs out to the ring under a feed would short it, so it is cut
+# back to the core side of the feed, and its vias there go with it.
+proc overlaps {box x1 y1 x2 y2} {
+    expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+proc via_layers {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+set clearance [ord::microns_to_dbu $feed_clearance]
+set cut_straps 0
+foreach feed $feed_boxes {
+    lassign $feed net_name layer x1 y1 x2 y2
+    set x1 [expr {$x1 - $clearance}]
+    set y1 [expr {$y1 - $clearance}]
+    set x2 [expr {$x2 + $clearance}]
+    set y2 [expr {$y2 + $clearance}]
+    set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+    foreach swire [$other getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![overlaps $sbox $x1 $y1 $x2 $y2]} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                if {$layer in [via_layers $sbox]} {
+                    odb::dbSBox_destroy $sbox
+                }
+                continue
+            }
+            if {[[$sbox getTechLayer] getName] ne $layer} {
+                continue
+            }
+            set pieces {}
+            if {[$sbox getDX] < [$sbox getDY]} {
+                lappend pieces [list [$sbox xMin] [$sbox yMin] [$sbox xMax] $y1] [list [$sbox xMin] $y2 [$sbox xMax] [$sbox yMax]]
+            } else {
+                lappend pieces [list [$sbox xMin] [$sbox yMin] $x1 [$sbox yMax]] [list $x2 [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+            set kind [$sbox getWireShapeType]
+            set target [$sbox getTechLayer]
+            odb::dbSBox_destroy $sbox
+            foreach piece $pieces {
+                lassign $piece p1 q1 p2 q2
+                if {$p2 > $p1 && $q2 > $q1} {
+                    odb::dbSBox_create $swire $target $p1 $q1 $p2 $q2 $kind
+                }
+            }
+            incr cut_straps
+        }
+    }
+}
+puts $report "$cut_straps straps of the other rail cut back from the feeds"
+
+# no wire of one rail on a wire of the other, on the top metals
+proc top_boxes {net_name} {
+    set boxes {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+                lappend boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+set shorts 0
+set ground_boxes [top_boxes VSS]
+foreach power [top_boxes VDD] {
+    lassign $power layer x1 y1 x2 y2
+    foreach ground $ground_boxes {
+        lassign $ground other_layer u1 v1 u2 v2
+        if {$layer eq $other_layer && $u1 < $x2 && $u2 > $x1 && $v1 < $y2 && $v2 > $y1} {
+            puts "VDD and VSS overlap on $layer at [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
+            incr shorts
+        }
+    }
+}
+if {$shorts > 0} {
+    error "$shorts overlaps of VDD and VSS on the top metals"
 }
 global_connect
 

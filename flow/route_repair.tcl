@@ -98,9 +98,9 @@ puts $report "[llength [get_cells -quiet -filter "ref_name == $antenna_diode" *]
 flush $report
 
 # the database keeps the router's patches, which extraction drops
-write_db $build_dir/final.odb
+write_db $build_dir/route_repair.odb
 
-extracted_timing final
+extracted_timing route_repair
 puts $report "setup at the slow corner and hold at the fast one, extracted parasitics"
 slack_table $report
 set cell_area 0.0

@@ -10,6 +10,7 @@ set ring_spacing 5.0
 # would need slits (Slt.c)
 set feed_width 24.0
 set feed_gap 10.0
+set feed_clearance 2.0
 
 # standard cell rails and straps
 set rail_width 0.44

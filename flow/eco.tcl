@@ -1,0 +1,101 @@
+source $::env(FLOW_ROOT)/flow/settings/common.tcl
+source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
+source $::env(FLOW_ROOT)/flow/settings/cts.tcl
+source $::env(FLOW_ROOT)/flow/settings/route.tcl
+source $::env(FLOW_ROOT)/flow/settings/eco.tcl
+
+# One round for each mode and corner, since constraints can't be taken back in a session and two
+# corners in one session mix the gated clocks' latencies (hold at the slow corner read 0.8 ns better
+# than alone). The resizer works on the extracted parasitics of the routed database; nets that
+# earlier rounds added have none, so their short wires are left out. Each round routes its nets
+# globally, and the last stage routes them all in detail.
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set ::env(SIGNOFF_MODE) $mode
+set timing_corners [list $corner]
+read_db $build_dir/$input.odb
+set ::clock_tree_built 1
+source $::env(FLOW_ROOT)/flow/corners.tcl
+read_spef $build_dir/$::env(ECO_SPEF).spef
+set block [ord::get_db_block]
+set report [open $build_dir/reports/$output.txt w]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc misses {channel} {
+    set row {}
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+        lappend row [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+    }
+    puts $channel [format "setup %8s  hold %8s" {*}$row]
+    set file $::build_dir/reports/${::output}_limits.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set channel_in [open $file]
+    set over [regexp -all -line {VIOLATED} [read $channel_in]]
+    close $channel_in
+    puts $channel "$over pins over the slew, capacitance or fan-out limit, pads included"
+}
+
+puts $report "$mode mode, $corner corner, before the round"
+misses $report
+flush $report
+
+# cells as they stand, to find what the round changes
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
+    repair_design_everywhere -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only the new and resized cells may move, so the others are locked while they are legalized.
+set fixed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts $report "$changed cells added, resized or moved, [dict size $touched] nets to route again"
+puts $report "after the round, new nets without parasitics"
+misses $report
+close $report
+write_db $build_dir/$output.odb
