@@ -155,9 +155,9 @@ ci:
 signoff: $(BUILD)/final.gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) checks POWER_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) checks POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
 	exit $$status
 
 clean:

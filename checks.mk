@@ -7,13 +7,15 @@ export KIT_MODELS
 
 # The databases are read where the flow left them and never rebuilt from here.
 POWER_DB ?= build/flow/place.odb
+POWER_SPEF ?=
 DIE_DB ?= build/flow/place_global.odb
 DIE_REPORT ?= build/flow/reports/floorplan.txt
+LAYERS_DB ?= build/flow/final.odb
 
 .PHONY: checks reset-x reset-x-selftest read-latency read-latency-selftest idle-power idle-power-selftest \
-	die-rule die-rule-selftest
+	die-rule die-rule-selftest signal-layers signal-layers-selftest
 
-checks: reset-x read-latency die-rule idle-power
+checks: reset-x read-latency die-rule idle-power signal-layers
 
 # no control output unknown after reset, four-state RTL with the kit's models
 reset-x:
@@ -44,17 +46,20 @@ read-latency-selftest:
 		|| { echo "FAIL read-latency-selftest: the check stopped without measuring the extra station"; exit 1; }
 	@echo "PASS read-latency-selftest: tests/cases/read_latency_extra_station.patch rejected"
 
-# idle standard-cell power against full load, gate-level activity on the placed database
+# idle standard-cell power against full load, gate-level activity on the placed database, or on a routed one with
+# its extracted parasitics when POWER_SPEF is given
+POWER_OUT ?= $(CHECKS)/idle_power
 idle-power:
-	@POWER_DB=$(POWER_DB) POWER_OUT=$(CHECKS)/idle_power scripts/idle_power.sh
+	@POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) scripts/idle_power.sh
 
 idle-power-selftest:
-	@if POWER_DB=$(POWER_DB) POWER_OUT=$(CHECKS)/idle_power_bad POWER_CASE=tests/cases/idle_power_gates_open.v \
-			scripts/idle_power.sh > $(CHECKS)/idle_power_selftest.log 2>&1; then \
-		cat $(CHECKS)/idle_power_selftest.log; echo "FAIL idle-power-selftest: open clock gates passed"; exit 1; \
+	@mkdir -p $(dir $(POWER_OUT))
+	@if POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT)_bad \
+			POWER_CASE=tests/cases/idle_power_gates_open.v scripts/idle_power.sh > $(POWER_OUT)_selftest.log 2>&1; then \
+		cat $(POWER_OUT)_selftest.log; echo "FAIL idle-power-selftest: open clock gates passed"; exit 1; \
 	fi
-	@grep "^FIGURE\|^FAIL" $(CHECKS)/idle_power_selftest.log
-	@grep -q "^FIGURE idle_power_pct" $(CHECKS)/idle_power_selftest.log \
+	@grep "^FIGURE\|^FAIL" $(POWER_OUT)_selftest.log
+	@grep -q "^FIGURE idle_power_pct" $(POWER_OUT)_selftest.log \
 		|| { echo "FAIL idle-power-selftest: the check stopped without a figure"; exit 1; }
 	@echo "PASS idle-power-selftest: tests/cases/idle_power_gates_open.v rejected"
 
@@ -76,3 +81,24 @@ die-rule-selftest:
 	@grep -q "^FAIL die-rule: die side" $(CHECKS)/die_rule_selftest.log \
 		|| { echo "FAIL die-rule-selftest: the check stopped without finding the die side"; exit 1; }
 	@echo "PASS die-rule-selftest: tests/cases/die_rule_large_die.tcl rejected"
+
+# signal and clock routing on Metal1-Metal5, the ports on the bond pads aside
+LAYERS_OUT ?= $(CHECKS)/signal_layers
+signal-layers:
+	@mkdir -p $(dir $(LAYERS_OUT))
+	@LAYERS_DB=$(LAYERS_DB) $(OPENROAD) scripts/check_signal_layers.tcl > $(LAYERS_OUT).log 2>&1; \
+		status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components\|^\[INFO ORD" $(LAYERS_OUT).log; \
+		[ $$status -eq 0 ] && grep -q "^PASS signal-layers" $(LAYERS_OUT).log \
+		|| { grep -q "^FAIL" $(LAYERS_OUT).log || echo "FAIL signal-layers: the check stopped"; exit 1; }
+
+signal-layers-selftest:
+	@mkdir -p $(dir $(LAYERS_OUT))
+	@if LAYERS_DB=$(LAYERS_DB) LAYERS_CASE=tests/cases/signal_layer_topmetal.tcl \
+			$(OPENROAD) scripts/check_signal_layers.tcl > $(LAYERS_OUT)_selftest.log 2>&1; then \
+		echo "FAIL signal-layers-selftest: a TopMetal1 segment passed"; exit 1; \
+	fi
+	@grep "^case net\|^FIGURE\|^outside\|^FAIL\|^Error" $(LAYERS_OUT)_selftest.log; true
+	@net=$$(sed -n "s/^case net //p" $(LAYERS_OUT)_selftest.log); \
+		[ -n "$$net" ] && grep -qF "outside Metal1-Metal5: $$net TopMetal1 segment" $(LAYERS_OUT)_selftest.log \
+		|| { echo "FAIL signal-layers-selftest: the check stopped without finding the TopMetal1 segment"; exit 1; }
+	@echo "PASS signal-layers-selftest: tests/cases/signal_layer_topmetal.tcl rejected"

@@ -17,7 +17,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
 	@cat $(BUILD)/reports/cts.txt
 
-# insertion delay and skew at every sink, at both corners; the tables go to CLOCK_OUT
+# insertion delay and skew at every sink at both corners, tables in CLOCK_OUT
 CLOCK_DB ?= $(BUILD)/cts.odb
 CLOCK_SPEF ?=
 CLOCK_CASE ?=

@@ -12,8 +12,8 @@ $(BUILD)/scan.odb: $(BUILD)/scan.stamp $(BUILD)/place_global.odb
 # detailed placement starts from the stitched database
 $(BUILD)/place.odb: $(BUILD)/scan.odb
 
-# shift through every chain of a stitched database, the placed one unless SCAN_DB names a later one;
-# SCAN_OUT moves the simulation folder and its log (folder.log) out of the flow's build folder
+# shift through every chain of a stitched database, the placed one unless SCAN_DB names a later one, with the
+# simulation in SCAN_OUT and its log in SCAN_OUT.log
 SCAN_DB ?= $(BUILD)/place.odb
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 SCAN_OUT ?= $(BUILD)/scan_shift

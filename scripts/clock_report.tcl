@@ -9,6 +9,11 @@ source $::env(FLOW_ROOT)/flow/corners.tcl
 # parasitics: extracted where given, else estimated from the routing or the placement
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
+    source $::env(FLOW_ROOT)/scripts/spef_coverage.tcl
+    set missing [spef_missing_drivers]
+    if {[llength $missing] > 0} {
+        error "[llength $missing] cell outputs have no net in [file tail $::env(CLOCK_SPEF)], first [lindex $missing 0]"
+    }
 } elseif {[[ord::get_db_block] getNets] ne "" && [grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
@@ -36,7 +41,8 @@ proc clock_sinks {clock} {
 }
 
 set failures 0
-set report [open $::env(FLOW_BUILD)/reports/clock_$::env(CLOCK_CORNER).txt w]
+set report_dir [expr {[info exists ::env(CLOCK_OUT)] && $::env(CLOCK_OUT) ne "" ? $::env(CLOCK_OUT) : "$::env(FLOW_BUILD)/reports"}]
+set report [open $report_dir/clock_$::env(CLOCK_CORNER).txt w]
 set heading [format "%-10s %6s %8s %8s %8s %8s %10s" clock sinks "min" "mean" "max" skew "banks max"]
 puts $heading
 puts $report "insertion delay from the clock pad, $::env(CLOCK_CORNER) corner, late arrivals (ns)"

@@ -13,7 +13,15 @@ set timing_corner typ
 source $::env(FLOW_ROOT)/flow/timing.tcl
 
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    if {![file exists $::env(POWER_SPEF)]} {
+        fail "$::env(POWER_SPEF) does not exist"
+    }
     read_spef $::env(POWER_SPEF)
+    source $::env(FLOW_ROOT)/scripts/spef_coverage.tcl
+    set missing [spef_missing_drivers]
+    if {[llength $missing] > 0} {
+        fail "[llength $missing] cell outputs have no net in [file tail $::env(POWER_SPEF)], first [lindex $missing 0]"
+    }
     set estimate 0
 } else {
     estimate_parasitics -placement
@@ -105,6 +113,8 @@ set clock_loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get
 set tree [expr {$clock_loads > 50 ? "no clock tree" : "clock tree built"}]
 if {$estimate} {
     puts "estimate: placement parasitics on [file tail $::env(POWER_DB)], typical corner, $tree"
+} else {
+    puts "extracted parasitics [file tail $::env(POWER_SPEF)] on [file tail $::env(POWER_DB)], typical corner, $tree"
 }
 puts [format "idle %.3f mW over full load %.3f mW, limit %.0f%%" $idle $load $limit_pct]
 puts [format "FIGURE idle_power_pct %.2f" $ratio]

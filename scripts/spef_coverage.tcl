@@ -1,0 +1,25 @@
+# Standard-cell outputs whose nets the SPEF lacks, which happens when cells were added or renamed
+# after extraction. Ports, pads and unused bank outputs have no extracted net and are expected.
+proc spef_missing_drivers {} {
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set log [utl::redirectStringEnd]
+    set missing {}
+    foreach line [split $log \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            if {[get_ports -quiet $name] eq ""} {
+                lappend missing $name
+            }
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match sg13g2_IOPad* $master] && ![string match RM_IHPSG13_* $master] && $master ne "adm_bondpad"} {
+            lappend missing $name
+        }
+    }
+    return $missing
+}
