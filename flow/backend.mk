@@ -122,11 +122,11 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc &: $(BUILD)/final.odb flow/views.tcl
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc &: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=netlist $(OPENROAD) flow/views.tcl > $(BUILD)/views_netlist.log 2>&1 || { tail -20 $(BUILD)/views_netlist.log; exit 1; }
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef &: $(BUILD)/final.odb flow/views.tcl
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef &: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=timing VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -20 $(BUILD)/views_$*.log; exit 1; }
 

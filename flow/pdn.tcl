@@ -152,8 +152,8 @@ dict for {net_name pads} $fed {
     puts $report "$net_name fed from [join [lsort $pads] {, }]"
 }
 
-# A strap of the other rail that runs out to the ring under a feed would short it, so it is cut
-# back to the core side of the feed, and its vias there go with it.
+# Wires of a rail inside a region are cut back to its edges along their length, and the rail's
+# vias there that reach the layer go with them.
 proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
 }
@@ -164,16 +164,9 @@ proc via_layers {box} {
     }
     list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
 }
-set clearance [ord::microns_to_dbu $feed_clearance]
-set cut_straps 0
-foreach feed $feed_boxes {
-    lassign $feed net_name layer x1 y1 x2 y2
-    set x1 [expr {$x1 - $clearance}]
-    set y1 [expr {$y1 - $clearance}]
-    set x2 [expr {$x2 + $clearance}]
-    set y2 [expr {$y2 + $clearance}]
-    set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
-    foreach swire [$other getSWires] {
+proc cut_out {net_name layer x1 y1 x2 y2} {
+    set count 0
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
             if {![overlaps $sbox $x1 $y1 $x2 $y2]} {
                 continue
@@ -187,11 +180,10 @@ foreach feed $feed_boxes {
             if {[[$sbox getTechLayer] getName] ne $layer} {
                 continue
             }
-            set pieces {}
             if {[$sbox getDX] < [$sbox getDY]} {
-                lappend pieces [list [$sbox xMin] [$sbox yMin] [$sbox xMax] $y1] [list [$sbox xMin] $y2 [$sbox xMax] [$sbox yMax]]
+                set pieces [list [list [$sbox xMin] [$sbox yMin] [$sbox xMax] $y1] [list [$sbox xMin] $y2 [$sbox xMax] [$sbox yMax]]]
             } else {
-                lappend pieces [list [$sbox xMin] [$sbox yMin] $x1 [$sbox yMax]] [list $x2 [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                set pieces [list [list [$sbox xMin] [$sbox yMin] $x1 [$sbox yMax]] [list $x2 [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
             }
             set kind [$sbox getWireShapeType]
             set target [$sbox getTechLayer]
@@ -202,11 +194,38 @@ foreach feed $feed_boxes {
                     odb::dbSBox_create $swire $target $p1 $q1 $p2 $q2 $kind
                 }
             }
-            incr cut_straps
+            incr count
         }
     }
+    return $count
 }
+
+# A strap of the other rail that runs out to the ring under a feed would short it.
+set clearance [ord::microns_to_dbu $feed_clearance]
+set cut_straps 0
+foreach feed $feed_boxes {
+    lassign $feed net_name layer x1 y1 x2 y2
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    incr cut_straps [cut_out $other $layer [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
+        [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+}
+
 puts $report "$cut_straps straps of the other rail cut back from the feeds"
+
+# The cell rails run along the full rows, across the banks' own Metal1.
+set clearance [ord::microns_to_dbu $bank_clearance]
+set cut_rails 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        incr cut_rails [cut_out $net_name Metal1 [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+}
+puts $report "$cut_rails cell rails cut back from the banks"
 
 # no wire of one rail on a wire of the other, on the top metals
 proc top_boxes {net_name} {
@@ -234,6 +253,32 @@ foreach power [top_boxes VDD] {
 }
 if {$shorts > 0} {
     error "$shorts overlaps of VDD and VSS on the top metals"
+}
+
+# no rail wire or via on a bank below Metal5, where the banks have their own metal
+set on_banks 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![overlaps $sbox [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    continue
+                }
+                set layers [expr {[$sbox isVia] ? [via_layers $sbox] : [[$sbox getTechLayer] getName]}]
+                if {[lsearch -regexp $layers {^Metal[1-3]$}] >= 0} {
+                    puts "$net_name on [$inst getName] at [ord::dbu_to_microns [$sbox xMin]] [ord::dbu_to_microns [$sbox yMin]]"
+                    incr on_banks
+                }
+            }
+        }
+    }
+}
+if {$on_banks > 0} {
+    error "$on_banks supply wires or vias below Metal4 lie on the banks"
 }
 global_connect
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
+source $::env(FLOW_ROOT)/flow/settings/views.tcl
 
 # views are written in the functional mode, with the tree built
 set ::env(SIGNOFF_MODE) func
@@ -20,6 +21,7 @@ if {$::env(VIEW) eq "netlist"} {
     source $::env(FLOW_ROOT)/flow/corners.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
+    adjust_rc -cc_factor $corner_capacitance($corner) -gndc_factor $corner_capacitance($corner)
     write_spef $views/$::env(FLOW_TOP)_$corner.spef
     read_spef $views/$::env(FLOW_TOP)_$corner.spef
     write_timing_model -library_name $::env(FLOW_TOP)_$corner $views/$::env(FLOW_TOP)_$corner.lib

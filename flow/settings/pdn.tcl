@@ -12,7 +12,8 @@ set feed_width 24.0
 set feed_gap 10.0
 set feed_clearance 2.0
 
-# standard cell rails and straps
+# standard cell rails and straps, the rails stopped short of the banks
+set bank_clearance 2.0
 set rail_width 0.44
 set rail_pitch 7.56
 set strap_width 2.2
