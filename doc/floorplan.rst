@@ -131,7 +131,9 @@ stripes every 20 um, and east and west banks by 4 um TopMetal1 straps every 24 u
 carries only the landing pads of the stacked vias, which lie over the Metal4 supply pins, so the Metal5 tracks between
 those pins (about half of them) stay free for east-west signals. The ring is fed from the four
 ``sg13g2_IOPadVdd`` and the four ``sg13g2_IOPadVss`` pads only, by two 24 um feeds a pad into the pad ring's buses. Each
-feed crosses the other rail's ring on the other top metal.
+feed crosses the other rail's ring on the other top metal. A core strap of the other rail that would run out to the ring
+under a feed is cut back 2 um short of it, which happens at four feeds. The Metal1 rails stop 2 um short of every bank,
+because the grid generator draws them along the full rows, across the banks' own Metal1.
 
 The static drop on the placed chip at the typical corner and the tools' default activity (21.3 mW) is 1.32 mV on VDD
 and 1.11 mV on VSS. Scaled to the planned 100 mW it is 6.2 mV and 5.2 mV, against 36 mV. These figures rest on the

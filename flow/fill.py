@@ -14,6 +14,8 @@ um = 1.0 / layout.dbu
 tile = int(250 * um)
 margin = int(5 * um)
 metal_spacing = 1.2
+fill_width = 1.0
+fill_space = 0.42
 cell_pitch = {10: 6.0, 30: 6.5, 50: 6.5, 67: 6.5}
 metals = (8, 10, 30, 50, 67)
 top_metals = (126, 134)
@@ -79,6 +81,12 @@ def place(area, width, height, pitch_x, pitch_y):
     holder.delete()
     shape.delete()
     return boxes
+
+
+def legal(region):
+    """Pieces that a cut left too narrow, or too close to a neighbour, are dropped whole."""
+    bad = region.width_check(int(fill_width * um)).polygons(1) + region.space_check(int(fill_space * um)).polygons(1)
+    return region - region.interacting(bad)
 
 
 seal = pya.Region()
@@ -153,7 +161,7 @@ for column, x in enumerate(range(die.left, die.right, tile)):
                     for cell_y in range(box.bottom - box.bottom % pitch, box.top, pitch):
                         cells.insert(pya.Box(cell_x, cell_y, cell_x + large, cell_y + large))
                 squares = (free & cells).sized(-half).sized(half) & free
-            keep(number, squares)
+            keep(number, legal(squares))
             drawn[number] += (metal & area).area()
 
         # TopMetal1 and TopMetal2
