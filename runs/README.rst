@@ -61,3 +61,12 @@ derate and 0.25 ns uncertainty, with ideal clocks before the clock tree. Hold is
      - 0 router violations, chip DRC not run
      - 953,378
      - First routed chip
+   * - 6
+     - GDS, whole sign-off
+     - +0.359 (sign-off, func, slow)
+     - 0
+     - -0.034 (sign-off, shift, slow)
+     - 0
+     - 29,035 markers (bank rails, fill, pad-feed vias)
+     - 956,858
+     - First full sign-off
