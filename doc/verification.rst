@@ -44,9 +44,9 @@ Runs
 Coverage and mutants
 --------------------
 
-The sign-off's coverage check reaches 99.75% of lines (797 of 799) and 97.69% of branches (422 of 432) over all runs.
-Its mutant check catches 27 of 30 mutants drawn over all modules and 19 of 20 in control logic (the sign-off run of the
-bench changes that answered the earlier survivors). Four mutants survive. None of them can change a pin in operation,
+At commit ``c135d1e`` the sign-off's coverage check reaches 99.75% of lines (797 of 799) and 97.69% of branches (422 of
+432) over all runs, and its mutant check catches 27 of 30 mutants drawn over all modules and 19 of 20 in control logic.
+Four mutants survive. None of them can change a pin in operation,
 for the reasons below, so no test taken from the specification can catch them.
 
 .. list-table::

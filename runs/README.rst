@@ -67,6 +67,6 @@ derate and 0.25 ns uncertainty, with ideal clocks before the clock tree. Hold is
      - 0
      - -0.034 (sign-off, shift, slow)
      - 0
-     - 29,035 markers (bank rails, fill, pad-feed vias)
+     - 27,595 markers (bank rails, fill, pad-feed vias)
      - 956,858
      - First full sign-off
