@@ -60,7 +60,8 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
 	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl > $(BUILD)/route_repair.log 2>&1 || { tail -20 $(BUILD)/route_repair.log; exit 1; }
 	@cat $(BUILD)/reports/route.txt
 
-# the last misses, mended on the routed database a mode and a corner at a time, then routed in detail
+# the last misses, mended on the routed database a mode and a corner at a time, then routed in detail;
+# the typical round sees to the clock-pin slew, which the sign-off limits there
 $(BUILD)/eco.stamp: FORCE
 	$(call stamp,$@,flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC))
 
@@ -68,8 +69,11 @@ ECO_ROUND = ECO_MODE=$(1) ECO_CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=eco_$(1)_$(2
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD)/eco_$(1)_$(2).log; exit 1; }; \
 	cat $(BUILD)/reports/eco_$(1)_$(2).txt
 
-$(BUILD)/eco_func_slow.odb: $(BUILD)/eco.stamp $(BUILD)/route_repair.odb
-	@$(call ECO_ROUND,func,slow,route_repair)
+$(BUILD)/eco_func_typ.odb: $(BUILD)/eco.stamp $(BUILD)/route_repair.odb
+	@$(call ECO_ROUND,func,typ,route_repair)
+
+$(BUILD)/eco_func_slow.odb: $(BUILD)/eco_func_typ.odb
+	@$(call ECO_ROUND,func,slow,eco_func_typ)
 
 $(BUILD)/eco_func_fast.odb: $(BUILD)/eco_func_slow.odb
 	@$(call ECO_ROUND,func,fast,eco_func_slow)

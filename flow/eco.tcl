@@ -49,6 +49,47 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# A register whose clock pin is over the slew limit sits at the far end of a long clock net, so such
+# registers take a buffer of their own beside them.
+if {[lsearch $eco_clock_rounds $mode/$corner] >= 0} {
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {![string match $sram_name [get_property [get_cells -of_objects $pin] ref_name]]} {
+            dict set clock_pins [get_full_name $pin] $pin
+        }
+    }
+    set over_nets [dict create]
+    dict for {name pin} $clock_pins {
+        if {[get_property $pin slew_max] > $clock_pin_slew * (1.0 - $clock_slew_margin)} {
+            dict lappend over_nets [get_full_name [get_nets -of_objects $pin]] $name
+        }
+    }
+    set split 0
+    dict for {net_name over_pins} $over_nets {
+        set loads {}
+        set x 0.0
+        set y 0.0
+        foreach name $over_pins {
+            set pin [dict get $clock_pins $name]
+            lappend loads $pin
+            set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+            set x [expr {$x + [ord::dbu_to_microns [lindex $location 0]]}]
+            set y [expr {$y + [ord::dbu_to_microns [lindex $location 1]]}]
+        }
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        insert_buffer -buffer_cell $clock_split_buffer -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_clock_buffer_$split -net_name eco_clock_$split
+        set new_net [get_nets -of_objects [lindex $loads 0]]
+        [sta::sta_to_db_net $new_net] setSigType CLOCK
+        set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]]
+        puts $report "[llength $over_pins] clock pins of $net_name over [expr {$clock_pin_slew * (1.0 - $clock_slew_margin)}] ns,\
+            behind $buffer at ([format %.1f $x], [format %.1f $y])"
+        incr split
+    }
+}
+
 if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
     repair_design_everywhere -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin

@@ -1,5 +1,11 @@
-# rounds on the routed database, a mode and a corner each; the design repair in the first
+# rounds on the routed database, a mode and a corner each; the design repair in the slow functional one
 set eco_design_rounds {func/slow}
+
+# clock-pin slew at the typical corner, the sign-off's limit less a margin
+set eco_clock_rounds {func/typ}
+set clock_pin_slew 0.150
+set clock_slew_margin 0.1
+set clock_split_buffer sg13g2_buf_8
 set eco_hold_margin 0.05
 set eco_setup_margin 0.0
 set eco_slew_margin 10
