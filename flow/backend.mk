@@ -136,4 +136,4 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef &: $(BUILD)/final.odb flow/views.tc
 
 picture-routed: $(BUILD)/final.odb
 	$(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
-	cp $(BUILD)/route.png runs/lena_adm_route.png
+	convert $(BUILD)/route.png -resize 640x640 -colors 64 PNG8:runs/lena_adm_route.png
