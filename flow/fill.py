@@ -141,12 +141,14 @@ for column, x in enumerate(range(die.left, die.right, tile)):
         # Metal1: squares of the largest filler width where they fit, then small ones. Metal2 to Metal5
         # carry the routing, which leaves too little room for squares, so there the free space itself,
         # cut into cells of the largest filler width and cleared of slivers, is the fill.
+        # Pieces stay half the filler spacing inside their tile, so that those of two tiles keep apart.
         spacing = int(metal_spacing * um)
+        tile_area = area & pya.Region(box.enlarged(-int(fill_space * um / 2), -int(fill_space * um / 2)))
         for number in metals:
             metal = shapes(number, 0, box) + shapes(number, 2, box)
             keep_out = metal.sized(0.42 * um) + trans.sized(1.0 * um) + shapes(number, 23, box) \
                 + shapes(number, 24, box) + nofill
-            free = area - keep_out
+            free = tile_area - keep_out
             large = int(5.0 * um)
             if number == 8:
                 squares = place(free, large, large, large + spacing, large + spacing)
