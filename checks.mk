@@ -11,11 +11,12 @@ POWER_SPEF ?=
 DIE_DB ?= build/flow/place_global.odb
 DIE_REPORT ?= build/flow/reports/floorplan.txt
 LAYERS_DB ?= build/flow/final.odb
+FILL_GDS ?= build/flow/final.gds
 
 .PHONY: checks reset-x reset-x-selftest read-latency read-latency-selftest idle-power idle-power-selftest \
-	die-rule die-rule-selftest signal-layers signal-layers-selftest
+	die-rule die-rule-selftest signal-layers signal-layers-selftest fill-rules fill-rules-selftest
 
-checks: reset-x read-latency die-rule idle-power signal-layers
+checks: reset-x read-latency die-rule idle-power signal-layers fill-rules
 
 # no control output unknown after reset, four-state RTL with the kit's models
 reset-x:
@@ -102,3 +103,15 @@ signal-layers-selftest:
 		[ -n "$$net" ] && grep -qF "outside Metal1-Metal5: $$net TopMetal1 segment" $(LAYERS_OUT)_selftest.log \
 		|| { echo "FAIL signal-layers-selftest: the check stopped without finding the TopMetal1 segment"; exit 1; }
 	@echo "PASS signal-layers-selftest: tests/cases/signal_layer_topmetal.tcl rejected"
+
+# filler width and spacing over the merged fill of the whole die
+fill-rules:
+	@klayout -b -r scripts/check_fill.py -rd gds=$(FILL_GDS)
+
+fill-rules-selftest:
+	@if klayout -b -r scripts/check_fill.py -rd gds=$(FILL_GDS) -rd case=close_squares > $(CHECKS)/fill_rules_selftest.log 2>&1; then \
+		cat $(CHECKS)/fill_rules_selftest.log; echo "FAIL fill-rules-selftest: two close fill squares passed"; exit 1; \
+	fi
+	@grep -q "^FIGURE fill_rule_markers [1-9]" $(CHECKS)/fill_rules_selftest.log \
+		|| { cat $(CHECKS)/fill_rules_selftest.log; echo "FAIL fill-rules-selftest: the check stopped without a marker"; exit 1; }
+	@echo "PASS fill-rules-selftest: two close fill squares rejected"
