@@ -4,6 +4,9 @@ Run records
 Each row is one run of the flow that decided something. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derate and 0.25 ns uncertainty, with ideal clocks before the clock tree. Hold is not timed before the clock tree.
 
+``signoff.csv`` is written by ``signoff run signoff/lena_adm.toml --record`` and holds the main figures of run 8,
+against which the sign-off's record check compares later runs.
+
 .. list-table::
    :header-rows: 1
 
@@ -70,3 +73,30 @@ derate and 0.25 ns uncertainty, with ideal clocks before the clock tree. Hold is
      - 27,595 markers (bank rails, fill, pad-feed vias)
      - 956,858
      - First full sign-off
+   * - 7
+     - GDS, whole sign-off
+     - +0.365 (sign-off, func, slow)
+     - 0
+     - +0.054 (sign-off, fast)
+     - 0
+     - 24 fill markers on tile lines (extra rules), main rules clean
+     - 962,024
+     - Second full sign-off
+   * - 8
+     - ECO, GDS, whole sign-off
+     - +0.366 (sign-off, func, slow)
+     - 0
+     - +0.054 (sign-off, fast)
+     - 0
+     - 24 fill markers on tile lines (extra rules), main rules clean
+     - 962,064
+     - ECO for the clock-pin slew, third full sign-off
+   * - 9
+     - GDS
+     - as run 8
+     - 0
+     - as run 8
+     - 0
+     - no fill marker (own check, sign-off filler rules); rest of DRC not finished
+     - 962,064
+     - Fill clear of the tile lines
