@@ -17,5 +17,6 @@ The 24 markers of run 8's GDS are the 24 that the sign-off's extra rules found o
 densities stay within 0.1 point of run 8's (Metal2 51.5% of the core and ring with the drawn metal, Metal5 52.7%).
 
 The sign-off's DRC was started on this GDS (``signoff run signoff/lena_adm.toml --only drc``). When this record was
-written, its rule set with the filler rules and its front-end rules had finished with no marker; the main back-end
-rules and the last extra rule set were still running.
+written, the front-end and back-end main rules, the density rules, the wells and five of the six extra rule sets
+(the filler rules among them) had finished with no marker. The last extra rule set, which found nothing on runs 6 to
+8, was still running, so the run has no verdict.

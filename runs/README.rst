@@ -97,6 +97,6 @@ against which the sign-off's record check compares later runs.
      - 0
      - as run 8
      - 0
-     - no fill marker (own check, sign-off filler rules); rest of DRC not finished
+     - no marker in every rule set that finished; one extra set still running
      - 962,064
      - Fill clear of the tile lines

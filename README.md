@@ -13,9 +13,9 @@ The chip is **not signed off**. The whole sign-off has been run on the routed an
 Every timing, electrical, clock, power, IR drop, equivalence, gate-level, LVS and routing item passes, apart from one
 item of the routing check that counts the ports over the bond pads as nets above Metal5 (a limitation of the check,
 listed below). Its DRC found 24 fill markers on the fill's tile lines and nothing else. The fill now keeps clear of
-the tile lines. On the GDS streamed with that fix (run 9) the project's own fill check finds no marker, and so does
-the rule set of the sign-off's DRC that holds the filler rules; the rest of that DRC run had not finished at this
-commit.
+the tile lines. On the GDS streamed with that fix (run 9) the project's own fill check finds no marker, and so do
+the main rules, the density rules and five of the six extra rule sets of the sign-off's DRC; the last extra rule set
+(which found nothing on runs 6 to 8) had not finished at this commit.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ are listed in `runs/README.rst`.
 | Cell count | about 31,000 planned | 40,541 logic cells with `N_PAGES` = 4, planned size corrected | run 8 |
 | Routing | no violation, no overflow, no short | 0 overflow, 0 router violations, 0 antenna nets, no short | run 8 |
 | LVS | every pin matched | every instance pin matched, no open or short | run 8 |
-| DRC | no marker | run 8: main rules clean, 24 fill markers on the fill's tile lines (missed); run 9: no fill marker (`make fill-rules`, and the sign-off's filler rule set) | run 8 |
+| DRC | no marker | run 8: main rules clean, 24 fill markers on the fill's tile lines (missed); run 9: no marker in every rule set that finished (one extra set still running) | run 8 |
 | Signal layers | Metal1 to Metal5 | no signal shape above Metal5 | run 8, `make signal-layers` |
 | Scan | at most 24 chains, one domain each | 24 chains, all 24 shift on the routed netlist | run 8, `make scan-shift` |
 
@@ -80,8 +80,8 @@ Open:
 
 - The routing check's `top_layer` item, which counts the 71 ports over the bond pads as nets above Metal5. This is a
   limitation of the check (pending row starting with `tool:`), and `make signal-layers` stands in for it.
-- The whole of the sign-off's DRC on the GDS with the tile-line fill fix (run 9): only its filler rule set and its
-  front-end rules had finished at this commit, with no marker.
+- The sign-off's DRC on the GDS with the tile-line fill fix (run 9) has no verdict yet: every rule set that finished
+  found nothing, and one extra rule set was still running at this commit.
 - The items in `signoff/pending`, among them a locked limit (cells = 62000) that differs from the specification's
   planned size.
 - Run 8's sign-off still read the pending rows of run 6, so it also reports those rows as having nothing under them.
