@@ -26,13 +26,20 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 COMMON := flow/settings/common.tcl
 
-# Each stage reruns when the content of its inputs changes. The stamp holds their hash and is only
-# rewritten when that hash differs, so its date moves with content alone.
-define stamp
-@mkdir -p $(BUILD)/reports
-@hash=$$( (echo $(2); cat $(2)) | sha1sum | cut -c1-40); \
-	if [ "$$(cat $(1) 2>/dev/null)" != "$$hash" ]; then echo $$hash > $(1); fi
-endef
+# Each stage reruns when the content of its inputs changes (flow/stage.sh). NAME.stamp is rewritten, and so dated
+# anew, only when the inputs differ from NAME.built, the record of the stage's last build. That record holds the hash
+# of what the stage read: taken as it started, kept only if the inputs still hold it when the stage ends and if every
+# project file that the stage sourced is in its list, NAME_inputs.
+STAGE := flow/stage.sh
+stamp = @mkdir -p $(BUILD)/reports; $(STAGE) need $(1) $($(1)_inputs)
+begin = @$(STAGE) begin $(1) $($(1)_inputs)
+end = @$(STAGE) end $(1) $($(1)_inputs)
+
+synth_inputs := flow/synth.tcl flow/synth.abc $(COMMON) flow/settings/synth.tcl $(RTL)
+floorplan_inputs := flow/floorplan.tcl flow/bondpad.py $(COMMON) flow/settings/floorplan.tcl
+pdn_inputs := flow/pdn.tcl $(COMMON) flow/settings/pdn.tcl
+place_global_inputs := flow/place_global.tcl flow/timing.tcl $(COMMON) flow/settings/place.tcl $(SDC)
+place_inputs := flow/place.tcl flow/timing.tcl $(COMMON) flow/settings/place.tcl $(SDC)
 
 .PHONY: all synth floorplan pdn place_global place ci-flow check-floorplan check-floorplan-selftest \
 	ring-drc ir pad-list picture ci signoff clean FORCE
@@ -47,39 +54,49 @@ place_global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb
 
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$@,flow/synth.tcl flow/synth.abc $(COMMON) flow/settings/synth.tcl $(RTL))
+	$(call stamp,synth)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@test -n "$(RTL)" || { echo "no design files"; exit 1; }
-	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(call begin,synth)
+	FLOW_STAGE=synth yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(call end,synth)
 	@cat $(BUILD)/reports/synth_summary.txt
 
 $(BUILD)/floorplan.stamp: FORCE
-	$(call stamp,$@,flow/floorplan.tcl flow/bondpad.py $(COMMON) flow/settings/floorplan.tcl)
+	$(call stamp,floorplan)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp $(BUILD)/synth.v
-	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	$(call begin,floorplan)
+	FLOW_STAGE=floorplan $(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	$(call end,floorplan)
 	@cat $(BUILD)/reports/floorplan.txt
 
 $(BUILD)/pdn.stamp: FORCE
-	$(call stamp,$@,flow/pdn.tcl $(COMMON) flow/settings/pdn.tcl)
+	$(call stamp,pdn)
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp $(BUILD)/floorplan.odb
-	$(OPENROAD) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
+	$(call begin,pdn)
+	FLOW_STAGE=pdn $(OPENROAD) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
+	$(call end,pdn)
 	@cat $(BUILD)/reports/pdn.txt
 
 $(BUILD)/place_global.stamp: FORCE
-	$(call stamp,$@,flow/place_global.tcl flow/timing.tcl $(COMMON) flow/settings/place.tcl $(SDC))
+	$(call stamp,place_global)
 
 $(BUILD)/place_global.odb: $(BUILD)/place_global.stamp $(BUILD)/pdn.odb
-	$(OPENROAD) flow/place_global.tcl > $(BUILD)/place_global.log 2>&1 || { tail -20 $(BUILD)/place_global.log; exit 1; }
+	$(call begin,place_global)
+	FLOW_STAGE=place_global $(OPENROAD) flow/place_global.tcl > $(BUILD)/place_global.log 2>&1 || { tail -20 $(BUILD)/place_global.log; exit 1; }
+	$(call end,place_global)
 	@cat $(BUILD)/reports/place_global.txt
 
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$@,flow/place.tcl flow/timing.tcl $(COMMON) flow/settings/place.tcl $(SDC))
+	$(call stamp,place)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/place_global.odb
-	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	$(call begin,place)
+	FLOW_STAGE=place $(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	$(call end,place)
 	@cat $(BUILD)/reports/place.txt
 
 # floorplan and scan targets on a placed database
@@ -161,6 +178,6 @@ signoff: $(BUILD)/final.gds
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/*.v $(BUILD)/*.log $(BUILD)/reports
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/*.built $(BUILD)/*.read $(BUILD)/*.v $(BUILD)/*.log $(BUILD)/reports
 
 FORCE:

@@ -10,11 +10,14 @@ route_repair: $(BUILD)/route_repair.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
+cts_inputs := flow/cts.tcl flow/corners.tcl $(COMMON) flow/settings/cts.tcl $(SDC)
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,$@,flow/cts.tcl flow/corners.tcl $(COMMON) flow/settings/cts.tcl $(SDC))
+	$(call stamp,cts)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
-	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	$(call begin,cts)
+	FLOW_STAGE=cts $(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	$(call end,cts)
 	@cat $(BUILD)/reports/cts.txt
 
 # insertion delay and skew at every sink at both corners, tables in CLOCK_OUT
@@ -39,37 +42,48 @@ clock-report-selftest: $(CLOCK_SELFTEST_DB)
 	fi
 	@grep "^FAIL" $(CLOCK_SELFTEST_LOG) || { echo "the clock report stopped without a finding"; exit 1; }
 
+global_route_inputs := flow/global_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC)
 $(BUILD)/global_route.stamp: FORCE
-	$(call stamp,$@,flow/global_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC))
+	$(call stamp,global_route)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp $(BUILD)/cts.odb
-	$(OPENROAD) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
+	$(call begin,global_route)
+	FLOW_STAGE=global_route $(OPENROAD) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
+	$(call end,global_route)
 	@cat $(BUILD)/reports/global_route.txt
 
+route_inputs := flow/route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC)
 $(BUILD)/route.stamp: FORCE
-	$(call stamp,$@,flow/route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC))
+	$(call stamp,route)
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/global_route.odb
-	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	$(call begin,route)
+	FLOW_STAGE=route openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	$(call end,route)
 	@grep "DRT-0199" $(BUILD)/route.log | tail -1
 
+route_repair_inputs := flow/route_repair.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC)
 $(BUILD)/route_repair.stamp: FORCE
-	$(call stamp,$@,flow/route_repair.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC))
+	$(call stamp,route_repair)
 
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
-	openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl > $(BUILD)/route_repair.log 2>&1 || { tail -20 $(BUILD)/route_repair.log; exit 1; }
+	$(call begin,route_repair)
+	FLOW_STAGE=route_repair openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl > $(BUILD)/route_repair.log 2>&1 || { tail -20 $(BUILD)/route_repair.log; exit 1; }
+	$(call end,route_repair)
 	@cat $(BUILD)/reports/route.txt
 
 # the last misses, mended on the routed database a mode and a corner at a time, then routed in detail;
 # the typical round sees to the clock-pin slew, which the sign-off limits there
+eco_inputs := flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,$@,flow/eco.tcl flow/eco_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC))
+	$(call stamp,eco)
 
-ECO_ROUND = ECO_MODE=$(1) ECO_CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=eco_$(1)_$(2) ECO_SPEF=route_repair \
+ECO_ROUND = FLOW_STAGE=eco ECO_MODE=$(1) ECO_CORNER=$(2) ECO_INPUT=$(3) ECO_OUTPUT=eco_$(1)_$(2) ECO_SPEF=route_repair \
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD)/eco_$(1)_$(2).log; exit 1; }; \
 	cat $(BUILD)/reports/eco_$(1)_$(2).txt
 
 $(BUILD)/eco_func_typ.odb: $(BUILD)/eco.stamp $(BUILD)/route_repair.odb
+	$(call begin,eco)
 	@$(call ECO_ROUND,func,typ,route_repair)
 
 $(BUILD)/eco_func_slow.odb: $(BUILD)/eco_func_typ.odb
@@ -85,12 +99,14 @@ $(BUILD)/eco_shift_fast.odb: $(BUILD)/eco_shift_slow.odb
 	@$(call ECO_ROUND,shift,fast,eco_shift_slow)
 
 $(BUILD)/final.odb: $(BUILD)/eco_shift_fast.odb
-	ECO_INPUT=eco_shift_fast openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl \
+	FLOW_STAGE=eco ECO_INPUT=eco_shift_fast openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl \
 		> $(BUILD)/eco_route.log 2>&1 || { tail -20 $(BUILD)/eco_route.log; exit 1; }
+	$(call end,eco)
 	@cat $(BUILD)/reports/final.txt
 
+gds_inputs := flow/gds.tcl flow/gds.py flow/fill.py $(COMMON) flow/settings/floorplan.tcl
 $(BUILD)/gds.stamp: FORCE
-	$(call stamp,$@,flow/gds.tcl flow/gds.py flow/fill.py $(COMMON) flow/settings/floorplan.tcl)
+	$(call stamp,gds)
 
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -98,7 +114,8 @@ DIE_SIDE = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/final.def)
 
 # stream, the kit's seal ring on the die edge, then fill inside it
 $(BUILD)/final.gds: $(BUILD)/gds.stamp $(BUILD)/final.odb
-	$(OPENROAD) flow/gds.tcl > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	$(call begin,gds)
+	FLOW_STAGE=gds $(OPENROAD) flow/gds.tcl > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	$(KIT_KLAYOUT) -r flow/gds.py -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 		-rd lefs="$$(cat $(BUILD)/final.lefs)" -rd gds="$$(cat $(BUILD)/final.gdslist)" \
 		-rd def_file=$(BUILD)/final.def -rd top=$(TOP) -rd out=$(BUILD)/final_stream.gds >> $(BUILD)/gds.log 2>&1 \
@@ -116,6 +133,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp $(BUILD)/final.odb
 	$(KIT_KLAYOUT) -r flow/fill.py -rd input_file=$(BUILD)/final_seal.gds -rd top=$(TOP) \
 		-rd pieces="$$(ls $(BUILD)/final_fill_*.gds)" -rd output_file=$@ >> $(BUILD)/gds.log 2>&1 \
 		|| { tail -20 $(BUILD)/gds.log; exit 1; }
+	$(call end,gds)
 	@grep "^layer" $(BUILD)/gds.log
 
 # hand-off views; every timing view in a session with one corner loaded

@@ -2,11 +2,14 @@
 
 scan: $(BUILD)/scan.odb
 
+scan_inputs := flow/scan.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/scan.tcl
 $(BUILD)/scan.stamp: FORCE
-	$(call stamp,$@,flow/scan.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/scan.tcl)
+	$(call stamp,scan)
 
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp $(BUILD)/place_global.odb
-	$(OPENROAD) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
+	$(call begin,scan)
+	FLOW_STAGE=scan $(OPENROAD) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
+	$(call end,scan)
 	@cat $(BUILD)/reports/scan.txt
 
 # detailed placement starts from the stitched database

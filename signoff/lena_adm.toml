@@ -1,6 +1,6 @@
 include = "signoff/lena_adm.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/flow/synth.v"

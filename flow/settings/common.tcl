@@ -31,3 +31,19 @@ set tie_low {sg13g2_tielo L_LO}
 
 set build_dir $::env(FLOW_BUILD)
 set threads $::env(THREADS)
+
+# The stage's reads, for its stamp (flow/stage.sh): this file and every file that the stage sources or reads as
+# constraints, one path a line in BUILD/STAGE.read.
+if {[info exists ::env(FLOW_STAGE)] && [llength [info commands ::flow_note_read]] == 0} {
+    proc ::flow_note_read {command args} {
+        set channel [open $::env(FLOW_BUILD)/$::env(FLOW_STAGE).read a]
+        puts $channel [file normalize [lindex $command end]]
+        close $channel
+    }
+    ::flow_note_read [list source [info script]]
+    foreach command {source read_sdc} {
+        if {[llength [info commands $command]] > 0} {
+            trace add execution $command enter ::flow_note_read
+        }
+    }
+}
