@@ -148,6 +148,7 @@ picture: $(BUILD)/place.odb
 # later stages and the project's own checks
 -include flow/scan.mk
 -include flow/backend.mk
+-include flow/bonding.mk
 -include checks.mk
 
 # continuous integration: sign-off of the sources, the flow through global placement and scan stitching, the
