@@ -170,12 +170,12 @@ ci:
 
 # the whole sign-off from a clean checkout: every stage to GDS, the sign-off command on the chip and the project's own
 # checks on the final database; every part runs even when one fails
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) checks POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) checks POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
 	exit $$status
 
 clean:

@@ -178,6 +178,218 @@ output of its ``ref_clk`` reset synchronizer, because its 300 flops clocked in r
 in the first estimate. What keeps running is the core tree trunk to the gates, the free-running branch, the ``ref_clk`` frame timing and
 leakage. The limit is 15% of full-load standard-cell power.
 
+Core tree as built
+~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` (``scripts/clock_report.tcl``) divides the core tree into the branch below each root gate, the
+free-running branch and the banks' clock pins, and finds the worst path between each pair of branches. The figures
+below are from run 8's routed database (``build/flow/final.odb``), read with each corner's own extraction
+(``build/flow/views/lena_adm_slow.spef`` and ``lena_adm_fast.spef``). Insertion is the late arrival from the clock pad,
+and skew is the spread within a row. Run 8's record gives 2.717 ns at most at the slow corner because it was read with
+the typical extraction.
+
+.. list-table:: Core clock insertion by branch, run 8 (ns)
+   :header-rows: 1
+
+   * - Branch
+     - Feeds
+     - Sinks
+     - Slow min
+     - Slow max
+     - Slow skew
+     - Fast min
+     - Fast max
+     - Fast skew
+   * - ``u_cg_read``
+     - ``u_read``, bank capture registers
+     - 1,282
+     - 2.378
+     - 2.671
+     - 0.293
+     - 1.036
+     - 1.204
+     - 0.167
+   * - ``u_cg_regs``
+     - ``u_regs``
+     - 2,012
+     - 2.358
+     - 2.521
+     - 0.163
+     - 1.011
+     - 1.101
+     - 0.090
+   * - ``u_cg_rx_east``
+     - ``u_rx_east``
+     - 459
+     - 2.337
+     - 2.648
+     - 0.311
+     - 1.007
+     - 1.171
+     - 0.164
+   * - ``u_cg_rx_west``
+     - ``u_rx_west``
+     - 459
+     - 2.356
+     - 2.508
+     - 0.153
+     - 1.031
+     - 1.109
+     - 0.078
+   * - ``u_cg_rx_add``
+     - ``u_rx_add``
+     - 458
+     - 2.482
+     - 2.785
+     - 0.303
+     - 1.090
+     - 1.278
+     - 0.188
+   * - ``u_cg_tx_east``
+     - ``u_tx_east``
+     - 395
+     - 2.505
+     - 2.541
+     - 0.036
+     - 1.059
+     - 1.088
+     - 0.029
+   * - ``u_cg_tx_west``
+     - ``u_tx_west``
+     - 395
+     - 2.582
+     - 2.619
+     - 0.037
+     - 1.102
+     - 1.129
+     - 0.027
+   * - ``u_cg_tx_drop``
+     - ``u_tx_drop``
+     - 395
+     - 2.467
+     - 2.504
+     - 0.037
+     - 1.061
+     - 1.088
+     - 0.027
+   * - free-running
+     - ``u_aps``, status and event registers, synchronizers
+     - 359
+     - 2.329
+     - 2.652
+     - 0.323
+     - 1.004
+     - 1.178
+     - 0.174
+   * - all registers
+     -
+     - 6,214
+     - 2.329
+     - 2.785
+     - 0.456
+     - 1.004
+     - 1.278
+     - 0.274
+   * - bank port A
+     - receive branches
+     - 9
+     - 1.884
+     - 2.200
+     - 0.316
+     - 0.819
+     - 0.972
+     - 0.153
+   * - bank port B
+     - read branch
+     - 9
+     - 1.709
+     - 1.775
+     - 0.066
+     - 0.739
+     - 0.801
+     - 0.062
+   * - all sinks
+     -
+     - 6,232
+     - 1.709
+     - 2.785
+     - 1.076
+     - 0.739
+     - 1.278
+     - 0.539
+
+Most of the skew is the banks' early clock, and ``flow/cts.tcl`` does not ask for it. The flow gives the tree builder
+each branch's tap net, and the tree builder puts the bank clock pins of a net on a tree of their own, two levels without
+leaf buffers, beside a register tree of three to seven levels. Its balancing of the two found no timing paths to the
+registers (CTS-0179 in ``cts.log``) and added no delay buffers. The flow's own balancing takes the mean over all sinks
+of a branch, in which 9 bank pins among 1,291 sinks hardly count. Port B therefore runs 0.77 to 0.83 ns ahead of the
+read branch's registers at the slow corner and 0.32 to 0.38 ns at the fast corner, and port A runs 0.42 to 0.62 ns and
+0.18 to 0.27 ns ahead of its receive branch.
+
+The offset pays on the read path. In run 8 a bank's clock to ``B_DOUT`` takes about 5.7 ns at the slow corner with
+derate and load. With port B's clock at the mean of the read branch's registers, each ``B_DOUT`` path would launch later
+by the offset and lose as much setup slack. The table below estimates this from the offset and leaves out the small
+change in the common clock path. The offset also gives hold into port A at the fast corner, 0.04 to 0.11 ns, which with
+the pins on time would be -0.08 to -0.23 ns before repair. It costs setup into the banks, where 2.37 ns is left at
+least, and hold out of them, where 1.48 ns is left at least. A change to the tree builder or its options can remove the
+offset, so it must be checked against this table.
+
+.. list-table:: Worst ``B_DOUT`` path of each bank at the slow corner, run 8 (ns)
+   :header-rows: 1
+
+   * - Bank
+     - Port B early
+     - Setup slack
+     - With port B on time
+   * - ``u_bank_w0``
+     - 0.798
+     - 1.699
+     - 0.901
+   * - ``u_bank_w1``
+     - 0.816
+     - 1.155
+     - 0.340
+   * - ``u_bank_w2``
+     - 0.812
+     - 1.753
+     - 0.942
+   * - ``u_bank_e0``
+     - 0.777
+     - 1.666
+     - 0.889
+   * - ``u_bank_e1``
+     - 0.789
+     - 1.584
+     - 0.795
+   * - ``u_bank_e2``
+     - 0.783
+     - 1.707
+     - 0.924
+   * - ``u_bank_a0``
+     - 0.794
+     - 1.760
+     - 0.966
+   * - ``u_bank_a1``
+     - 0.767
+     - 1.746
+     - 0.979
+   * - ``u_bank_a2``
+     - 0.833
+     - 1.786
+     - 0.953
+
+The spread among and within the register branches is not deliberate either. The flow's balancing brought the branch
+means to between 2.594 and 2.690 ns with placement parasitics (``reports/cts.txt``), and after routing they lie between
+2.465 and 2.618 ns at the slow corner. Within a branch the tree builder leaves up to 0.32 ns. This spread costs little
+margin. On the worst path between each pair of branches, the clock arrivals at the two ends differ by at most 0.1 ns
+against hold at the fast corner, where repair has left 0.069 ns at least. They differ by at most 0.05 ns against setup
+wherever less than 1.3 ns is left at the slow corner. The worst setup path between branches runs from the east receive
+FIFO's write-pointer synchronizer on the free-running branch to ``u_rx_east/u_frame/position_q[2]`` with 0.366 ns, the
+same as run 8's worst setup slack in sign-off. Its two clocks arrive 0.02 ns apart. It loses about 0.2 ns to the 5%
+derate on the 1.7 ns of clock path below the last trunk buffer that its two ends do not share. Paths within a branch
+share most of theirs. The root gates' enables are captured at the gates, about 1.5 ns before the registers that launch
+them at the slow corner, which leaves 0.86 ns of setup at ``u_cg_rx_east``.
+
 Floorplan
 ---------
 

@@ -20,27 +20,37 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
 	$(call end,cts)
 	@cat $(BUILD)/reports/cts.txt
 
-# insertion delay and skew at every sink at both corners, tables in CLOCK_OUT
+# insertion delay and skew of every branch and the worst path between branches at both corners, tables in
+# CLOCK_OUT; a % in CLOCK_SPEF stands for the corner. The database is read where it lies and never rebuilt here.
 CLOCK_DB ?= $(BUILD)/cts.odb
 CLOCK_SPEF ?=
 CLOCK_CASE ?=
 CLOCK_OUT ?= $(BUILD)/reports
 export CLOCK_SPEF CLOCK_CASE CLOCK_OUT
-clock-report: $(CLOCK_DB)
+clock-report:
+	@test -f $(CLOCK_DB) || { echo "FAIL clock-report: no database $(CLOCK_DB)"; exit 1; }
 	@mkdir -p $(CLOCK_OUT)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl
 	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(OPENROAD) scripts/clock_report.tcl
 
-# a trunk slowed past the limit must be rejected
+# a trunk slowed past the limit, a late free-running branch at both corners, an unclocked bank port and a root
+# gate pattern that misses gates must each be rejected with its own finding
 CLOCK_SELFTEST_DB ?= $(BUILD)/cts.odb
 CLOCK_SELFTEST_LOG ?= $(BUILD)/clock_selftest.log
-clock-report-selftest: $(CLOCK_SELFTEST_DB)
+CLOCK_SELFTEST_CASES := slow:clock_slow_trunk:insertion slow:clock_late_free_branch:setup \
+	fast:clock_late_free_branch:hold fast:clock_bank_unclocked:bank fast:clock_root_gates_missed:root
+clock-report-selftest:
+	@test -f $(CLOCK_SELFTEST_DB) || { echo "FAIL clock-report-selftest: no database $(CLOCK_SELFTEST_DB)"; exit 1; }
 	@mkdir -p $(CLOCK_OUT) $(dir $(CLOCK_SELFTEST_LOG))
-	@if CLOCK_DB=$(CLOCK_SELFTEST_DB) CLOCK_CORNER=slow CLOCK_CASE=tests/cases/clock_slow_trunk.tcl \
-			$(OPENROAD) scripts/clock_report.tcl > $(CLOCK_SELFTEST_LOG) 2>&1; then \
-		echo "the clock report passed a slowed trunk"; exit 1; \
-	fi
-	@grep "^FAIL" $(CLOCK_SELFTEST_LOG) || { echo "the clock report stopped without a finding"; exit 1; }
+	@for item in $(CLOCK_SELFTEST_CASES); do \
+		corner=$$(echo $$item | cut -d: -f1); case=$$(echo $$item | cut -d: -f2); finding=$$(echo $$item | cut -d: -f3); \
+		log=$(basename $(CLOCK_SELFTEST_LOG))_$${case}_$$corner.log; \
+		if CLOCK_DB=$(CLOCK_SELFTEST_DB) CLOCK_CORNER=$$corner CLOCK_CASE=tests/cases/$$case.tcl \
+				$(OPENROAD) scripts/clock_report.tcl > $$log 2>&1; then \
+			echo "the clock report passed $$case at the $$corner corner"; exit 1; \
+		fi; \
+		grep "^FAIL clk: .*$$finding" $$log || { echo "$$case at the $$corner corner stopped without its finding"; exit 1; }; \
+	done
 
 global_route_inputs := flow/global_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC)
 $(BUILD)/global_route.stamp: FORCE
@@ -137,16 +147,22 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp $(BUILD)/final.odb
 	@grep "^layer" $(BUILD)/gds.log
 
 # hand-off views; every timing view in a session with one corner loaded
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc \
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP)_func.sdc \
+	$(VIEWS)/$(TOP)_shift.sdc \
 	$(foreach corner,slow typ fast,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc &: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP)_func.sdc &: $(BUILD)/final.odb \
+		flow/views.tcl flow/settings/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=netlist $(OPENROAD) flow/views.tcl > $(BUILD)/views_netlist.log 2>&1 || { tail -20 $(BUILD)/views_netlist.log; exit 1; }
+
+$(VIEWS)/$(TOP)_shift.sdc: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_shift.log 2>&1 || { tail -20 $(BUILD)/views_shift.log; exit 1; }
 
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef &: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl
 	@mkdir -p $(VIEWS)

@@ -20,7 +20,8 @@ $(BUILD)/place.odb: $(BUILD)/scan.odb
 SCAN_DB ?= $(BUILD)/place.odb
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 SCAN_OUT ?= $(BUILD)/scan_shift
-scan-shift: $(SCAN_DB)
+scan-shift:
+	@test -f $(SCAN_DB) || { echo "FAIL scan-shift: no database $(SCAN_DB)"; exit 1; }
 	@mkdir -p $(dir $(SCAN_OUT))
 	SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(SCAN_OUT) \
 		$(OPENROAD) scripts/scan_shift.tcl > $(SCAN_OUT).log 2>&1 || { tail -30 $(SCAN_OUT).log; exit 1; }

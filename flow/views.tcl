@@ -2,18 +2,25 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/views.tcl
 
-# views are written in the functional mode, with the tree built
+# views are written in the functional mode, with the tree built; the shift mode's constraints in a session of their own
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 set views $build_dir/views
+set top $::env(FLOW_TOP)
 read_db $build_dir/final.odb
 
 if {$::env(VIEW) eq "netlist"} {
     set timing_corners {slow}
     source $::env(FLOW_ROOT)/flow/corners.tcl
-    write_verilog -remove_cells $fill_cells $views/$::env(FLOW_TOP).v
-    write_abstract_lef -bloat_occupied_layers $views/$::env(FLOW_TOP).lef
-    write_sdc -no_timestamp $views/$::env(FLOW_TOP).sdc
+    write_verilog -remove_cells [concat $fill_cells $antenna_diode] $views/$top.v
+    write_verilog -include_pwr_gnd $views/${top}_pg.v
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    write_sdc -no_timestamp $views/${top}_func.sdc
+} elseif {$::env(VIEW) eq "shift"} {
+    set ::env(SIGNOFF_MODE) shift
+    set timing_corners {slow}
+    source $::env(FLOW_ROOT)/flow/corners.tcl
+    write_sdc -no_timestamp $views/${top}_shift.sdc
 } else {
     # one corner loaded, so that clock-to-output and latency are that corner's alone
     set corner $::env(VIEW_CORNER)
@@ -22,7 +29,7 @@ if {$::env(VIEW) eq "netlist"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     adjust_rc -cc_factor $corner_capacitance($corner) -gndc_factor $corner_capacitance($corner)
-    write_spef $views/$::env(FLOW_TOP)_$corner.spef
-    read_spef $views/$::env(FLOW_TOP)_$corner.spef
-    write_timing_model -library_name $::env(FLOW_TOP)_$corner $views/$::env(FLOW_TOP)_$corner.lib
+    write_spef $views/${top}_$corner.spef
+    read_spef $views/${top}_$corner.spef
+    write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 }
