@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=pages",

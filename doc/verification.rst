@@ -6,7 +6,7 @@ the specification, ``model/adm_model.py``. For each run the model generates the 
 transmit pin, the expected interrupts and the expected SPI answers into ``tests/cases/NAME.hex`` (``make_cases.py``
 writes them, and ``--check`` compares them with the files in the repository). The bench drives the stimulus, compares
 every transmit byte, frame pulse and SPI answer, and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take
-about 25 s.
+about 27 s.
 
 Runs
 ----
@@ -27,9 +27,9 @@ Runs
    * - ``test=ais_loc``
      - AIS-L, loss of clock and recovery, and the interrupt mask
    * - ``test=port_reset``
-     - soft resets of each receive and transmit port, and the release edge of each transmitter
+     - soft resets of each receive and transmit port, the release edge of each transmitter, and a chip reset
    * - ``test=spi``
-     - SPI frames, register access rules and lost requests
+     - SPI frames, register access rules, lost requests, frames cut short, and test mode
    * - ``test=commit_switch``
      - commit of a new page during a switch, and a frame-sync restart that empties a transmit FIFO
    * - ``test=both_sides``
@@ -41,13 +41,79 @@ Runs
    * - ``test=idle``
      - stopped receive clocks, restart and recovery
 
+Resets
+------
+
+Each reset of the interface specification (section Resets) is applied alone while all three ports carry traffic, and
+the first transfer after it follows within a few column-times. For the core that transfer is the first SPI frame after
+``rst_n`` rises, which cannot start earlier because ``spi_cs_n`` must be high while ``rst_n`` rises. For a receive port
+it is the next frame pulse, and for a transmit port the next frame start. Around each change of a transmit port's
+reset the bench checks no pin from one ``ref_clk`` edge before the earliest time that the specification allows for the
+change to three edges after the latest, and it checks every pin outside that window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Run
+     - What the run checks
+   * - ``rst_n``
+     - ``test=port_reset``
+     - ``rst_n`` falls at column 730 of system frame 5 and rises 5 ns after the second ``ref_clk`` edge before system
+       frame 6, so the frame timing restarts in phase with ``fsync``, whose pulse of frame 6 is left out. Every
+       transmit pin and forwarded clock is held low during the reset and runs again after ``R``. A read during the
+       reset returns 0x0000. The first SPI frame starts 10 ns after ``rst_n`` rises and reads ``ID``, and 17
+       registers then read their reset values with ``irq_n`` high. A page that maps six slots to the west port is
+       committed next, and those slots carry west data from position 0 of transmit frame 6, which shows that the west
+       port aligned on its frame pulse 13 line-clock cycles after ``rst_n`` rose. Every other slot of frame 6 carries
+       AIS-P, and B2 and the K-bytes are 0x00. Frame 7 carries all three receive ports on a full page.
+   * - ``PORT_RESET`` receive bits
+     - ``test=port_reset``
+     - The east, west and add ports are reset at column 300 of frames 2, 3 and 4, and the write that releases each
+       ends 1.15 (east) or 2.15 (west, add) column-times before its next frame pulse. ``PORT_RESET`` and ``STATUS``
+       are read after each write. The port's slots carry AIS-P while it is in reset and recovering, and it aligns on
+       that pulse and carries data from the first position it writes, column by column. The accepted K-bytes are read
+       again once the filter has refilled.
+   * - ``PORT_RESET`` transmit bits
+     - ``test=port_reset``
+     - Each transmit port is reset in mid-frame and released 3 to 4.5 column-times before a frame start. Data, frame
+       pulse and forwarded clock are held low during the reset, the forwarded clock runs again after ``R``, and the
+       first frame is sent whole with B2 of 0x00.
+   * - ``spi_cs_n``
+     - ``test=spi``
+     - A write cut after 20 bits, and a read cut after 27 bits while its data shift out, are each followed 50 ns
+       later by a frame that is decoded from its first bit. ``spi_miso`` is low 10 ns after every rise of
+       ``spi_cs_n`` and during every write frame. A write whose last falling edge is cut short takes effect once.
+
+Test mode
+---------
+
+``test=spi`` ends with ``test_mode`` high and ``scan_en`` low, where every reset follows ``rst_n`` with no
+synchronizer. ``spi_cs_n`` then no longer resets the SPI shift logic, so each SPI frame follows an ``rst_n`` pulse of
+its own. Four pulses check the following:
+
+- While ``rst_n`` is low, every forwarded clock and frame pulse is low, ``spi_miso`` is low and ``irq_n`` is high.
+- Every forwarded clock runs from the falling ``ref_clk`` edge after the second rising edge after ``rst_n`` rises,
+  one edge earlier than a release through the synchronizers could start it.
+- With the line clocks stopped, each transmit port sends its first frame pulse at the 1,534th to 1,539th ``ref_clk``
+  edge after ``rst_n`` rises, and ``STATUS`` reads 0x0111 (LOC on all three receive ports).
+- With the line clocks running, ``STATUS`` reads 0x0000 1 us after ``rst_n`` rises.
+- A write of 0x0077 to ``PORT_RESET`` leaves every forwarded clock running, and the next ``rst_n`` pulse clears the
+  register.
+
+Together these show every clock domain leaving reset with ``rst_n``. The register reads cover the core and SPI
+domains, the frame pulses cover the ``ref_clk`` domain and both sides of each transmit FIFO, and the two ``STATUS``
+reads cover the core and line sides of each receive port. The transmit data pins are scan outputs in test mode and are
+not checked.
+
 Coverage and mutants
 --------------------
 
-At commit ``c135d1e`` the sign-off's coverage check reaches 99.75% of lines (797 of 799) and 97.69% of branches (422 of
-432) over all runs, and its mutant check catches 27 of 30 mutants drawn over all modules and 19 of 20 in control logic.
-Four mutants survive. None of them can change a pin in operation,
-for the reasons below, so no test taken from the specification can catch them.
+On the RTL of commit ``e9a2f86`` and with the runs above, the sign-off's coverage check reaches 99.75% of lines (797
+of 799) and 99.07% of branches (428 of 432) over all runs. Its mutant check catches 27 of 30 mutants drawn over all
+modules and all 20 in control logic. The inversion of ``test_rst_n`` in ``adm_reset_sync`` is among those caught, by
+the test-mode pulses of ``test=spi``. Three mutants survive. The first two cannot change a pin in operation, and the
+third changes one only in a case that the specification leaves open, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +129,11 @@ for the reasons below, so no test taken from the specification can catch them.
      - An unaligned port is always also recovering with no first write pending, so AIS-P is forced already. This holds
        from reset, and ``aligned`` falls only on loss of clock, which starts a recovery in the same cycle.
    * - ``adm_sync`` in the west receive FIFO's read-pointer synchronizer, ``sync_q[0]`` inverted
-     - The synchronized read pointer feeds only the full flag, and the mutant moves full from 8 entries to 7 or 9. At
-       most 3 entries are in use in any run. Reaching 7 needs ``clk`` to stop for at least four line-clock cycles while
-       the line clock runs, which the specification does not define.
-   * - ``adm_reset_sync``, ``test_rst_n`` inverted in ``test_mode ? test_rst_n : sync_q``
-     - With ``test_mode`` at 0 the multiplexer passes the synchronizer, and ``test_rst_n`` reaches nothing else. Test
-       mode is exercised by the scan shift simulation on the layout's netlist, not by the bench.
+     - The synchronized read pointer feeds only the full flag, and the mutant moves full from 8 entries to 7 or 9.
+       While ``clk`` runs, at most 3 entries are in use. The FIFO fills only when ``clk`` stops or is held for several
+       line-clock cycles while the line clock runs. The interface specification gives neither the depth of a receive
+       FIFO nor what a port does with bytes that arrive while it is full, so the number of bytes lost has no
+       specified outcome at the pins to check.
 
 The two redundant terms (the first two rows) are left as written in the RTL, and the sign-off's equivalence proof of a
 mutant runs out of time on them.
