@@ -150,6 +150,7 @@ picture: $(BUILD)/place.odb
 -include flow/backend.mk
 -include flow/bonding.mk
 -include checks.mk
+-include flow/reports.mk
 
 # continuous integration: sign-off of the sources, the flow through global placement and scan stitching, the
 # floorplan and scan rules, and the sign-off's early checks on that database
