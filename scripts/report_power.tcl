@@ -25,17 +25,10 @@ set timing_corners [list $corner]
 source $::env(FLOW_ROOT)/flow/corners.tcl
 
 # parasitics
-utl::teeStringBegin
-read_spef $spef
-set log [utl::teeStringEnd]
-set problems [regexp -all -inline -line -nocase {^.*(warning|error).*$} $log]
-if {[llength $problems] > 0} {
-    fail "[llength $problems] messages reading [file tail $spef], first [lindex $problems 0]"
-}
 source $::env(FLOW_ROOT)/scripts/spef_coverage.tcl
-set missing [spef_missing_drivers]
-if {[llength $missing] > 0} {
-    fail "[llength $missing] cell outputs have no net in [file tail $spef], first [lindex $missing 0]"
+set problem [read_spef_checked $spef]
+if {$problem ne ""} {
+    fail $problem
 }
 
 # units by instance prefix

@@ -27,17 +27,10 @@ source $::env(FLOW_ROOT)/flow/corners.tcl
 
 # parasitics
 # the spef is read after the constraints, since a port load set after it is not seen until the spef is read again
-utl::teeStringBegin
-read_spef $spef
-set log [utl::teeStringEnd]
-set problems [regexp -all -inline -line -nocase {^.*(warning|error).*$} $log]
-if {[llength $problems] > 0} {
-    fail "[llength $problems] messages reading [file tail $spef], first [lindex $problems 0]"
-}
 source $::env(FLOW_ROOT)/scripts/spef_coverage.tcl
-set missing [spef_missing_drivers]
-if {[llength $missing] > 0} {
-    fail "[llength $missing] cell outputs have no net in [file tail $spef], first [lindex $missing 0]"
+set problem [read_spef_checked $spef]
+if {$problem ne ""} {
+    fail $problem
 }
 
 # constraints as read

@@ -23,3 +23,19 @@ proc spef_missing_drivers {} {
     }
     return $missing
 }
+
+# reads a SPEF and returns what went wrong, or nothing
+proc read_spef_checked {spef} {
+    utl::teeStringBegin
+    read_spef $spef
+    set log [utl::teeStringEnd]
+    set problems [regexp -all -inline -line -nocase {^.*(warning|error).*$} $log]
+    if {[llength $problems] > 0} {
+        return "[llength $problems] messages reading [file tail $spef], first [lindex $problems 0]"
+    }
+    set missing [spef_missing_drivers]
+    if {[llength $missing] > 0} {
+        return "[llength $missing] cell outputs have no net in [file tail $spef], first [lindex $missing 0]"
+    }
+    return ""
+}
