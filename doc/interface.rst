@@ -112,6 +112,17 @@ Receive port
 
 Each receive port crosses its stream into the core through a dual-clock FIFO and processes it there.
 
+Receive FIFO
+~~~~~~~~~~~~
+
+The FIFO holds 8 bytes. A byte sampled at a rising edge of the port clock is written at the next rising edge. The core
+reads it at the third rising edge of ``clk`` after that write, or at the first later edge at which no earlier byte is
+read, since it reads one byte per cycle. The write side counts a read from the third rising edge of the port clock after
+it, and a byte that is to be written while 8 written bytes are not yet counted as read is discarded. An edge of one
+clock within the setup time of a sampling edge of the other may count at that edge or at the next. While ``clk`` runs,
+at most 3 bytes wait to be counted as read, so no byte is discarded. Section Core clock stops gives what a port does
+when ``clk`` stops long enough to fill its FIFO.
+
 Alignment
 ~~~~~~~~~
 
@@ -441,11 +452,14 @@ the 16th rising edge. ``spi_miso`` then carries data bit 15 until the next falli
 answered by then (its clock stopped or in reset), the read returns 0x0000. The command, address and data of a frame are
 held until the core has taken them, and raising ``spi_cs_n`` resets only the bit counter and shift register, so a frame
 may follow at once. The core answers every request. A read returns 0x0000 unless the core had taken the previous
-request by the 8th rising edge of the read and answered the read by the 16th. Requests made while the core clock is
-stopped are lost, a lost write is not applied, and the check at the 8th edge compares a request toggle with the
-core's answer toggle, so after an even number of lost requests it passes again and the read returns the register's
-present value if the core answers it by the 16th edge. ``spi_miso`` is low during a write frame
-and after the 32nd bit of a read. ``spi_cs_n`` must be high while ``rst_n`` rises.
+request by the 8th rising edge of the read and answered the read by the 16th. ``spi_miso`` is low during a write
+frame and after the 32nd bit of a read. ``spi_cs_n`` must be high while ``rst_n`` rises.
+
+A request made while the core clock is stopped waits in the request toggle, and the core takes the toggle as it finds
+it when ``clk`` returns. After an odd number of such requests the core therefore carries out the last of them, with its
+command, address and data, a few cycles after the first rising edge of ``clk``. After an even number it carries out
+none of them. The check at the 8th edge compares the request toggle with the core's answer toggle, so after an even
+number it passes again and the read returns the register's present value if the core answers it by the 16th edge.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -638,6 +652,51 @@ Resets
 
 No port accepts a transfer while any part of the logic behind it is in reset. The core accepts an SPI access from the
 first ``clk`` cycle after its reset ends, and a port from the first frame boundary after its reset ends.
+
+Core clock stops
+----------------
+
+The core clock may stop, or be held low, while the line clocks and ``ref_clk`` run. The gap of a stop is the time from
+the last rising edge of ``clk`` before it to the first rising edge after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Receive ports
+     - Read side and transmit ports
+   * - up to 8 ``clk`` cycles (60.1 ns)
+     - no effect
+     - no effect
+   * - 60.1 ns to 135 ns
+     - bytes can be lost
+     - no effect
+   * - over 135 ns
+     - bytes are lost
+     - allowed only while all three transmit ports are in reset
+
+In a longer gap the receive FIFO of a running line fills and discards bytes by the rule under Receive FIFO. A gap of
+100 ns loses 3 bytes and one of 120 ns loses 5, mostly in one run and sometimes in two runs around one kept byte. No
+status bit or event shows the loss. The port's count then runs behind the stream by the number of bytes lost so far, so
+every later column is assembled from later bytes, and a slot carries the byte that many places further on in the stream.
+The next frame pulse arrives early for that count. It is a misplaced pulse, so a bad event and a realignment at that
+byte, and the port recovers as under Recovery, its slots carrying AIS-P until the read side reads the first position
+written after the realignment. LOF follows only if the event before was bad as well. The frame in which the bytes are
+lost is not checked for B2, because the next frame begins with a realignment. Bytes lost before position 360 move the B2
+comparison at position 360 onto a later byte, which can count errors in ``B2_COUNT`` and the window sum, and bytes lost
+before position 362 move K1 and K2 onto later bytes, which restarts the K-byte filter. The lead is taken from the port's
+own count, so it can be one less for the columns after the loss, and a port whose lead stays at 3 or more does not slip.
+
+Column read requests cross from ``ref_clk`` into the core once a column-time. In a gap of up to 135 ns each request
+is still taken in time and its column is in the transmit FIFO before it is sent, so the read side and the transmit
+pins do not change. While any transmit port is out of reset the gap must not exceed 135 ns. A longer gap delays or
+loses requests, the read side jumps, every receive port recovers from the jump, and the transmitted bytes around the
+stop are not defined. If an odd number of requests fell into the gap, the read side takes the last of them when
+``clk`` returns. When that is too late for its column, every running transmit port then sends each column one
+column-time after its place in the frame until the port is reset. To stop ``clk`` for longer, the host puts all three
+transmit ports in reset first, as on a standby card.
+
+SPI requests made while ``clk`` is stopped are carried out as given under SPI frame.
 
 Idle
 ----

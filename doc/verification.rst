@@ -6,7 +6,7 @@ the specification, ``model/adm_model.py``. For each run the model generates the 
 transmit pin, the expected interrupts and the expected SPI answers into ``tests/cases/NAME.hex`` (``make_cases.py``
 writes them, and ``--check`` compares them with the files in the repository). The bench drives the stimulus, compares
 every transmit byte, frame pulse and SPI answer, and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take
-about 27 s.
+about 28 s.
 
 Runs
 ----
@@ -39,7 +39,8 @@ Runs
    * - ``test=commit``
      - commit rules while transmit ports are in reset, and pending commits
    * - ``test=idle``
-     - stopped receive clocks, restart and recovery
+     - stopped receive clocks, restart and recovery, SPI requests while the core clock is stopped, and a core clock
+       stop that fills every receive FIFO
 
 Resets
 ------
@@ -106,14 +107,74 @@ domains, the frame pulses cover the ``ref_clk`` domain and both sides of each tr
 reads cover the core and line sides of each receive port. The transmit data pins are scan outputs in test mode and are
 not checked.
 
+Core clock stops
+----------------
+
+``test=idle`` stops ``clk`` five times, as the interface specification allows (section Core clock stops). The first
+three come while all transmit ports are in reset, with the line clocks stopped, and the last two with every line clock
+and transmit port running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - What the run checks
+   * - 30 column-times from column 610 of system frame 1
+     - A read whose request falls into the stop returns 0x0000, and so does the next read, whose 8th edge also falls
+       into it. The two requests cancel, and a read after the stop returns ``ID``.
+   * - 15 column-times from column 662
+     - One write of 0x0055 to ``SD_SET`` is made in the stop, and a read after it returns 0x0055.
+   * - 22 column-times from column 690
+     - Writes of 0x00AA to ``SD_SET`` and 0x0033 to ``SD_CLEAR`` are made in the stop. They cancel, and reads after
+       the transmit ports are released return 0x0055 and 0x0002.
+   * - 9 ``ref_clk`` cycles from byte 8 of column 449 of system frame 3, a gap of 120.3 ns between rising edges of
+       ``clk``
+     - Every receive port loses 5 bytes at stream position 470 (east and add) or 490 (west), the east port in two
+       runs around one kept byte. Every transmit byte is checked, so each slot from those positions to the next frame
+       pulse carries the byte 4 or 5 places further on, then AIS-P from the realignment until the port recovers, then
+       the right data again in the next transmit frame. ``STATUS`` reads 0x0000 after the stop and after the
+       realignment, ``EVENT`` shows only the APS state change of the restored ring, and ``B2_COUNT`` of every port
+       reads 0 after the first checked frame. One byte more or fewer lost moves a whole run of slot bytes.
+   * - 4 ``ref_clk`` cycles from byte 1 of column 200 of system frame 4, a gap of 8 ``clk`` cycles (60.1 ns)
+     - No byte is lost, so every slot carries its data through the stop and ``STATUS`` still reads 0x0000.
+
+The model computes the lost bytes of each port from the edges of ``ref_clk``, the line clocks and ``clk`` by the
+rule of the receive FIFO, and takes a case only if moving every line clock by 0.3 ns either way loses the same bytes.
+A stop whose gap exceeds 135 ns while a transmit port runs is refused by the model.
+
+Corrections of the specification
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section of the interface specification
+     - It said
+     - The chip does
+     - Found by
+   * - SPI frame
+     - Requests made while the core clock is stopped are lost, and a lost write is not applied.
+     - The core takes the request toggle as it finds it when ``clk`` returns. After an odd number of requests in a
+       stop it carries out the last one, with its held command, address and data, and after an even number none.
+     - A probe run with ``clk`` stopped as in ``test=idle``, in which a write of 0x0055 to ``SD_SET`` landed during
+       the stop and reads 20 and 30 column-times later returned 0x0055. ``test=idle`` now checks both counts.
+
+The rule for a stop of more than 135 ns while transmit ports run rests on two probe runs of ``test=idle`` rather than
+on a run of the bench, because the transmit FIFO's assertions fail in such a stop. With its last stop lengthened to
+37 ``ref_clk`` cycles, which holds three column requests, and the assertions switched off, every transmit port sent
+all of transmit frames 3 and 4 one column-time late. With 48 cycles, which hold four requests, only the frame of the
+stop and the B2 bytes that follow from it differed from the model, which does not model lost requests.
+
 Coverage and mutants
 --------------------
 
-On the RTL of commit ``e9a2f86`` and with the runs above, the sign-off's coverage check reaches 99.75% of lines (797
-of 799) and 99.07% of branches (428 of 432) over all runs. Its mutant check catches 27 of 30 mutants drawn over all
-modules and all 20 in control logic. The inversion of ``test_rst_n`` in ``adm_reset_sync`` is among those caught, by
-the test-mode pulses of ``test=spi``. Three mutants survive. The first two cannot change a pin in operation, and the
-third changes one only in a case that the specification leaves open, for the reasons below.
+On the RTL as frozen (last changed in commit ``6ddb42c``) and with the runs above, the sign-off's coverage check reaches
+99.75% of lines (797 of 799) and 99.07% of branches (428 of 432) over all runs. Its mutant check catches 28 of 30
+mutants drawn over all modules and all 20 in control logic. The inversion of ``test_rst_n`` in ``adm_reset_sync`` is
+among those caught, by the test-mode pulses of ``test=spi``, and the inversion of ``sync_q[0]`` in the west receive
+FIFO's read-pointer synchronizer, which moves full from 8 entries to 7 or 9, is caught by the core clock stops of
+``test=idle`` with the line clocks running. Two mutants survive, and neither can change a pin in operation, for the
+reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +189,6 @@ third changes one only in a case that the specification leaves open, for the rea
    * - ``adm_rx_write``, ``!aligned`` stuck at 0 in ``!aligned || loc`` (``source_ais``)
      - An unaligned port is always also recovering with no first write pending, so AIS-P is forced already. This holds
        from reset, and ``aligned`` falls only on loss of clock, which starts a recovery in the same cycle.
-   * - ``adm_sync`` in the west receive FIFO's read-pointer synchronizer, ``sync_q[0]`` inverted
-     - The synchronized read pointer feeds only the full flag, and the mutant moves full from 8 entries to 7 or 9.
-       While ``clk`` runs, at most 3 entries are in use. The FIFO fills only when ``clk`` stops or is held for several
-       line-clock cycles while the line clock runs. The interface specification gives neither the depth of a receive
-       FIFO nor what a port does with bytes that arrive while it is full, so the number of bytes lost has no
-       specified outcome at the pins to check.
 
-The two redundant terms (the first two rows) are left as written in the RTL, and the sign-off's equivalence proof of a
-mutant runs out of time on them.
+The two redundant terms are left as written in the RTL, and the sign-off's equivalence proof of a mutant runs out of
+time on them.
