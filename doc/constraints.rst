@@ -272,7 +272,9 @@ input in ``shift``, so the paths between clocks end on data inputs that are not 
 Those paths keep the functional bound rather than a hold check between trees that are balanced only within each clock.
 
 In ``func`` no register samples ``SCD`` while ``scan_en`` is held at 0, which is the proof of the false path on the
-chain links and of the hold cut at the chain heads. The paths from the receive data pins to chain heads in other clocks
+chain links and of the hold cut at the chain heads. The sign-off's equivalence check proves it on the layout: with
+``scan_en`` and ``test_mode`` at 0, the next state of every register of the routed netlist equals that of the
+synthesized netlist, which has no scan inputs (run 10, 7,604 of 7,604 registers). The paths from the receive data pins to chain heads in other clocks
 are crossings, so they keep a bound, one shift period from the line clocks. It is set from the clocks rather than the
 pins, which stay synchronous inputs.
 

@@ -43,7 +43,7 @@ case, and the plan and the interface specification were corrected. The last colu
      - serious
      - The SPI shift logic is held in asynchronous reset by ``spi_cs_n`` high or ``rst_n`` low and released 25 ns before
        the first rising edge, timed as recovery. Only the held command waits for the synchronizer.
-     - ``test=spi``, recovery check in sign-off timing of run 5 (+0.410 ns, slow corner)
+     - ``test=spi``, recovery check in sign-off timing of run 10 (+0.561 ns, slow corner)
    * - R5
      - Host rewrites a page over several SPI frames while SF makes the APS engine commit that page at the next frame
        boundary. The crossbar uses half-old, half-new codes for frames.
@@ -63,7 +63,7 @@ case, and the plan and the interface specification were corrected. The last colu
        kit's rules where they abut another pad, so a 2,560 um die fails DRC.
      - serious
      - The pad-limited side includes an I/O filler beside each supply pad and is fixed from a DRC-clean trial ring.
-     - ``make ring-drc`` (run 2: no violation in the ring), then DRC of the chip (not run yet)
+     - ``make ring-drc`` (run 2: no violation in the ring), and the sign-off's DRC of the chip in run 10 (no marker in any rule set)
    * - R8
      - A receive frame 130 column-times behind ``fsync``, which the first plan said was carried, is written two columns
        after its read. A frame 130 ahead leads the read by 258 columns, past 256 entries.
@@ -76,19 +76,19 @@ case, and the plan and the interface specification were corrected. The last colu
        Metal5 stripe over them blocks every east-west Metal5 track.
      - minor
      - North and south banks are crossed by horizontal Metal5 stripes, east and west banks by vertical TopMetal1 straps.
-     - global route of run 5: no overflow, Metal5 8% used
+     - global route of run 10: no overflow, Metal5 8.1% used
    * - R10
      - The core tree trunk feeds eight root gates and a free branch, nine loads against a fan-out limit of 8, and the
        kit's scan clock gate drives only 0.3 pF.
      - minor
      - A split at the trunk end and a buffer after each gate. Insertion recounted at 2.86 ns with derate.
-     - ``make clock-report`` on run 5: 3.01 ns at most, slow corner
+     - ``make clock-report`` on run 10: 2.785 ns at most, slow corner
    * - R11
      - ``spi_miso`` through a 16 mA pad into 10 pF takes 6.50 ns with derate and uncertainty against 7 ns, and every
        output pad's Liberty capacitance limit lies below the board load.
      - minor
      - 30 mA pad on ``spi_miso``, 16 mA on the transmit pins, pad pins listed under ``[[timing.macro_pin]]``.
-     - sign-off timing of run 5: ``spi_miso`` +0.354 ns, transmit pins +0.416 ns at the slow corner
+     - sign-off timing of run 10: ``spi_miso`` +0.397 ns at the slow corner, transmit pins +1.073 ns at worst (``make reports``)
    * - S1
      - A write's last rising edge flips the handshake toggle, and the host raises ``spi_cs_n`` 25 ns later. If
        ``spi_cs_n`` reset the toggle and the held fields, the core would use cleared fields and see a second access.
@@ -121,4 +121,4 @@ case, and the plan and the interface specification were corrected. The last colu
        the 15% limit.
      - serious
      - Each transmit port gates its ``ref_clk`` side with a scan clock gate opened by its reset synchronizer's output.
-     - ``make idle-power``
+     - ``make idle-power`` on run 10: 9.52%

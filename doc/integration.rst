@@ -25,7 +25,7 @@ Board connections
      - high for at least 40 ns, rising edge marks the system frame start
    * - ``rx?_clk``, ``rx?_data``, ``rx?_fp``
      - line framer or add bus
-     - data and frame pulse valid from 1.0 ns to 5.8 ns after the rising clock at the pins
+     - data and frame pulse change between 1.0 ns and 5.8 ns after a rising clock edge at the pins
    * - ``tx?_clk``, ``tx?_data``, ``tx?_fp``
      - line framer or drop bus, up to 8 pF
      - sample on the rising edge of ``tx?_clk``. Data are valid from 5.1 ns before to 1.0 ns after it.
@@ -38,6 +38,78 @@ Board connections
    * - ``scan_en``, ``test_mode``
      - tied low on the card
      - high only on the tester
+
+Interface timing
+----------------
+
+Every budget below is given at the pins, against the clock at its own pin, and holds from the slow corner (1.08 V,
+125 C) to the fast corner (1.32 V, -40 C). Timing constraints (sections Receive capture,
+Transmit forwarded clock and Host interface) derive them. The chip's margin is the worst slack over the three corners in
+``func`` that ``make reports`` gives on the routed chip of run 10, with 5% derate, the board loads and 0.25 ns setup
+and 0.05 ns hold uncertainty. Those reports use the hand-off parasitics, whose wire capacitance is 12% up at the slow
+corner and 12% down at the fast one, so they lie a little below the sign-off's figures (worst core setup +0.255 ns
+against +0.366 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - The board must
+     - Chip's margin, setup
+     - Chip's margin, hold
+   * - ``rx?_data``, ``rx?_fp``
+     - change between 1.0 ns and 5.8 ns after the rising edge of their ``rx?_clk``
+     - +5.922 (``rxe_data``)
+     - +0.478 (``rxw_fp``, slow corner)
+   * - ``tx?_data``, ``tx?_fp``
+     - sample on the rising edge of ``tx?_clk`` with 5.1 ns setup and 1.0 ns hold, 8 pF at most
+     - +1.073 (``txe_data``, fast corner)
+     - +1.544 (``txd_fp``)
+   * - ``spi_mosi``, ``spi_cs_n``
+     - change at most 22 ns after the falling edge of ``spi_sclk``
+     - +0.542 (``spi_cs_n``, recovery)
+     - +0.294 (``spi_cs_n``)
+   * - ``spi_miso``
+     - sample it on the rising edge of ``spi_sclk`` with at most 18 ns of setup, 10 pF at most
+     - +0.387
+     - more than 20
+   * - ``fsync``, ``rst_n``
+     - no budget. Each passes a synchronizer, bounded to 7.518 ns
+     - +3.336
+     - not timed
+   * - ``irq_n``
+     - read it as a level, 10 pF at most. Bounded to 7.518 ns from its register
+     - +1.974
+     - not timed
+
+Power-up and resets
+-------------------
+
+``rst_n`` asserts asynchronously, and each clock domain leaves reset through its own two-stage synchronizer on its own
+clock. A domain whose clock is stopped therefore stays in reset until its clock runs, and no port accepts a transfer
+while any part of the logic behind it is in reset. The interface specification (section Resets) gives the effect of
+each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect when applied alone
+     - First transfer after it
+   * - ``rst_n``
+     - every register to its reset value, every map page to AIS-P in all slots, every transmit pin and forwarded
+       clock low
+     - an SPI frame from the first ``clk`` cycle after the core's synchronizer releases. ``spi_cs_n`` must be high
+       while ``rst_n`` rises.
+   * - ``PORT_RESET`` receive bit
+     - the port's FIFO empties, its status and accepted K-bytes clear and its slots carry AIS-P
+     - the port's next frame pulse, on which it aligns
+   * - ``PORT_RESET`` transmit bit
+     - the port's FIFO empties, its data, frame pulse and forwarded clock are held low
+     - the first transmit frame whose byte 0 reaches the pins 19 ``ref_clk`` edges or more after release
+   * - ``spi_cs_n`` high
+     - the SPI bit counter and shift register
+     - a new frame at once. A completed write still reaches the core.
 
 Start-up
 --------
@@ -55,6 +127,22 @@ Start-up
 A standby card keeps its transmit ports in reset with the receive clocks stopped. It can still be configured, and a
 receive port restarts by itself when its clock returns.
 
+Host rules
+----------
+
+The host runs SPI mode 0 at up to 20 MHz. A read frame carries one dummy byte between the address and the data, because
+the request crosses into the core clock domain and the answer must be back by the 16th rising edge. A write takes
+effect a few ``clk`` cycles after its 24th rising edge. While ``COMMIT`` bit 8 shows a pending commit, writes to
+staging and to ``COMMIT`` are ignored and set ``EVENT`` bit 15, so the host waits for the bit to clear before it
+writes the next page. A read returns 0x0000 if the core did not answer in time, for example while ``clk`` is stopped.
+The interface specification (section SPI) gives the frames and the rules in full.
+
+``clk`` must not stop for more than 135 ns while any transmit port is out of reset. A longer stop can leave the running
+transmitters one column late until they are reset, and no status bit shows it. The host therefore puts all three
+transmit ports in reset before it stops ``clk``. A stop of more than 60 ns with the line clocks running can also lose
+receive bytes, which the port then recovers from by realigning. The interface specification (section Core clock
+stops) gives the details.
+
 Receive frame alignment
 -----------------------
 
@@ -65,5 +153,193 @@ Test
 ----
 
 In test mode (``test_mode`` high) every reset is driven straight from ``rst_n``, the 24 receive data pins are scan
-inputs and the 24 transmit data pins scan outputs, and every root clock gate is opened by ``scan_en``. Each scan chain
-lies within one clock domain. Shift runs at 25 MHz on every clock.
+inputs and the 24 transmit data pins scan outputs, and every root clock gate is opened by ``scan_en``. The tester holds
+``rst_n`` high while it shifts, and shifts at 25 MHz on every clock. Each chain lies within one clock domain and
+starts and ends on pins of its own. The chains below are those of run 10, from the scan stage's report
+(``build/flow/reports/scan.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan input
+     - Scan output
+     - Flops
+   * - 0
+     - ``clk``
+     - ``rxw_data[3]``
+     - ``txd_data[2]``
+     - 366
+   * - 1
+     - ``clk``
+     - ``rxw_data[6]``
+     - ``txd_data[3]``
+     - 366
+   * - 2
+     - ``clk``
+     - ``rxw_data[5]``
+     - ``txw_data[0]``
+     - 366
+   * - 3
+     - ``clk``
+     - ``rxw_data[2]``
+     - ``txw_data[2]``
+     - 366
+   * - 4
+     - ``clk``
+     - ``rxw_data[4]``
+     - ``txw_data[7]``
+     - 366
+   * - 5
+     - ``clk``
+     - ``rxa_data[5]``
+     - ``txw_data[6]``
+     - 366
+   * - 6
+     - ``clk``
+     - ``rxa_data[3]``
+     - ``txw_data[4]``
+     - 366
+   * - 7
+     - ``clk``
+     - ``rxa_data[1]``
+     - ``txw_data[5]``
+     - 366
+   * - 8
+     - ``clk``
+     - ``rxa_data[7]``
+     - ``txd_data[0]``
+     - 366
+   * - 9
+     - ``clk``
+     - ``rxa_data[4]``
+     - ``txd_data[5]``
+     - 365
+   * - 10
+     - ``clk``
+     - ``rxe_data[4]``
+     - ``txd_data[4]``
+     - 365
+   * - 11
+     - ``clk``
+     - ``rxe_data[7]``
+     - ``txd_data[7]``
+     - 365
+   * - 12
+     - ``clk``
+     - ``rxw_data[1]``
+     - ``txe_data[6]``
+     - 365
+   * - 13
+     - ``clk``
+     - ``rxw_data[0]``
+     - ``txe_data[7]``
+     - 365
+   * - 14
+     - ``clk``
+     - ``rxe_data[6]``
+     - ``txe_data[0]``
+     - 365
+   * - 15
+     - ``clk``
+     - ``rxe_data[0]``
+     - ``txe_data[5]``
+     - 365
+   * - 16
+     - ``clk``
+     - ``rxe_data[2]``
+     - ``txe_data[2]``
+     - 365
+   * - 17
+     - ``ref_clk``
+     - ``rxa_data[0]``
+     - ``txe_data[3]``
+     - 339
+   * - 18
+     - ``ref_clk``
+     - ``rxe_data[3]``
+     - ``txe_data[1]``
+     - 338
+   * - 19
+     - ``ref_clk``
+     - ``rxe_data[1]``
+     - ``txe_data[4]``
+     - 338
+   * - 20
+     - ``rxa_clk``
+     - ``rxa_data[6]``
+     - ``txd_data[1]``
+     - 98
+   * - 21
+     - ``rxe_clk``
+     - ``rxe_data[5]``
+     - ``txd_data[6]``
+     - 98
+   * - 22
+     - ``rxw_clk``
+     - ``rxw_data[7]``
+     - ``txw_data[1]``
+     - 98
+   * - 23
+     - ``spi_sclk``
+     - ``rxa_data[2]``
+     - ``txw_data[3]``
+     - 74
+
+Chain 23 starts with the 16 flops that work on the falling edge of ``spi_sclk``. Each hands its bit to a rising-edge
+flop half a cycle later, so the chain needs no lockup latch and the tester shifts it like the others.
+
+Package
+-------
+
+The chip ships in the previous device's 100-pin TQFP. The pad list, the bonding diagram and each wire's length and angle
+are in Pad list and bonding. The package figures there are assumptions to be confirmed against the package drawing.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final routed database into ``build/flow/views``. Each timing view is written
+in a session with its one corner loaded, so that the fast view carries the fast corner's clock-to-output delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner and mode
+   * - GDS with seal ring and fill
+     - ``lena_adm.gds``
+     - none
+   * - abstract
+     - ``lena_adm.lef``
+     - none
+   * - netlist without fill and antenna cells
+     - ``lena_adm.v``
+     - none
+   * - netlist with every cell and the supply pins
+     - ``lena_adm_pg.v``
+     - none
+   * - constraints
+     - ``lena_adm_func.sdc``, ``lena_adm_shift.sdc``
+     - ``func`` and ``shift``, with the built clock trees
+   * - timing model
+     - ``lena_adm_slow.lib``, ``lena_adm_typ.lib``, ``lena_adm_fast.lib``
+     - one for each corner, ``func``
+   * - parasitics
+     - ``lena_adm_slow.spef``, ``lena_adm_typ.spef``, ``lena_adm_fast.spef``
+     - one for each corner
+
+``make reports`` writes the timing reports of both modes at the three corners and the power reports at the typical
+corner from the same database and parasitics. ``make gds`` rebuilds the database from the sources, and ``make
+signoff`` rebuilds it and runs the whole sign-off with the project's own checks.
+
+Not signed off
+--------------
+
+The chip is not signed off, because the sign-off's verdict on run 10 is SIGNOFF OPEN and not SIGNOFF PASS. Every
+group passes except one item of the routing check, which counts the 71 ports as nets above Metal5. The ports are pins
+on TopMetal2 over the bond pads, where the package is bonded, and no signal or clock wire or via lies above Metal5,
+which ``make signal-layers`` checks in its place. The item stays open as a limitation of the check.
+
+A stop of ``clk`` longer than 135 ns while a transmit port runs is outside what the chip supports (section Host rules).

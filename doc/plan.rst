@@ -183,12 +183,12 @@ Core tree as built
 
 ``make clock-report`` (``scripts/clock_report.tcl``) divides the core tree into the branch below each root gate, the
 free-running branch and the banks' clock pins, and finds the worst path between each pair of branches. The figures
-below are from run 8's routed database (``build/flow/final.odb``), read with each corner's own extraction
-(``build/flow/views/lena_adm_slow.spef`` and ``lena_adm_fast.spef``). Insertion is the late arrival from the clock pad,
-and skew is the spread within a row. Run 8's record gives 2.717 ns at most at the slow corner because it was read with
-the typical extraction.
+below are from run 10's routed database (``build/flow/final.odb``), which is the same as run 8's, read with each
+corner's own extraction (``build/flow/views/lena_adm_slow.spef`` and ``lena_adm_fast.spef``). Insertion is the late
+arrival from the clock pad, and skew is the spread within a row. Run 8's record gives 2.717 ns at most at the slow
+corner because it was read with the typical extraction.
 
-.. list-table:: Core clock insertion by branch, run 8 (ns)
+.. list-table:: Core clock insertion by branch, run 10 (ns)
    :header-rows: 1
 
    * - Branch
@@ -326,7 +326,7 @@ of a branch, in which 9 bank pins among 1,291 sinks hardly count. Port B therefo
 read branch's registers at the slow corner and 0.32 to 0.38 ns at the fast corner, and port A runs 0.42 to 0.62 ns and
 0.18 to 0.27 ns ahead of its receive branch.
 
-The offset pays on the read path. In run 8 a bank's clock to ``B_DOUT`` takes about 5.7 ns at the slow corner with
+The offset pays on the read path. In run 10 a bank's clock to ``B_DOUT`` takes about 5.7 ns at the slow corner with
 derate and load. With port B's clock at the mean of the read branch's registers, each ``B_DOUT`` path would launch later
 by the offset and lose as much setup slack. The table below estimates this from the offset and leaves out the small
 change in the common clock path. The offset also gives hold into port A at the fast corner, 0.04 to 0.11 ns, which with
@@ -334,7 +334,7 @@ the pins on time would be -0.08 to -0.23 ns before repair. It costs setup into t
 least, and hold out of them, where 1.48 ns is left at least. A change to the tree builder or its options can remove the
 offset, so it must be checked against this table.
 
-.. list-table:: Worst ``B_DOUT`` path of each bank at the slow corner, run 8 (ns)
+.. list-table:: Worst ``B_DOUT`` path of each bank at the slow corner, run 10 (ns)
    :header-rows: 1
 
    * - Bank
@@ -385,7 +385,7 @@ margin. On the worst path between each pair of branches, the clock arrivals at t
 against hold at the fast corner, where repair has left 0.069 ns at least. They differ by at most 0.05 ns against setup
 wherever less than 1.3 ns is left at the slow corner. The worst setup path between branches runs from the east receive
 FIFO's write-pointer synchronizer on the free-running branch to ``u_rx_east/u_frame/position_q[2]`` with 0.366 ns, the
-same as run 8's worst setup slack in sign-off. Its two clocks arrive 0.02 ns apart. It loses about 0.2 ns to the 5%
+same as the worst setup slack of the sign-off in runs 8 and 10. Its two clocks arrive 0.02 ns apart. It loses about 0.2 ns to the 5%
 derate on the 1.7 ns of clock path below the last trunk buffer that its two ends do not share. Paths within a branch
 share most of theirs. The root gates' enables are captured at the gates, about 1.5 ns before the registers that launch
 them at the slow corner, which leaves 0.86 ns of setup at ``u_cg_rx_east``.
@@ -478,4 +478,6 @@ Sizing
 ``N_PAGES`` map pages of 36 six-bit codes are held in flops with one staging page. Autonomous switching needs a page for
 each of the four APS states, so ``N_PAGES`` is at least 4. It is set between 4 and 8 to bring the synthesized cell count
 nearest to the planned 31,000 cells, and if 4 pages already exceed that, the planned size is corrected instead. The
-choice and the counts are recorded with the first synthesis in the run records.
+choice and the counts are recorded with the first synthesis in the run records. Four pages gave 40,543 logic cells, so
+``N_PAGES`` is 4 and the planned size is corrected to about 41,000 logic cells. The specification's limit of 62,000
+cells is a ceiling, twice the first estimate, since synthesis settings alone move the count by half.

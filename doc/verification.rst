@@ -168,13 +168,13 @@ stop and the B2 bytes that follow from it differed from the model, which does no
 Coverage and mutants
 --------------------
 
-On the RTL as frozen (last changed in commit ``6ddb42c``) and with the runs above, the sign-off's coverage check reaches
-99.75% of lines (797 of 799) and 99.07% of branches (428 of 432) over all runs. Its mutant check catches 28 of 30
-mutants drawn over all modules and all 20 in control logic. The inversion of ``test_rst_n`` in ``adm_reset_sync`` is
-among those caught, by the test-mode pulses of ``test=spi``, and the inversion of ``sync_q[0]`` in the west receive
-FIFO's read-pointer synchronizer, which moves full from 8 entries to 7 or 9, is caught by the core clock stops of
-``test=idle`` with the line clocks running. Two mutants survive, and neither can change a pin in operation, for the
-reasons below.
+In run 10, on the RTL as frozen (last changed in commit ``6ddb42c``) and with the runs above, the sign-off's coverage
+check reaches 99.75% of lines (797 of 799) and 99.07% of branches (428 of 432) over all runs. Its mutant check catches
+28 of 30 mutants drawn over all modules and all 20 in control logic. The inversion of ``test_rst_n`` in
+``adm_reset_sync`` is among those caught, by the test-mode pulses of ``test=spi``, and the inversion of ``sync_q[0]``
+in the west receive FIFO's read-pointer synchronizer, which moves full from 8 entries to 7 or 9, is caught by the core
+clock stops of ``test=idle`` with the line clocks running. Two mutants survive, and neither can change a pin in
+operation, for the reasons below.
 
 .. list-table::
    :header-rows: 1

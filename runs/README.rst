@@ -5,7 +5,8 @@ Each row is one run of the flow that decided something. Timing is setup at the s
 derate and 0.25 ns uncertainty, with ideal clocks before the clock tree. Hold is not timed before the clock tree.
 
 ``signoff.csv`` is written by ``signoff run signoff/lena_adm.toml --record`` and holds the main figures of run 8,
-against which the sign-off's record check compares later runs.
+against which the sign-off's record check compares later runs. Run 10 rebuilt every stage from a new checkout and gave
+the same figures, so the file was not renewed.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,21 @@ against which the sign-off's record check compares later runs.
      - no marker in every rule set that finished; one extra set still running
      - 962,064
      - Fill clear of the tile lines
+   * - 10
+     - ``make signoff`` from a new checkout, whole sign-off, own checks
+     - +0.366 (sign-off, func, slow)
+     - 0
+     - +0.054 (sign-off, fast)
+     - 0
+     - 0, every rule set run to its end
+     - 962,064
+     - Clean sign-off from a new checkout (SIGNOFF OPEN, only the ``tool:`` row)
+   * - 11
+     - views, reports and clock report on run 10's database
+     - +0.255 (reports, func, slow)
+     - 0
+     - +0.037 (reports, fast)
+     - n/a
+     - n/a
+     - 962,064
+     - Hand-off reports and views of run 10

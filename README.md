@@ -4,108 +4,151 @@ Lena-ADM is the switch memory and line overhead processor of a two-fiber OC-12 B
 Three byte-wide STS-12 streams (east line, west line, add bus) cross into a 133 MHz core, are checked for B2 and K-bytes
 and written into nine two-port 256x32 SRAM banks. A crossbar reads all nine banks at one address and builds the 36
 STS-1 slots of the east line, west line and drop bus outputs, one column per core cycle, under a map page and squelch
-mask that the BLSR APS engine commits at a frame boundary. The chip is one flat block of about 54,000 routed cells with
+mask that the BLSR APS engine commits at a frame boundary. The chip is one flat block of about 54,800 routed cells with
 an 87-pad ring on a 2,594 um square die, and ships in a 100-pin TQFP.
 
 ![Routed chip](runs/lena_adm_route.png)
 
-The chip is **not signed off**. The whole sign-off has been run on the routed and filled GDS with seal ring of run 8.
-Every timing, electrical, clock, power, IR drop, equivalence, gate-level, LVS and routing item passes, apart from one
-item of the routing check that counts the ports over the bond pads as nets above Metal5 (a limitation of the check,
-listed below). Its DRC found 24 fill markers on the fill's tile lines and nothing else. The fill now keeps clear of
-the tile lines. On the GDS streamed with that fix (run 9) the project's own fill check finds no marker, and so do
-the main rules, the density rules and five of the six extra rule sets of the sign-off's DRC; the last extra rule set
-(which found nothing on runs 6 to 8) had not finished at this commit.
+The chip is **not signed off**: the whole sign-off of run 10, a `make signoff` that rebuilt every stage from a new
+checkout, gives SIGNOFF OPEN. Every group passes, DRC and LVS included, except one item of the routing check, which
+counts the 71 ports over the bond pads as nets above Metal5. That item is a limitation of the check, listed as a
+`tool:` row in `signoff/pending`, and `make signal-layers` stands in for it. Every own check of the project passes.
 
 ## Targets and results
 
-Figures are from the RTL of commit `6ddb42c` and the flow of commit `f8ef960` (run 8, `runs/008_eco_clock_slew.rst`),
-unless the row names another run. Run 9 is run 8's database streamed again with the fill of commit `eb17d5b`. Runs
-are listed in `runs/README.rst`.
+Each row is a target of the specification. Figures are from run 10 (`runs/010_clean_signoff.rst`), a `make signoff`
+from a new checkout: its flow stages were built from commit `e9a2f86`, and its sign-off and own checks ran at commit
+`6665d99`, which changes no stage input. The RTL is that of commit `6ddb42c`. "Sign-off" names a group of the `signoff`
+command; "reports" names `make reports` on the same database, the flow's own timing with the hand-off parasitics, which
+reads a little below the sign-off. Runs are listed in `runs/README.rst`.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Carried rate, each transmit port | 622.0 Mb/s, no slip | 622.08 Mb/s, 0 slips | bench `test=workload` |
-| Testbench | every run passes | 12 of 12 runs; mutants 27 of 30 and 19 of 20 caught; lines 99.75%, branches 97.69% | `signoff` function group, commit `c135d1e` |
-| Setup, every mode and corner | 0 ns | +0.366 ns (`func`, slow corner) | run 8 |
-| Hold, every mode and corner | 0 ns | +0.054 ns (fast corner, an SRAM data input) | run 8 |
-| Output ports, slow corner | as constrained | `spi_miso` +0.397 ns, transmit pins +1.226 ns | run 8 |
-| Slew, capacitance, fan-out | the kit's limits | none over (board-facing pad pins aside) | run 8 |
-| Clock-pin slew, typical | 150 ps | 106.2 ps at most | run 8 |
-| Core insertion delay | 3.5 ns | 2.717 ns slow, 1.313 ns fast | run 8, `make clock-report` |
-| Read latency to the transmit FIFO | 5 `clk` cycles, every bank | 5 for all nine banks | `make read-latency` |
-| No control output unknown after reset | none | none | `make reset-x` |
-| Static IR drop per rail | 3% (36 mV) | 0.50% on VDD (5.95 mV), 0.48% on VSS (5.72 mV), workload power at the typical corner | run 8 |
-| Idle standard-cell power | 15% of full load | 9.52% (typical corner, extracted) | run 8, `make idle-power` |
-| Die | smallest square for the pad ring and 48% core | 2,594 um, core-limited (pad-limited side 2,575 um) | floorplan stage, `make die-rule` |
-| Cell count | about 31,000 planned | 40,541 logic cells with `N_PAGES` = 4, planned size corrected | run 8 |
-| Routing | no violation, no overflow, no short | 0 overflow, 0 router violations, 0 antenna nets, no short | run 8 |
-| LVS | every pin matched | every instance pin matched, no open or short | run 8 |
-| DRC | no marker | run 8: main rules clean, 24 fill markers on the fill's tile lines (missed); run 9: no marker in every rule set that finished (one extra set still running) | run 8 |
-| Signal layers | Metal1 to Metal5 | no signal shape above Metal5 | run 8, `make signal-layers` |
-| Scan | at most 24 chains, one domain each | 24 chains, all 24 shift on the routed netlist | run 8, `make scan-shift` |
+| Core clock, setup in every mode and corner | 133 MHz (7.518 ns), 0.25 ns uncertainty, 5% derate | +0.366 ns (`func`, slow corner) | sign-off `slack` |
+| Hold in every mode and corner | 0 ns with 0.05 ns uncertainty, fast corner too | +0.054 ns (fast corner, an SRAM data input) | sign-off `slack` |
+| Core insertion delay | 3.5 ns | 2.785 ns slow, 1.278 ns fast, each corner with its own extraction | `make clock-report` |
+| Clock-pin slew | 150 ps at the typical corner | 106.2 ps | sign-off `clocks` |
+| Asynchronous clocks | every crossing synchronized or qualified | 10,288 crossings, each with its entry; worst bounded crossing +0.900 ns (`spi_sclk` to `clk`, slow) | sign-off `crossings`; reports |
+| Receive inputs `rx*_data`, `rx*_fp` | 5.8 ns max, 1.0 ns min | setup +5.922 ns (slow corner); hold +0.750 ns at the fast corner, +0.478 ns at the slow one | reports |
+| Transmit outputs | 5.1 ns output delay into 8 pF | +1.073 ns (`txe_data`, fast corner), +1.198 ns at the slow corner | reports |
+| Transmit hold | 1.0 ns | +1.578 ns (`txd_fp`, slow corner) | sign-off `slack` |
+| SPI inputs | 22 ns input delay | `spi_cs_n` recovery +0.561 ns, `spi_mosi` +1.785 ns (slow corner) | sign-off `slack`; reports |
+| SPI output | 18 ns output delay into 10 pF | `spi_miso` +0.397 ns (slow corner) | sign-off `slack` |
+| Switch read latency | 5 `clk` cycles, farthest bank included | 5 for all nine banks | `make read-latency` |
+| Page change | reaches all 36 slots in the same frame | passes, a page commit during a switch and every slot checked per frame | bench `test=commit_switch` |
+| Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | bench `test=workload` |
+| Idle standard-cell power | 15% of full load | 9.52% (typical corner, extracted, clock tree included) | `make idle-power` |
+| Modes, scan and clock gating | `func` and 25 MHz `shift`, full scan, clock gating | both modes timed at three corners; 7,597 flops on 24 chains, all shifting on the routed netlist; 8 root clock gates and 3 transmit `ref_clk` gates | sign-off `slack`, `make scan-shift` |
+| Die | the smallest square for the pad ring and 48% core, fixed at freeze | 2,594.0 um, core-limited, die area 6,728,836 um2 (goal met) | `make die-rule`, sign-off `goals` |
+| Layers | Metal1 to Metal5 for signals, TopMetal1 and TopMetal2 for power | no signal shape above Metal5 | `make signal-layers` (sign-off `top_layer` item open, see below) |
+| Static IR drop | 3% per rail | 0.50% on VDD, 0.48% on VSS | sign-off `ir` |
+| Seal ring and fill | both | the kit's seal ring; fill meets every density rule, 0 fill width or spacing markers | sign-off `drc`, `make fill-rules` |
+| Pads | sides as specified, one core and one I/O supply pair per edge, 16 supplies | 20 east, 20 west, 20 south, 11 north, each edge with its four supply pads in order | `make check-floorplan` (in CI) |
+| Cell count | about 31,000 planned (an estimate), corrected to about 41,000 at first synthesis; ceiling 62,000 | 40,541 logic cells with `N_PAGES` = 4 | sign-off `size`, first synthesis record |
+| Slew, capacitance, fan-out | the kit's limits | none over (board-facing pad pins held to their tables' range) | sign-off `electrical` |
+| Equivalence | layout equal to the synthesized netlist | 7,604 registers, 32 outputs and 2,772 macro inputs proved equal | sign-off `equiv` |
+| DRC | no marker, no waiver | 0 markers, every rule set (main, density, wells, six extra) run to its end | sign-off `drc` |
+| LVS | every pin matched | every pin matched: 193,865 instances, 55,490 nets, 75 ports, no open or short | sign-off `lvs` |
+| Routing and antennas | no violation, open or short | 0 violations, 0 opens, 0 shorts, no antenna violation | sign-off `routing`, `antenna` |
+| Testbench | every run passes on RTL and both netlists | 12 of 12 runs; mutants 28 of 30 and 20 of 20 caught; lines 99.75%, branches 99.07% | sign-off `bench`, `gatesim`, `mutants`, `coverage` |
+| Reset | no control output unknown after reset | none | `make reset-x` |
 
 ## RTL freeze
 
 The RTL is frozen at commit `6ddb42c`. The die follows from its netlist by the rule (the smallest square that holds
 both the pad ring at minimum pitch with its fillers and the core at 48% starting utilization): 42,845 standard cells
-with scan flops (800,404 um2) and the nine banks (866,400 um2) give a core side of 1,863.5 um.
+with scan flops (800,404 um2) and the nine banks (866,400 um2) give a core side of 1,863.5 um. The outline is a goal of
+the locked limits: a die area of at most 6,728,836 um2.
 
 | Figure | Value |
 |---|---|
 | Die side | 2,594.0 um (core-limited; the pad-limited side is 2,575.0 um) |
 | Core | 1,863.84 x 1,863.54 um, at (364.80, 362.88) |
-| Die area | 6,728,836 um2 |
+| Die area | 6,728,836 um2 (goal: at most 6,728,836 um2) |
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its sources, flow, constraints, bench and scripts are those of
+commit `6665d99`; the commits after it change only this README, `doc/`, `runs/` and the wording of the pending row.
+Run 10 is its `make signoff` from a new checkout: the stages were built from commit `e9a2f86`, whose stage inputs
+equal those of `6665d99` (each stage's record holds the same hash), and the sign-off command and the own checks ran at
+`6665d99`.
+
+| Item | Result |
+|---|---|
+| Verdict | SIGNOFF OPEN: 29 groups pass, routing open on its `top_layer` item (`tool:` row). The chip is not signed off. |
+| Own checks | all pass: reset-x, read-latency (5 cycles, nine banks), die-rule, idle-power (9.52%), signal-layers, fill-rules, scan-shift (24 of 24 chains), clock-report (2.785 ns slow, 1.278 ns fast) |
+| Hand-off | the views below (`make views`), timing and power reports (`make reports`, `runs/011_handoff_reports.rst`), pad list and bonding diagram (`doc/pads.rst`), integration notes (`doc/integration.rst`) |
+| Figures | the table above, from run 10 and run 11 |
 
 ## Closed and open
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), constraints (`doc/constraints.rst`), floorplan
-  (`doc/floorplan.rst`), pad list and bonding (`doc/pads.rst`), verification (`doc/verification.rst`), integration
-  notes and the design review table.
-- Full RTL, frozen, with reference model (`model/`) and self-checking testbench (`tb/`) of twelve runs, passing the
-  sign-off's design, bench, coverage and mutant checks. The four surviving mutants and their reasons are in the
-  verification document.
-- Flow from synthesis to GDS with seal ring and fill (`make gds`): scan stitching, clock trees, routing with a repair
-  round, ECO rounds on the routed database and streaming, and hand-off views (`make views`). CI runs the function
-  checks with coverage and the flow through scan stitching.
-- The whole sign-off run three times (runs 6, 7 and 8); run 8 passes every group but DRC (fill on the tile lines,
-  fixed since) and the routing check's `top_layer` item.
-- The project's own checks for reset, read latency, the die rule, scan shift, insertion delay, idle power and signal
-  layers, and fill width and spacing over the whole die, each failing on its own bad case, all passing on run 8
-  (fill on run 9).
+- Specification (`doc/interface.rst`), plan with the clock tree as built (`doc/plan.rst`), constraints
+  (`doc/constraints.rst`), floorplan (`doc/floorplan.rst`), pad list, bonding diagram and wire table (`doc/pads.rst`),
+  verification (`doc/verification.rst`), integration notes (`doc/integration.rst`) and the design review table.
+- Full RTL, frozen, with reference model (`model/`) and self-checking testbench (`tb/`) of twelve runs, which test each
+  reset alone in mid-traffic, test mode, and core clock stops. Two mutants survive, both redundant terms, with their
+  reasons in the verification document.
+- Flow from synthesis to GDS with seal ring and fill, ECO rounds included, rebuilt in one go by `make signoff` from a
+  new checkout (run 10, 2 h 02 min to GDS), with stage records that hold the content each stage read.
+- Every sign-off group passes on run 10 except the routing check's `top_layer` item (below), with the lock's die-area
+  goal met. DRC ran to the end of every rule set.
+- The project's own checks, each seen to fail on its own bad case, all pass on run 10: reset, read latency, die rule,
+  idle power, signal layers, fill rules, scan shift and the clock report by branch.
+- Hand-off: views (`make views`), timing and power reports (`make reports`), bonding diagram (`make bonding`).
+- CI (`bash .ci/run`, which calls `make ci`) passed at commit `6665d99` in a new clone with an empty HOME: "ci: 4
+  passed, 0 failed" in 10 min 49 s.
 
 Open:
 
-- The routing check's `top_layer` item, which counts the 71 ports over the bond pads as nets above Metal5. This is a
-  limitation of the check (pending row starting with `tool:`), and `make signal-layers` stands in for it.
-- The sign-off's DRC on the GDS with the tile-line fill fix (run 9) has no verdict yet: every rule set that finished
-  found nothing, and one extra rule set was still running at this commit.
-- The items in `signoff/pending`, among them a locked limit (cells = 62000) that differs from the specification's
-  planned size.
-- Run 8's sign-off still read the pending rows of run 6, so it also reports those rows as having nothing under them.
-  They are removed, and no whole run has been made since.
-- `make signoff` has not been run end to end from a clean checkout in one go. Its stages ran separately in the runs
-  above, each from the database of the stage before.
+- The routing check's `top_layer` item counts the 71 ports, pins on TopMetal2 over the bond pads that the package is
+  bonded to, as nets above Metal5. It stays as a `tool:` row in `signoff/pending` with run 10's figure, and
+  `make signal-layers` stands in for it: no signal or clock wire or via lies above Metal5. Since only SIGNOFF PASS
+  signs the chip off, it is not signed off while this row stands.
+- A core clock stop of more than 135 ns while a transmit port runs leaves the running transmitters one column late
+  until they are reset, with no status bit. The interface specification states it and the host rule that avoids it
+  (transmit ports in reset before a longer stop). Removing it needs an RTL change after freeze and a rebuild from
+  synthesis. The 135 ns bound is worked out from the RTL and tested at 120.3 ns, not at the edge.
+- The banks' clock pins run about 0.8 ns ahead of the registers, which the read path's setup relies on, but the clock
+  tree script does not ask for it. The sign-off's setup check would catch its loss. Holding it on purpose in the clock
+  tree stage is the next change to that stage.
+- The flow times with the standard-cell Liberty of the kit's `libs.ref` (revision 0.1.4), and the sign-off reads the
+  flow platform's copy (revision 0.1.3). `make reports` uses the flow's Liberty and the hand-off parasitics, and its
+  slacks lie up to 0.11 ns below the sign-off's. Which of the two causes the gap has not been measured.
+- The antenna loop and the rerouting of changed nets are repeated between `flow/route_repair.tcl` and the ECO scripts.
 
 ## Use
 
 The tools are those of the machine image: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout, ImageMagick (for the layout picture), the IHP SG13G2 PDK in `$PDK_ROOT`, and the sign-off command `signoff`, which judges every result and which the
-project needs.
+KLayout, ImageMagick (for the layout picture and the bonding diagram), the IHP SG13G2 PDK in `$PDK_ROOT`, and the
+sign-off command `signoff`, which judges every result and which the project needs.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: `signoff` on the sources (lock, design, bench, mutants, coverage), the flow through global placement and scan stitching, the floorplan and scan check and its self-test, and `signoff --early` on the stitched database |
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching and detailed placement in `build/flow/` |
-| `make gds` | clock tree, global and detailed routing, the repair round and ECO rounds, and the GDS with seal ring and fill |
-| `make views` | hand-off views: GDS, LEF, netlist, SDC, and Liberty and SPEF for each corner |
-| `make signoff` | every stage to GDS, then `signoff run` on the chip and the project's own checks |
+| `make gds` | clock trees, global and detailed routing, the repair round and ECO rounds, and the GDS with seal ring and fill |
+| `make views` | hand-off views in `build/flow/views/` (below) |
+| `make reports` | timing of both modes at three corners and power at the typical corner, full load and idle, in `build/reports/` |
+| `make signoff` | every stage to GDS and the views, then `signoff run` on the chip and the project's own checks |
 | `make checks` | the project's own checks: reset, read latency, die rule, idle power, signal layers, fill rules |
-| `make scan-shift`, `make clock-report` | shift simulation through every chain, insertion delay and skew at every sink |
+| `make scan-shift`, `make clock-report` | shift simulation through every chain; insertion and skew of every clock branch and the worst paths between branches |
+| `make bonding` | bonding diagram `doc/bonding.png` and the wire table in `doc/pads.rst`, failing on a crossing wire |
 | `make ring-drc` | the pad ring alone through the kit's DRC deck |
-| `make pad-list` | regenerates `doc/pads.rst` |
+| `make pad-list` | regenerates the pad list in `doc/pads.rst` (then `make bonding` adds the wires) |
 
-`build/` holds every generated file and is not part of the repository. Each stage restarts when the content of its
-inputs changes.
+| View | File in `build/flow/views/` | Corner and mode |
+|---|---|---|
+| GDS with seal ring and fill | `lena_adm.gds` | none |
+| abstract | `lena_adm.lef` | none |
+| netlist without fill and antenna cells | `lena_adm.v` | none |
+| netlist with every cell and supply pins | `lena_adm_pg.v` | none |
+| constraints | `lena_adm_func.sdc`, `lena_adm_shift.sdc` | `func`, `shift`, clock trees built |
+| timing models | `lena_adm_slow.lib`, `lena_adm_typ.lib`, `lena_adm_fast.lib` | each corner in a session of its own, `func` |
+| parasitics | `lena_adm_slow.spef`, `lena_adm_typ.spef`, `lena_adm_fast.spef` | each corner |
+
+`build/` holds every generated file and is not part of the repository. A stage is redone when the content of its
+inputs differs from the record that it left when it last ran (`build/flow/NAME.built`), so a checkout laid anew
+rebuilds nothing that has not changed.
