@@ -135,7 +135,7 @@ the request crosses into the core clock domain and the answer must be back by th
 effect a few ``clk`` cycles after its 24th rising edge. While ``COMMIT`` bit 8 shows a pending commit, writes to
 staging and to ``COMMIT`` are ignored and set ``EVENT`` bit 15, so the host waits for the bit to clear before it
 writes the next page. A read returns 0x0000 if the core did not answer in time, for example while ``clk`` is stopped.
-The interface specification (section SPI) gives the frames and the rules in full.
+The interface specification (section SPI frame) gives the frames and the rules in full.
 
 ``clk`` must not stop for more than 135 ns while any transmit port is out of reset. A longer stop can leave the running
 transmitters one column late until they are reset, and no status bit shows it. The host therefore puts all three
