@@ -38,7 +38,7 @@ reads a little below the sign-off. Runs are listed in `runs/README.rst`.
 | Page change | reaches all 36 slots in the same frame | passes, a page commit during a switch and every slot checked per frame | bench `test=commit_switch` |
 | Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | bench `test=workload` |
 | Idle standard-cell power | 15% of full load | 9.52% (typical corner, extracted, clock tree included) | `make idle-power` |
-| Modes, scan and clock gating | `func` and 25 MHz `shift`, full scan, clock gating | both modes timed at three corners; 7,597 flops on 24 chains, all shifting on the routed netlist; 8 root clock gates and 3 transmit `ref_clk` gates | sign-off `slack`, `make scan-shift` |
+| Modes, scan and clock gating | `func` and 25 MHz `shift`, full scan, clock gating | both modes timed at three corners; 7,597 flops on 24 chains, all shifting on the routed netlist; 14 clock gates: 8 at the core tree's root, 3 on the transmit `ref_clk` sides and 3 on the forwarded clocks | sign-off `slack`, `make scan-shift` |
 | Die | the smallest square for the pad ring and 48% core, fixed at freeze | 2,594.0 um, core-limited, die area 6,728,836 um2 (goal met) | `make die-rule`, sign-off `goals` |
 | Layers | Metal1 to Metal5 for signals, TopMetal1 and TopMetal2 for power | no signal shape above Metal5 | `make signal-layers` (sign-off `top_layer` item open, see below) |
 | Static IR drop | 3% per rail | 0.50% on VDD, 0.48% on VSS | sign-off `ir` |
