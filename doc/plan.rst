@@ -390,6 +390,11 @@ derate on the 1.7 ns of clock path below the last trunk buffer that its two ends
 share most of theirs. The root gates' enables are captured at the gates, about 1.5 ns before the registers that launch
 them at the slow corner, which leaves 0.86 ns of setup at ``u_cg_rx_east``.
 
+The tree is left as built. The spread costs at most 0.1 ns of hold and 0.05 ns of setup on the paths where margin is
+short, and every path passes the sign-off. The banks' lead is to be held by the clock tree stage itself, with a stop
+when a bank's port B falls behind the read branch by less than a set amount, so that a change of the tree builder
+cannot take it away unseen.
+
 Floorplan
 ---------
 
