@@ -42,13 +42,12 @@ Board connections
 Interface timing
 ----------------
 
-Every budget below is given at the pins, against the clock at its own pin, and holds from the slow corner (1.08 V,
-125 C) to the fast corner (1.32 V, -40 C). Timing constraints (sections Receive capture,
-Transmit forwarded clock and Host interface) derive them. The chip's margin is the worst slack over the three corners in
-``func`` that ``make reports`` gives on the routed chip of run 10, with 5% derate, the board loads and 0.25 ns setup
-and 0.05 ns hold uncertainty. Those reports use the hand-off parasitics, whose wire capacitance is 12% up at the slow
-corner and 12% down at the fast one, so they lie a little below the sign-off's figures (worst core setup +0.255 ns
-against +0.366 ns).
+Every budget below is given at the pins, against the clock at its own pin, and holds from the slow corner (1.08 V, 125
+C) to the fast corner (1.32 V, -40 C). Timing constraints (sections Receive capture, Transmit forwarded clock and Host
+interface) derive them. The chip's margin is the worst slack over the three corners in ``func`` that ``make reports``
+gives on the routed chip of run 10, with 5% derate, the board loads and 0.25 ns setup and 0.05 ns hold uncertainty.
+Those reports read the kit's standard-cell Liberty of revision 0.1.4, and the sign-off an earlier revision, 0.1.3, so
+they lie a little below the sign-off's figures (worst core setup +0.255 ns against +0.366 ns).
 
 .. list-table::
    :header-rows: 1

@@ -3,10 +3,12 @@ Hand-off reports and views of run 10
 
 ``make views``, ``make reports`` and ``make clock-report`` (with each corner's own extraction) were run at commit
 6665d99 on run 10's final database, with the parasitics that ``make views`` extracts for each corner. The reports are
-the flow's own timing and power, not a sign-off. They read the standard-cell Liberty of the kit's ``libs.ref`` and the
-hand-off parasitics, whose wire capacitance is 12% up at the slow corner and 12% down at the fast one, so their slacks
-lie up to 0.11 ns below the sign-off's (worst core setup +0.255 ns against +0.366 ns, worst hold +0.037 ns against
-+0.054 ns). The full reports stay in ``build/reports``. ``make reports`` took 6.5 minutes with ``-j2``.
+the flow's own timing and power, not a sign-off. Their slacks lie up to 0.11 ns below the sign-off's (worst core setup
++0.255 ns against +0.366 ns, worst hold +0.037 ns against +0.054 ns). The cause is the standard-cell Liberty: the flow
+reads the kit's ``libs.ref`` copy, revision 0.1.4, and the sign-off the flow platform's copy, revision 0.1.3. With
+the platform's copy and either parasitics file (the hand-off SPEF or the sign-off's own extraction), the same timing
+session gives +0.366 ns and +0.054 ns exactly, and with the kit's copy +0.255 ns and +0.037 ns for both. This was
+measured with ``report_worst_slack`` in scratch sessions on run 10's database, outside the make targets. The full reports stay in ``build/reports``. ``make reports`` took 6.5 minutes with ``-j2``.
 
 Timing
 ------

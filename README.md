@@ -19,8 +19,8 @@ counts the 71 ports over the bond pads as nets above Metal5. That item is a limi
 Each row is a target of the specification. Figures are from run 10 (`runs/010_clean_signoff.rst`), a `make signoff`
 from a new checkout: its flow stages were built from commit `e9a2f86`, and its sign-off and own checks ran at commit
 `6665d99`, which changes no stage input. The RTL is that of commit `6ddb42c`. "Sign-off" names a group of the `signoff`
-command; "reports" names `make reports` on the same database, the flow's own timing with the hand-off parasitics, which
-reads a little below the sign-off. Runs are listed in `runs/README.rst`.
+command; "reports" names `make reports` on the same database, the flow's own timing, which reads the kit's newer
+standard-cell Liberty and so lies a little below the sign-off. Runs are listed in `runs/README.rst`.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
@@ -115,8 +115,9 @@ Open:
   tree script does not ask for it. The sign-off's setup check would catch its loss. Holding it on purpose in the clock
   tree stage is the next change to that stage.
 - The flow times with the standard-cell Liberty of the kit's `libs.ref` (revision 0.1.4), and the sign-off reads the
-  flow platform's copy (revision 0.1.3). `make reports` uses the flow's Liberty and the hand-off parasitics, and its
-  slacks lie up to 0.11 ns below the sign-off's. Which of the two causes the gap has not been measured.
+  flow platform's copy (revision 0.1.3). On run 10's database the newer revision gives setup +0.255 ns and hold
+  +0.037 ns, the older one +0.366 ns and +0.054 ns, with the same parasitics in both (run 11). The chip meets timing
+  with either, but the sign-off judges it with the older figures.
 - The antenna loop and the rerouting of changed nets are repeated between `flow/route_repair.tcl` and the ECO scripts.
 
 ## Use
