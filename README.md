@@ -19,7 +19,7 @@ counts the 71 ports over the bond pads as nets above Metal5. That item is a limi
 Each row is a target of the specification. Figures are from run 10 (`runs/010_clean_signoff.rst`), a `make signoff`
 from a new checkout: its flow stages were built from commit `e9a2f86`, and its sign-off and own checks ran at commit
 `6665d99`, which changes no stage input. The RTL is that of commit `6ddb42c`. "Sign-off" names a group of the `signoff`
-command; "reports" names `make reports` on the same database, the flow's own timing, which reads the kit's newer
+command, and "reports" names `make reports` on the same database, the flow's own timing, which reads the kit's newer
 standard-cell Liberty and so lies a little below the sign-off. Runs are listed in `runs/README.rst`.
 
 | Target | Limit | Result | From |
@@ -69,7 +69,7 @@ the locked limits: a die area of at most 6,728,836 um2.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. Its sources, flow, constraints, bench and scripts are those of
-commit `6665d99`; the commits after it change only this README, `doc/`, `runs/` and the wording of the pending row.
+commit `6665d99`, and the commits after it change only this README, `doc/`, `runs/` and the wording of the pending row.
 Run 10 is its `make signoff` from a new checkout: the stages were built from commit `e9a2f86`, whose stage inputs
 equal those of `6665d99` (each stage's record holds the same hash), and the sign-off command and the own checks ran at
 `6665d99`.
