@@ -15,8 +15,8 @@ database (``flow/eco_patch.mk``).
      - Change
    * - ``rtl.patch``
      - ``rtl/adm_frame.sv``
-     - each column request gets a number (its count modulo 16), and the strobes count the same numbers in a register
-       that holds the number due at the next strobe
+     - each column request gets a number (its count modulo 4), and the strobes count the same numbers, so that the
+       number due at each strobe is known
    * -
      - ``rtl/adm_read.sv``
      - the number travels with the position through the five read stages to the transmit FIFO
@@ -28,9 +28,7 @@ database (``flow/eco_patch.mk``).
      - ``rtl/adm_tx_port.sv``
      - a tag beside each FIFO entry holds the number and the position; a port sends a column only at the strobe of
        its number and position and drops stale ones, a column-time without its column is sent as 0x00, and a missed
-       column is reported to the core side by a request and acknowledge pair; the head's tag is compared with the
-       number due a cycle ahead and the results registered, so that the send decision starts from the port's own
-       flops (an assertion beside them checks each cycle that they equal the direct comparison)
+       column is reported to the core side by a request and acknowledge pair
    * -
      - ``rtl/adm_regs.sv``
      - registers ``TX_EVENT`` (0x1E, write 1 to clear) and ``TX_IRQ_MASK`` (0x1F), and ``irq_n`` from both event

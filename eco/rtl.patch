@@ -125,7 +125,7 @@ index 2a5e75a..6a478c5 100644
      );
  
 diff --git a/rtl/adm_frame.sv b/rtl/adm_frame.sv
-index 0d503f1..1a2471f 100644
+index 0d503f1..affc755 100644
 --- a/rtl/adm_frame.sv
 +++ b/rtl/adm_frame.sv
 @@ -6,9 +6,11 @@ module adm_frame (
@@ -168,24 +168,23 @@ index 0d503f1..1a2471f 100644
      assign request_position = request_position_q;
      assign request_enable = request_enable_q;
  
-@@ -162,6 +168,21 @@ module adm_frame (
+@@ -162,6 +168,20 @@ module adm_frame (
  
      assign tx_column_start = strobe_q[STROBE_DELAY-1];
  
 +    // Each request is numbered, and its column carries the number to the transmit FIFO. Strobes are the requests
-+    // delayed, so they count the same numbers, and the column due is the one numbered one past the last strobe.
-+    // The register holds that number itself (1 after reset), so that no adder lies between it and the ports
-+    logic [3:0] column_sequence_q;
++    // delayed, so they count the same numbers, and the column due is the one numbered one past the last strobe
++    logic [3:0] strobe_sequence_q;
 +
 +    always_ff @(posedge ref_clk or negedge ref_rst_n) begin
 +        if (!ref_rst_n) begin
-+            column_sequence_q <= 4'd1;
++            strobe_sequence_q <= '0;
 +        end else if (tx_column_start) begin
-+            column_sequence_q <= column_sequence_q + 4'd1;
++            strobe_sequence_q <= strobe_sequence_q + 4'd1;
 +        end
 +    end
 +
-+    assign tx_column_sequence = column_sequence_q;
++    assign tx_column_sequence = strobe_sequence_q + 4'd1;
 +
      // transmit counter, one cycle ahead of the pins
      logic [9:0] tx_position_q;
@@ -363,7 +362,7 @@ index 3ba0111..f7bf1ce 100644
          endcase
      end
 diff --git a/rtl/adm_tx_port.sv b/rtl/adm_tx_port.sv
-index fcbbc12..13bb7df 100644
+index fcbbc12..c9f7f5a 100644
 --- a/rtl/adm_tx_port.sv
 +++ b/rtl/adm_tx_port.sv
 @@ -5,15 +5,18 @@ module adm_tx_port (
@@ -398,7 +397,7 @@ index fcbbc12..13bb7df 100644
  
      assign column_write = column_valid && column_enable;
      assign first_byte = (column_position == K1_POSITION) ? k_bytes[15:8] :
-@@ -58,15 +64,70 @@ module adm_tx_port (
+@@ -58,15 +64,53 @@ module adm_tx_port (
          .wr_en(column_write),
          .wr_data(write_entry),
          .wr_full(write_full),
@@ -437,40 +436,23 @@ index fcbbc12..13bb7df 100644
 +    // The head's tag is taken into a register of this side, from the entry that is the head after this cycle's pop
 +    // or drop. A tag is written with its entry, two synchronizer stages before the entry shows in the FIFO, so the
 +    // register holds it whenever the FIFO is not empty, and the decisions below start from flops of this side.
-+    // The comparisons with the number due are made a cycle ahead, against the number due after this cycle's
-+    // strobe (the frame's sequence register counts at each strobe), and registered beside the tag, so that a pop
-+    // starts from flops of this side only. This side's clock stops only while its reset holds it, and the frame's
-+    // reset is never released after a port's, so the registers below always hold the comparisons of the tag with
-+    // tx_column_sequence (asserted at the end of the module).
-+    logic [4:0] head_tag_next;
-+    logic [3:0] sequence_next;
-+    logic       head_match_q;
-+    logic       head_ahead_q;
-+
-+    assign head_tag_next = tag_q[read_index + 2'(pop || drop)];
-+    assign sequence_next = tx_column_sequence + 4'(tx_column_start);
-+
 +    always_ff @(posedge ref_gated_clk or negedge ref_rst_n) begin
 +        if (!ref_rst_n) begin
 +            head_tag_q <= '0;
-+            head_match_q <= 1'b0;
-+            head_ahead_q <= 1'b0;
 +        end else begin
-+            head_tag_q <= head_tag_next;
-+            head_match_q <= head_tag_next[3:0] == sequence_next;
-+            head_ahead_q <= head_tag_next[3:0] == sequence_next + 4'd1;
++            head_tag_q <= tag_q[read_index + 2'(pop || drop)];
 +        end
 +    end
 +
 +    assign head_lag = tx_column_sequence - head_tag_q[3:0];
-+    assign head_due = !read_empty && head_match_q;
-+    assign head_early = !read_empty && head_ahead_q;
++    assign head_due = !read_empty && head_lag == 4'd0;
++    assign head_early = !read_empty && head_lag == 4'd15;
 +    assign head_stale = !read_empty && !head_due && !head_early;
 +
      // port enable
      logic port_enable_q;
  
-@@ -99,10 +160,22 @@ module adm_tx_port (
+@@ -99,10 +143,22 @@ module adm_tx_port (
      logic [7:0]  line_byte;
      logic [7:0]  b2_q [12];
  
@@ -497,7 +479,7 @@ index fcbbc12..13bb7df 100644
      assign line_byte = (tx_position == B2_POSITION) ? b2_q[tx_byte] : data_byte;
  
      always_ff @(posedge ref_gated_clk or negedge ref_rst_n) begin
-@@ -115,6 +188,80 @@ module adm_tx_port (
+@@ -115,6 +171,80 @@ module adm_tx_port (
          end
      end
  
@@ -578,7 +560,7 @@ index fcbbc12..13bb7df 100644
      // B2 per STS-1 over the transmitted bytes outside section overhead
      logic       section_overhead;
      logic [7:0] parity_q [12];
-@@ -154,9 +301,12 @@ module adm_tx_port (
+@@ -154,9 +284,9 @@ module adm_tx_port (
      assign line_data = line_data_q;
      assign line_fp = line_fp_q;
  
@@ -587,9 +569,6 @@ index fcbbc12..13bb7df 100644
      assert property (@(posedge ref_clk) pop |-> read_entry[96] == tx_frame_start);
 -    assert property (@(posedge ref_clk) running_q && tx_column_start |-> !read_empty);
 +    assert property (@(posedge ref_clk) pop && !aligned_q |-> tx_frame_start);
-+    // the registered comparisons equal the head's lag behind the number due: 0 (due) and 15 (early)
-+    assert property (@(posedge ref_clk) !read_empty |-> head_match_q == (head_lag == 4'd0));
-+    assert property (@(posedge ref_clk) !read_empty |-> head_ahead_q == (head_lag == 4'd15));
      assert property (@(posedge clk) column_write |-> !write_full);
  
  endmodule

@@ -24,8 +24,8 @@ scheme = "qualified"
 from = ["*u_frame/request_sequence_q"]
 reason = "request number, held with the column position from before its toggle until the next one"
 
-# ECO targets: no release 1.0 cell moved; no cell removed but the 779 that the netlist stage lists; cells added at
-# most the netlist stage's 1,645, the 1,344 spare cells and ties, and 36.2% of the patch (596) for its clock leaves,
+# ECO targets: no release 1.0 cell moved; no cell removed but the 339 that the netlist stage lists; cells added at
+# most the netlist stage's 1,041, the 1,344 spare cells and ties, and 36% of the patch (377) for its clock leaves,
 # repair buffers and antenna diodes, the share that release 1.0's implementation added to its synthesis netlist
 # (55,318 placed cells against 40,614 synthesized, run 10)
 [[goal]]
@@ -34,8 +34,8 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 779
+max = 339
 
 [[goal]]
 figure = "cells_added"
-max = 3585
+max = 2762
