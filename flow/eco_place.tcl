@@ -493,6 +493,63 @@ set added_set [dict create]
 foreach inst $added {
     dict set added_set $inst 1
 }
+
+# Long patch nets. The patch joins logic far apart within a unit (a transmit port's FIFO and its line registers lie
+# several hundred um apart), and its routes detour through the routed release 1.0 wiring: in run 14 a 2-pin patch
+# net 400 um long between its pins was routed at about twice that and carried 0.29 pF on a single-drive gate, and
+# the setup misses of runs 12 and 13 ran through such nets. Every signal net with a new cell on it is therefore
+# buffered to at most eco_patch_max_wire_length, with every other net and every release 1.0 cell held; the buffers
+# are new cells, legalized into free sites like the rest of the patch.
+set patch_nets 0
+set held_objects {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    set on_patch 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $added_set [$iterm getInst]]} {
+            set on_patch 1
+            break
+        }
+    }
+    if {$on_patch} {
+        incr patch_nets
+    } else {
+        $net setDoNotTouch 1
+        lappend held_objects $net
+    }
+}
+# a release 1.0 cell on such a net keeps its master (a buffer in front of a held cell's pin is refused, RSZ-3006)
+set base_masters [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $added_set $inst]} {
+        dict set base_masters $inst [$inst getMaster]
+    }
+}
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design_everywhere -max_wire_length $eco_patch_max_wire_length -slew_margin $eco_patch_slew_margin \
+    -cap_margin $eco_patch_cap_margin
+foreach object $held_objects {
+    $object setDoNotTouch 0
+}
+set kept_masters 0
+dict for {inst master} $base_masters {
+    if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr kept_masters
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $added_set $inst] && ![dict exists $base [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+        dict set added_set $inst 1
+        lappend added $inst
+    }
+}
+detailed_placement
+check_placement -verbose
+note "long patch nets: [expr {[llength [$block getInsts]] - $cells_before}] buffers on $patch_nets nets with a new cell, at most $eco_patch_max_wire_length um a wire, $kept_masters release 1.0 cells given their masters back"
 estimate_parasitics -placement
 note "patch placed, before its repair"
 slack_table $report

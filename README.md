@@ -109,7 +109,7 @@ after the last release 1.0 stage, each with a record of its inputs in `build/eco
 |---|---|---|
 | synthesis | `flow/synth.tcl` | the patched copy, with the release's own synthesis script |
 | netlist | `flow/eco_netlist.tcl`, `scripts/eco_netlist.py` | the changed registers' cones copied into the routed database, equal signals proved and reused, freed gates rewired in place, logic without a load removed |
-| place | `flow/eco_place.tcl`, `flow/eco_spares.tcl` | spare cells beside every unit, new cells into free sites beside their logic with every release 1.0 cell locked, new flops on leaf nets of their own clock branch and on the nearest chain of their domain with the scan enable leaf of the flop that they precede, repair of the patch, changed nets routed globally (a new net within one routing cell, for which the incremental global route saves no guide, is guided over its pins) |
+| place | `flow/eco_place.tcl`, `flow/eco_spares.tcl` | spare cells beside every unit, new cells into free sites beside their logic with every release 1.0 cell locked, buffers on every net with a new cell at most 100 um apart (the patch's routes detour through the routed wiring), new flops on leaf nets of their own clock branch and on the nearest chain of their domain with the scan enable leaf of the flop that they precede, repair of the patch, changed nets routed globally (a new net within one routing cell, for which the incremental global route saves no guide, is guided over its pins) |
 | route | `flow/eco_reroute.tcl` | detailed route of the changed nets and antenna rounds (`flow/eco_common.tcl`), a second pass for any net left without wires (a net still open stops the stage), extraction |
 | timing | `flow/eco_timing.tcl` | the last misses mended on the routed database with its extracted parasitics, one mode and corner a session as the sign-off loads them (setup in `func` at the slow corner, then hold in `shift` at the fast one), release 1.0 cells held |
 | final | `flow/eco_final.tcl` | those nets routed in detail, with antenna rounds and the same open-net pass, into `build/eco/release/` |
