@@ -1,5 +1,6 @@
 # Standard-cell outputs whose nets the SPEF lacks, which happens when cells were added or renamed
-# after extraction. Ports, pads and unused bank outputs have no extracted net and are expected.
+# after extraction. Ports, pads and unused bank outputs have no extracted net and are expected, and so
+# has an output on no net at all (the spare cells of release 1.1, whose outputs are left open).
 proc spef_missing_drivers {} {
     utl::redirectStringBegin
     report_parasitic_annotation -report_unannotated
@@ -14,6 +15,9 @@ proc spef_missing_drivers {} {
             if {[get_ports -quiet $name] eq ""} {
                 lappend missing $name
             }
+            continue
+        }
+        if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
             continue
         }
         set master [get_property [get_cells -of_objects $pin] ref_name]
