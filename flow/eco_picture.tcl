@@ -16,12 +16,13 @@ puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set type [[$inst getMaster] getType]
+    # fill is inserted anew by the final stage, so its list of new cells holds every filler too
     if {[string match spare_* $name]} {
         set kind spare
-    } elseif {[dict exists $added $name]} {
-        set kind patch
     } elseif {$type eq "CORE_SPACER"} {
         set kind fill
+    } elseif {[dict exists $added $name]} {
+        set kind patch
     } elseif {[string match CORE* $type]} {
         set kind base
     } else {
