@@ -157,7 +157,7 @@ Test
 In test mode (``test_mode`` high) every reset is driven straight from ``rst_n``, the 24 receive data pins are scan
 inputs and the 24 transmit data pins scan outputs, and every root clock gate is opened by ``scan_en``. The tester holds
 ``rst_n`` high while it shifts, and shifts at 25 MHz on every clock. Each chain lies within one clock domain and
-starts and ends on pins of its own. The chains below are those of run 12, from the scan stage's report of release 1.0
+starts and ends on pins of its own. The chains below are those of run 12 (run 14 gives the same), from the scan stage's report of release 1.0
 (``build/flow/reports/scan_chains.txt``, the same as run 10) and the ECO place stage's of release 1.1
 (``build/eco/reports/scan_chains.txt``), which joins each of the 151 new flops to the nearest chain of its clock domain.
 

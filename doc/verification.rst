@@ -351,7 +351,7 @@ operation, for the reasons below.
 The two redundant terms are left as written in the RTL, and the sign-off's equivalence proof of a mutant runs out of
 time on them.
 
-On release 1.1 (its patched copy and bench), the coverage check reaches 99.77% of lines (860 of 862) and 99.14% of
+On release 1.1 (its patched copy and bench; runs 12 and 14 of the sign-off give the same figures), the coverage check reaches 99.77% of lines (860 of 862) and 99.14% of
 branches (461 of 465), every new line and branch included: the four not reached are release 1.0's. The mutant check
 catches 27 of 30 over all modules and 18 of 20 in control logic. In release 1.1 the mutant check leaves three further
 survivors in the transmit path. They are weaknesses of the

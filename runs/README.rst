@@ -6,7 +6,9 @@ derate and 0.25 ns uncertainty, with ideal clocks before the clock tree. Hold is
 
 ``signoff.csv`` is written by ``signoff run signoff/lena_adm.toml --record`` and holds the main figures of run 8,
 against which the sign-off's record check compares later runs. Run 10 rebuilt every stage from a new checkout and gave
-the same figures, so the file was not renewed.
+the same figures, so the file was not renewed. Run 14's ``make signoff SIGNOFF_ARGS=--record`` wrote release 1.0's
+figures again, equal to those held, and added release 1.1's rows (``lena_adm-1v1``), which
+``signoff/lena_adm_1v1.toml`` compares against from then on.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +139,13 @@ the same figures, so the file was not renewed.
      - 1.0: 0; 1.1: not run; no open net
      - 1.1: 1,003,900 (sign-off)
      - Release 1.1 ECO fixes (1.0 SIGNOFF OPEN, 1.1 partial: slack fails)
+   * - 14
+     - release 1.0 again on a new machine; re-timed patch tried and withdrawn; long patch nets buffered in the ECO place
+       stage; ``make signoff`` for both releases
+     - 1.0 +0.366, 1.1 +0.194 (sign-off, func, slow)
+     - 0
+     - 1.0 +0.054, 1.1 +0.059 (fast)
+     - 0
+     - 0 on both
+     - 1.0: 964,880; 1.1: 1,023,340 (sign-off)
+     - Release 1.1 closed (both SIGNOFF OPEN, only the ``tool:`` row)

@@ -18,3 +18,22 @@ lena_adm,setup_slack_ns,0.365652
 lena_adm,synth_cells,40614
 lena_adm,timed_endpoints,31401
 lena_adm,wire_length_um,4.35316e+06
+lena_adm-1v1,bench_carried_mbps,622.08
+lena_adm-1v1,bench_idle_end_ns,221134
+lena_adm-1v1,bench_idle_start_ns,113110
+lena_adm-1v1,bench_load_end_ns,648292
+lena_adm-1v1,bench_load_start_ns,148295
+lena_adm-1v1,bench_slips,0
+lena_adm-1v1,cell_area_um2,1.02334e+06
+lena_adm-1v1,core_area_um2,3.47334e+06
+lena_adm-1v1,die_area_um2,6.72884e+06
+lena_adm-1v1,excepted_endpoints,14737
+lena_adm-1v1,exceptions,19
+lena_adm-1v1,hold_slack_ns,0.059403
+lena_adm-1v1,max_delays_ns,47.518
+lena_adm-1v1,period_ns,7.518
+lena_adm-1v1,power_mw,129.573
+lena_adm-1v1,setup_slack_ns,0.194222
+lena_adm-1v1,synth_cells,41324
+lena_adm-1v1,timed_endpoints,32005
+lena_adm-1v1,wire_length_um,4.65603e+06

@@ -15,14 +15,15 @@ on the routed release 1.0 database, with spare cells added across the core for l
 
 | Release | Commit | Built by | Sign-off | Verdict | Run |
 |---|---|---|---|---|---|
-| 1.0 | `4f5a8bf` (tag `v1.0`), sources as of `6665d99` | `make gds` in `build/flow/` | `signoff/lena_adm.toml` | SIGNOFF OPEN on the `tool:` row alone | run 10, and again run 12 |
-| 1.1 | not released; ECO stages of commit `008dfbd` (timing settings as at `0f73fb7`) | `make eco-gds` in `build/eco/`, on release 1.0's `build/flow/final.odb` | `signoff/lena_adm_1v1.toml` | run 12: SIGNOFF FAIL (9 opens, setup, shift hold, slew); run 13, partial runs: slack fails (setup -0.337 ns after a second round), opens, slew and hold mended | runs 12 and 13 |
+| 1.0 | `4f5a8bf` (tag `v1.0`), sources as of `6665d99` | `make gds` in `build/flow/` | `signoff/lena_adm.toml` | SIGNOFF OPEN on the `tool:` row alone | run 10, and again runs 12, 13 and 14 |
+| 1.1 | ECO stages and sign-off files of commit `47a1338`; own checks at `3318647` | `make eco-gds` in `build/eco/`, on release 1.0's `build/flow/final.odb` | `signoff/lena_adm_1v1.toml` | SIGNOFF OPEN on the `tool:` row alone | run 14 (runs 12 and 13 before it) |
 
-Neither release is **signed off**. Release 1.0 gives SIGNOFF OPEN on one item of the routing check, which counts the
-71 ports over the bond pads as nets above Metal5, a limitation of the check listed as a `tool:` row in
-`signoff/pending`, for which `make signal-layers` stands in. Release 1.1 is **not closed**: its ECO layout misses
-setup by 0.337 ns at the slow corner (run 13, a partial sign-off run), as section Release 1.1 says, and it is not
-released.
+Neither release is **signed off**. Each gives SIGNOFF OPEN on one item of the routing check, which counts the 71
+ports over the bond pads as nets above Metal5, a limitation of the check listed as a `tool:` row in
+`signoff/pending`, for which `make signal-layers` stands in. Apart from that row, every sign-off group and every own
+check passes on both releases in run 14 (`runs/014_release_1v1_closure.rst`), a `make signoff` from a new checkout
+with an empty `build/` (stopped once and continued at a later commit, as the record says). Release 1.1's figures in
+this README come from that run.
 
 ## Targets and results
 
@@ -115,51 +116,40 @@ after the last release 1.0 stage, each with a record of its inputs in `build/eco
 | final | `flow/eco_final.tcl` | those nets routed in detail, with antenna rounds and the same open-net pass, into `build/eco/release/` |
 | GDS | `flow/gds.tcl` | stream, seal ring and fill as for release 1.0, in `build/eco/release/` |
 
-Run 12 (`runs/012_release_1v1.rst`) built release 1.0 again from an empty `build/` in a new clone (database equal to
-run 10's to the byte, sign-off and own checks with run 10's figures), then the ECO stages at commit `b5c838d`, and
-ran `signoff run signoff/lena_adm_1v1.toml --record` and `make eco-checks` on the result. These steps ran as separate
-commands, not as one `make signoff`.
+Run 14 (`runs/014_release_1v1_closure.rst`) is release 1.1's sign-off: in a new clone with an empty `build/`,
+`make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` built release 1.0, the ECO stages of commit `47a1338` on
+it, and ran both sign-offs and every own check (the run was stopped once during release 1.0's route and continued at
+a later commit; the record gives each step). Release 1.0's figures came out as run 10's, and its database equal to the
+byte to the working checkout's.
 
-| Figure | Release 1.0 (run 12) | Release 1.1 (run 12) |
+| Figure | Release 1.0 (run 14) | Release 1.1 (run 14) |
 |---|---|---|
-| Verdict | SIGNOFF OPEN (tool row) | SIGNOFF FAIL: routing, lvs, parasitics, slack, electrical |
-| Setup, slow corner | +0.366 ns | -0.453 ns (`func`, `strobe_sequence_q[0]` to `u_tx_drop/parity_q[8]`, 12 endpoints) |
-| Hold | +0.054 ns | -0.089 ns (`shift`, fast, new chain link to `column_q[80]/SCD`, 7 endpoints) |
-| Opens | 0 | 9 patch nets without wires (for example `patch_net_615`) |
-| Slew | none over | 86 pins, worst the new flops' `SCE` (3.87 ns against 2.51 ns) |
-| DRC | 0 markers | 0 markers |
-| Equivalence, RTL, frozen, goals | pass | pass: 2,588 cells added, 339 removed (listed), 10 resized, 0 moved, 4,693 nets rerouted |
+| Verdict | SIGNOFF OPEN (tool row), 28 passed | SIGNOFF OPEN (tool row), 29 passed |
+| Setup, slow corner | +0.366 ns (`func`) | +0.194 ns (`func`); `shift` +0.272 ns |
+| Hold, fast corner | +0.054 ns | +0.059 ns |
+| Power, typical, `test=workload` | 117.42 mW | 129.57 mW |
+| Static IR drop | 0.50% VDD, 0.48% VSS | 0.54% VDD, 0.52% VSS |
+| DRC, LVS | 0 markers (3,282 s), pass | 0 markers (3,289 s), pass |
+| Equivalence, RTL, frozen, goals | pass | pass: 4,858 cells added (goal at most 5,189), 339 removed (listed), 8 resized, 0 moved, 7,702 nets rerouted |
 | Bench, gatesim, coverage, mutants | pass | pass: 12 runs; lines 99.77%, branches 99.14%; mutants 27 of 30, 18 of 20 |
-| Crossings, clocks, IR, power | pass | pass: IR 0.53%, 129.4 mW, clock slew 106.4 ps |
-| Cells | 54,800 standard cells, 962,064 um2 | 57,049, 1,000,589 um2 (1,344 spares and ties) |
-| Own checks | all pass | reset-x, read-latency, die-rule and scan-shift (24 chains, 151 new flops) pass; idle-power and clock-report fail on the views' SPEF, which lacks the unrouted nets; signal-layers and fill-rules did not run after them |
+| Clocks, crossings | pass, clock slew 106.2 ps | pass, clock slew 110.4 ps |
+| Cells | 54,800 standard cells | 59,319 standard cells (flow count, fill and diodes left out): 1,041 patch cells, 1,344 spares and ties, 2,427 long-net buffers, 16 leaf clock buffers, repair and hold buffers; `synth_cells` 41,324 |
+| Own checks | all pass (idle 9.52%, insertion 2.785 ns slow, 1.278 ns fast) | all pass: reset-x, read-latency (5 cycles, nine banks), die-rule, idle-power (9.44%), signal-layers, fill-rules, scan-shift (24 chains, 151 new flops), clock-report (2.787 ns slow, 1.278 ns fast) |
 
-Run 13 (`runs/013_release_1v1_eco_fixes.rst`) found the cause of each run 12 failure and changed the stages: the nine
-open nets had no global route guide (new nets within one routing cell, which the incremental global route leaves
-without one) and now get guides over their pins, with a route stage that stops on any net left open; each new flop
-takes the scan enable leaf of the flop that it precedes; the timing stage runs one mode and corner a session, and its
-slack table no longer shows a recovery check's slack for a clock with no failing path (the cause of the +5.06 ns
-reading). On that layout a partial sign-off run (`--only` slack, electrical, parasitics, routing, frozen, goals,
-placement, clocks, corners, equiv) gave:
+What closed it: the patch's cells are placed at the centre of the pins they join, so its chains of new gates are
+strung out over several hundred um inside a transmit port, and their routes detour through the routed release 1.0
+wiring (one 400 um two-pin net carried 0.29 pF). Runs 12 and 13 tried sizing on the routed database and missed by
+0.45 and 0.34 ns. Run 14 first tried a re-timed patch (comparisons registered a cycle ahead), which passed the bench
+but read -2.38 ns on the layout and was withdrawn, and then buffered every net with a new cell to at most 100 um in the
+place stage. The timing round then found no failing path at the slow corner (+0.104 ns before its 8 sizings), and
+the sign-off read +0.194 ns. The 2,427 buffers raise the cells added above the first goal (2,762), so that goal now
+counts them (`signoff/lena_adm_1v1.toml`). Runs 12 and 13 (`runs/012_release_1v1.rst`,
+`runs/013_release_1v1_eco_fixes.rst`) record the open nets, scan enable slew and shift hold mended before.
 
-| Figure | Release 1.0 (run 13) | Release 1.1 (run 13, partial) |
-|---|---|---|
-| Verdict | SIGNOFF OPEN (tool row), 28 passed | not a sign-off: slack fails, routing open on the tool row alone, goals not measurable without the bench |
-| Setup, slow corner | +0.366 ns | -0.368 ns (`func`, `strobe_sequence_q[0]` to `u_tx_drop/parity_q[21]`, 24 endpoints); `shift` -0.122 ns |
-| Hold | +0.054 ns | +0.063 ns |
-| Opens, slew, parasitics | none, pass | none, pass |
-| Equivalence, frozen | pass | pass |
-| DRC, LVS | 0 markers (4,494 s), pass | not run on this layout |
-| Cells | 54,800 standard cells | 57,060 standard cells, 1,000,759.5 um2 (flow count, fill and diodes left out) |
+![Release 1.1 patch area](runs/lena_adm_eco_patch.png)
 
-The setup round reached +0.186 ns on the flow's nominal extraction. A second round with a setup margin of 0.6 ns
-(commit `008dfbd`) reached +0.349 ns there, and the sign-off (`--only slack,parasitics,routing,electrical`) read
--0.337 ns (9 endpoints) in `func` and -0.079 ns in `shift` at the slow corner: sizing alone does not close paths
-through the long wires that the patch taps, and the resizer's buffer moves stop on routed release 1.0 nets (RSZ-0074).
-Still to do: buffers placed on those wires by script, or the patch cone re-timed, before release 1.1 can be named: a
-setup round that meets the sign-off, then the full `signoff run` of release 1.1 (DRC, LVS, bench and the rest),
-`make eco-checks` and `make eco-picture` on it, one `make signoff` from a new checkout for both releases, and the
-release 1.1 rows of `runs/signoff.csv`. `runs/signoff.csv` keeps release 1.0's rows only.
+The picture shows a 120 um square of release 1.1 in the drop transmit port (`make eco-picture`): patch cells red,
+spare cells blue, release 1.0 cells grey, fill light grey.
 
 ## Closed and open
 
@@ -170,19 +160,28 @@ Closed:
   list, bonding diagram and wire table (`doc/pads.rst`), verification (`doc/verification.rst`), integration notes
   (`doc/integration.rst`) and the design review table with the review of release 1.1 (`doc/design_review.rst`).
 - Release 1.0: RTL frozen, reference model and self-checking testbench of twelve runs, flow from synthesis to GDS
-  rebuilt in one go by `make` from a new checkout (run 10, and run 12 with the same database to the byte; run 13 on a new machine, same sign-off figures), every
+  rebuilt in one go by `make` from a new checkout (run 10, and run 12 with the same database to the byte; runs 13
+  and 14 on new machines, same sign-off figures), every
   sign-off group passing but the `tool:` row, every own check passing, hand-off views, reports and bonding diagram.
-- Release 1.1 function: specification, RTL patch, reference model and bench (`test=clock_stop_long` fails on release
-  1.0 and passes on 1.1), six review passes, ECO stages to GDS with spare cells; its layout is not closed (below).
-- CI (`bash .ci/run`, which calls `make ci`) passed at commit `a650cc8` in a new clone with an empty HOME: "ci: 4
-  passed, 0 failed".
+- Release 1.1: specification, RTL patch, reference model and bench (`test=clock_stop_long` fails on release 1.0 and
+  passes on 1.1), six review passes, ECO stages to GDS with spare cells and the patch's long nets buffered, every
+  sign-off group passing but the `tool:` row and every own check passing (run 14, `make signoff` for both releases
+  from a new checkout), release 1.1 rows in `runs/signoff.csv`, picture of the patch area. The core clock stop
+  weakness of release 1.0 is removed in release 1.1; release 1.0 keeps its host rule (transmit ports in reset before a
+  stop over 135 ns).
+- CI (`bash .ci/run`, which calls `make ci`) passed at commit `3318647` in a new clone with an empty HOME: "ci: 4
+  passed, 0 failed". The commits after it change only `README.md`, `doc/` and `runs/`.
 
 Open:
 
-- Release 1.1's layout misses setup by 0.337 ns at the slow corner (run 13, partial sign-off run; section Release
-  1.1), and its full sign-off has not run since the stages changed. The core clock stop weakness of release 1.0 is
-  therefore still the weakness of the only signed-off candidate, release 1.0, whose host rule (transmit ports in
-  reset before a stop over 135 ns) stands.
+- Run 14's `make signoff` was stopped once, during release 1.0's detailed route, when the patch it was building had
+  failed in the working checkout, and was continued in the same clone at a later commit (the release 1.0 stages from
+  their records). A single uninterrupted `make signoff` of the final commit has not run; its stage inputs are those
+  of run 14.
+- The ECO place and timing stages print placement-estimate and global-route-estimate slack tables (from
+  `slack_table`, and the timing round's "after" table over global-route estimates) that read far above the
+  extracted figures; only the timing round's "before" table on extracted parasitics and the sign-off are figures to
+  judge by.
 - The slack table of the release 1.0 stage reports (`slack_table` in `flow/corners.tcl`) shows, for a clock with no
   failing path, the slack of the first path group found, which can be a recovery check's, in place of the worst
   (found in run 13). The sign-off's figures are not affected. The file is an input of the release 1.0 stages, so it
