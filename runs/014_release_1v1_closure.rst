@@ -1,5 +1,5 @@
 Release 1.1: long patch nets buffered, setup closed, make signoff for both releases (tool row open)
-=================================================================================================
+===================================================================================================
 
 Run 13 left release 1.1 with setup misses through the long wires that the patch taps (-0.337 ns at the sign-off's
 slow corner). Run 14 tries a re-timed patch, finds the cause of the misses in the placement of the patch, buffers the
