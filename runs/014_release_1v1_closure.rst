@@ -142,3 +142,21 @@ Those two changes (commits ``dfddde7`` and ``3318647``) were pulled into the sig
 before its own checks, which so ran at ``3318647``; neither changes a stage input or a sign-off file. The pull also made ``make`` copy the patched sources into ``build/eco/src``
 again (a script in the copied tree had changed) while the release 1.1 sign-off ran its mutants; the copy was equal in
 content and the mutant group passed.
+
+Run 15: one make signoff of the final commit
+--------------------------------------------
+
+In a new clone of commit ``9ba2d1b`` with an empty ``build/``, one uninterrupted ``make signoff THREADS=4
+ROUTE_THREADS=8 SIGNOFF_ARGS=--record`` rebuilt release 1.0, the ECO on it, and ran both sign-offs and the own checks
+in 143 min 53 s, exit 0:
+
+.. code-block:: text
+
+   release 1.0  SIGNOFF OPEN lena_adm (not signed off): 28 passed; open: routing
+                setup +0.36565 ns, hold +0.05356 ns, 117.42 mW; DRC pass (2,971 s), LVS pass (1,246 s)
+   release 1.1  SIGNOFF OPEN lena_adm-1v1 (not signed off): 29 passed; open: routing
+                setup +0.19422 ns, hold +0.059403 ns, 129.57 mW; DRC pass (3,111 s), LVS pass (1,288 s)
+   own checks   all pass on both releases (idle-power 9.52% and 9.44%, scan shift all 24 chains on each)
+
+Release 1.1's ``build/eco/release/final.odb`` equals run 14's to the byte, and ``--record`` left ``runs/signoff.csv``
+as committed (every figure equal).

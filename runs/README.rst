@@ -149,3 +149,12 @@ figures again, equal to those held, and added release 1.1's rows (``lena_adm-1v1
      - 0 on both
      - 1.0: 964,880; 1.1: 1,023,340 (sign-off)
      - Release 1.1 closed (both SIGNOFF OPEN, only the ``tool:`` row)
+   * - 15
+     - one uninterrupted ``make signoff`` of commit ``9ba2d1b`` from a new checkout, both releases
+     - 1.0 +0.366, 1.1 +0.194 (sign-off, func, slow)
+     - 0
+     - 1.0 +0.054, 1.1 +0.059 (fast)
+     - 0
+     - 0 on both
+     - as run 14 (release 1.1 database equal to the byte)
+     - Run 14's record, section Run 15 (both SIGNOFF OPEN, only the ``tool:`` row)

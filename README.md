@@ -16,14 +16,15 @@ on the routed release 1.0 database, with spare cells added across the core for l
 | Release | Commit | Built by | Sign-off | Verdict | Run |
 |---|---|---|---|---|---|
 | 1.0 | `4f5a8bf` (tag `v1.0`), sources as of `6665d99` | `make gds` in `build/flow/` | `signoff/lena_adm.toml` | SIGNOFF OPEN on the `tool:` row alone | run 10, and again runs 12, 13 and 14 |
-| 1.1 | ECO stages and sign-off files of commit `47a1338`; own checks at `3318647` | `make eco-gds` in `build/eco/`, on release 1.0's `build/flow/final.odb` | `signoff/lena_adm_1v1.toml` | SIGNOFF OPEN on the `tool:` row alone | run 14 (runs 12 and 13 before it) |
+| 1.1 | ECO stages and sign-off files of commit `47a1338`; own checks at `3318647` | `make eco-gds` in `build/eco/`, on release 1.0's `build/flow/final.odb` | `signoff/lena_adm_1v1.toml` | SIGNOFF OPEN on the `tool:` row alone | run 14, and again run 15 (runs 12 and 13 before it) |
 
 Neither release is **signed off**. Each gives SIGNOFF OPEN on one item of the routing check, which counts the 71
 ports over the bond pads as nets above Metal5, a limitation of the check listed as a `tool:` row in
 `signoff/pending`, for which `make signal-layers` stands in. Apart from that row, every sign-off group and every own
 check passes on both releases in run 14 (`runs/014_release_1v1_closure.rst`), a `make signoff` from a new checkout
-with an empty `build/` (stopped once and continued at a later commit, as the record says). Release 1.1's figures in
-this README come from that run.
+with an empty `build/` (stopped once and continued at a later commit, as the record says), and again in run 15, one
+uninterrupted `make signoff` of commit `9ba2d1b` from a new checkout (143 min 53 s, same figures, release 1.1's
+database equal to the byte). Release 1.1's figures in this README come from run 14.
 
 ## Targets and results
 
@@ -166,7 +167,7 @@ Closed:
 - Release 1.1: specification, RTL patch, reference model and bench (`test=clock_stop_long` fails on release 1.0 and
   passes on 1.1), six review passes, ECO stages to GDS with spare cells and the patch's long nets buffered, every
   sign-off group passing but the `tool:` row and every own check passing (run 14, `make signoff` for both releases
-  from a new checkout), release 1.1 rows in `runs/signoff.csv`, picture of the patch area. The core clock stop
+  from a new checkout, and run 15, one uninterrupted `make signoff` of commit `9ba2d1b`), release 1.1 rows in `runs/signoff.csv`, picture of the patch area. The core clock stop
   weakness of release 1.0 is removed in release 1.1; release 1.0 keeps its host rule (transmit ports in reset before a
   stop over 135 ns).
 - CI (`bash .ci/run`, which calls `make ci`) passed at commit `3318647` in a new clone with an empty HOME: "ci: 4
@@ -174,10 +175,6 @@ Closed:
 
 Open:
 
-- Run 14's `make signoff` was stopped once, during release 1.0's detailed route, when the patch it was building had
-  failed in the working checkout, and was continued in the same clone at a later commit (the release 1.0 stages from
-  their records). A single uninterrupted `make signoff` of the final commit has not run; its stage inputs are those
-  of run 14.
 - The ECO place and timing stages print placement-estimate and global-route-estimate slack tables (from
   `slack_table`, and the timing round's "after" table over global-route estimates) that read far above the
   extracted figures; only the timing round's "before" table on extracted parasitics and the sign-off are figures to
