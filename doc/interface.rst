@@ -5,8 +5,9 @@ Lena-ADM switches the 36 STS-1 paths of three STS-12 streams (east line, west li
 outputs (east line, west line, drop bus) through a switch memory, and runs the BLSR K1/K2 protocol of a two-fiber ring
 node. This chapter gives everything that can be seen at the pins and in the registers, with the exact rules needed to
 predict every transmitted byte from the received bytes and the host's accesses. The reference model implements it.
-It describes release 1.1. Release 1.0 differs only where section Core clock stops says so, and lacks the registers
-``TX_EVENT`` and ``TX_IRQ_MASK``.
+It describes release 1.2. Release 1.1 lacks the register ``REVISION``, and release 1.0 differs from release 1.1 only
+where section Core clock stops says so and lacks the registers ``TX_EVENT`` and ``TX_IRQ_MASK``. Section Release
+identification gives the reads that tell the three apart.
 
 Terms and numbering
 -------------------
@@ -637,9 +638,34 @@ Registers are 16 bits. Unused bits and unmapped addresses read 0, and writes to 
      - RW
      - 0x0000
      - staging squelch entry of output slot ``t``: [3:0] source node, [7:4] destination node, 8 valid
+   * - 0x70 to 0x7F
+     - ``REVISION``
+     - RO
+     - 0x0002
+     - [3:0] metal revision of the release (2 in release 1.2), the same at every address of the range; [15:4] read 0
 
 Every live map page resets to code 63 in all slots, so all outputs carry AIS-P until the host commits a page. The live
 ring map and squelch table reset to zero.
+
+Release identification
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0xAD12 in every release. The releases differ in what a host driver must do around a core clock stop
+(section Core clock stops), and the driver tells them apart by these accesses, made after reset and before it enables
+``irq_n`` at the host:
+
+1. Read ``REVISION`` (0x70). A value other than 0x0000 gives the metal revision: 0x0002 is release 1.2.
+2. If it reads 0x0000, read ``TX_IRQ_MASK`` (0x1F). A value other than 0x0000 is release 1.1.
+3. If that also reads 0x0000, write 0x0004 to ``TX_IRQ_MASK``, read it, and write back 0x0000. Release 1.1 reads
+   0x0004; release 1.0 has no register there and reads 0x0000.
+
+Step 3 enables the drop port's ``TX_EVENT`` bit onto ``irq_n`` for the time between its two writes, which is why it
+comes before the host enables the interrupt.
+
+``REVISION`` is answered by the SPI interface from the address that it holds, and not by the register file: the core
+still has to answer the read (section SPI frame), and gives 0x0000 at these addresses, whose bits [15:4] pass
+through. Its four bits come from tie cells of the layout, so a later release that changes only metal and vias can
+give it another value. The register takes no write.
 
 Resets
 ------
