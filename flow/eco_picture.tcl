@@ -4,7 +4,11 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 read_db $build_dir/final.odb
 set block [ord::get_db_block]
 set added [dict create]
-set channel [open $build_dir/reports/added_cells.txt]
+set patch_list $build_dir/reports/added_cells.txt
+if {[info exists ::env(PICTURE_PATCH)]} {
+    set patch_list $::env(PICTURE_PATCH)
+}
+set channel [open $patch_list]
 while {[gets $channel line] >= 0} {
     dict set added [lindex [split $line " "] 0] 1
 }
@@ -17,7 +21,9 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set type [[$inst getMaster] getType]
     # fill is inserted anew by the final stage, so its list of new cells holds every filler too
-    if {[string match spare_* $name]} {
+    if {[info exists ::env(PICTURE_PATCH)] && [dict exists $added $name]} {
+        set kind patch
+    } elseif {[string match spare_* $name]} {
         set kind spare
     } elseif {$type eq "CORE_SPACER"} {
         set kind fill
