@@ -328,3 +328,35 @@ the nearest cluster, so a change there needs the base layers.
 Note that the spare flops are ``dont_touch`` as well, and the tree builder stops on a ``dont_touch`` flop (ODB-0370).
 A flow that builds the clock tree again must clear the attribute on them first. A spare flop put into use needs a
 clock leaf with fewer than eight sinks, the kit's fanout limit, or a spare buffer of its own.
+
+Spares used by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds register ``REVISION`` in metal alone (``flow/metal_rewire.tcl``, settings in
+``flow/settings/metal.tcl``). Each of its four bits enters the SPI transmit register at the gate that loads the core's
+answer, and a spare in front of that gate selects the bit's tie level while the held address is 0x70 to 0x7F. The
+script finds the transmit register, the answer register and the address register by name, follows the load gate's
+input back to the answer (directly or through an inverter, which sets the tie level's sense), and chooses the spares
+for the four bits and the address decode together, nearest first, so that every spare lies within the 150 um reach of
+each cell that it is wired to. A bit takes a ``sg13g2_mux2_1`` where one is within reach, and otherwise a
+``sg13g2_nor2_1`` and a ``sg13g2_a21oi_1``. No register is needed, so no spare flop, clock leaf or scan chain changes.
+
+.. list-table:: Spares of release 1.2 (rewire stage)
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - For
+   * - ``spare_spi_0``
+     - ``mux2`` (3), ``a21oi`` (6), ``nor2`` (11, 12), ``nand2`` (9), ``inv`` (13)
+     - bit 0, bit 3, the address decode
+   * - ``spare_aps_1``
+     - ``mux2`` (3), ``a21oi`` (6), ``nor2`` (11)
+     - bits 1 and 2
+
+The SPI unit has one cluster, and its only mux2 and a21oi serve two bits, so the other two come from the APS unit's
+cluster 1, whose spares lie 110 to 150 um from the SPI logic. The longest link is 149.9 um. Afterwards the SPI
+unit's cluster holds 3 flops, 2 xor2, 1 nand2, 1 inv, 1 o21ai and 1 buf_2, and the APS unit's four clusters hold 12
+flops and 45 gates, one mux2, one a21oi and one nor2 fewer than before. Every other unit keeps all its spares. A later
+fix in the SPI logic beyond a gate or two needs the register file's clusters, the nearest of which lie 160 to 220 um
+away.

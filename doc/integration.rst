@@ -114,7 +114,8 @@ Start-up
 --------
 
 1. Hold ``rst_n`` low until ``clk`` and ``ref_clk`` run. Each domain leaves reset on its own clock.
-2. Read ``ID`` (0xAD12) to check the SPI link. The first frame after reset is accepted.
+2. Read ``ID`` (0xAD12) to check the SPI link. The first frame after reset is accepted. Then tell the release by
+   the accesses under Release identification below, since the host rules for a core clock stop differ.
 3. Load the node ID, ring size, ring map and squelch table into staging and commit them.
 4. Load each map page into staging and commit it. Wait for ``COMMIT`` bit 8 to clear between pages, because a write
    during a pending commit is ignored. With all transmit ports in reset a commit completes at once.
@@ -144,6 +145,37 @@ interface specification (section Core clock stops) gives the details. Release 1.
 ``clk`` must not stop for more than 135 ns while any transmit port is out of reset, or the running transmitters stay
 one column late until they are reset. The host of a release 1.0 chip therefore puts all three transmit ports in reset
 before it stops ``clk``.
+
+Release identification
+----------------------
+
+``ID`` reads 0xAD12 in every release. The register ``REVISION`` (0x70, repeated up to 0x7F) first appears in release
+1.2, and release 1.1 differs from release 1.0 by its ``TX_IRQ_MASK``. The driver runs these accesses once, after
+reset and before it enables ``irq_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - read 0x70 (``REVISION``)
+     - 0x0000
+     - 0x0000
+     - 0x0002
+   * - read 0x1F (``TX_IRQ_MASK``, 0x0000 after reset)
+     - 0x0000
+     - 0x0000
+     - 0x0000
+   * - write 0x0004 to 0x1F, read 0x1F, write 0x0000 to 0x1F
+     - reads 0x0000
+     - reads 0x0004
+     - reads 0x0004
+
+A nonzero ``REVISION`` ends the sequence. Bits [3:0] are the metal revision, taken from tie cells of the layout, so a
+later release that changes only metal and vias can give another value. The interface specification (section Release
+identification) states the rule.
 
 Receive frame alignment
 -----------------------

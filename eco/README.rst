@@ -42,3 +42,25 @@ database (``flow/eco_patch.mk``).
 
 ``eco/design.json`` is the design description of release 1.1 for the sign-off (``signoff/lena_adm_1v1.toml``). It
 names the patched copy and adds the new bench runs. Every other module, test and script is the same in both releases.
+
+Release 1.2 patches
+===================
+
+Release 1.2 is release 1.1 with register ``REVISION`` (section Release identification of the interface
+specification), made in metal alone from release 1.1's spare cells. Its patches in ``eco/1v2`` are applied to a copy
+of release 1.1's patched sources in ``build/metal/src`` (``flow/metal_patch.mk``), so that releases 1.0 and 1.1 are
+still built from their own sources. ``eco/1v2/design.json`` names that copy for the sign-off
+(``signoff/lena_adm_1v2.toml``), and ``eco/1v2/design_1v1.json`` names release 1.1's RTL with release 1.2's bench, so
+that the new bench runs also judge release 1.1
+(``signoff run signoff/lena_adm_1v1.toml -D description=eco/1v2/design_1v1.json --only bench,gatesim``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - File
+     - Change
+   * - ``1v2/rtl.patch``
+     - ``rtl/adm_spi.sv``
+     - bits [3:0] of the answer loaded into the transmit register take the metal revision (2) while the held address
+       is 0x70 to 0x7F

@@ -105,7 +105,7 @@ proc tie_net {spare pin level} {
     foreach inst [$::block getInsts] {
         if {[string match ${cluster}_tie_* [$inst getName]] && [[$inst getMaster] getName] eq $master} {
             set net [output_net $inst]
-            if {[llength [$net getITerms]] <= $::metal_tie_fanout} {
+            if {[llength [$net getITerms]] <= $::metal_fanout} {
                 return $net
             }
         }
@@ -160,8 +160,37 @@ proc link {spare others} {
 # Each bit of REVISION enters the SPI transmit register at the gate that loads the core's answer. That gate reads
 # the answer's bit either as it is or from an inverter, and the spare selects in its place the bit's tie level, in
 # the same sense, while the address selects REVISION: a mux2, or a nor2 and an a21oi.
-lassign [lmap bit $revision_address {register_cell "u_core/u_spi/request_address\[$bit\]"}] high middle low
-set address [lmap register [list $high $middle $low] {[$register findITerm Q] getNet}]
+
+# Each address bit is taken from its register, or, where the register's output already drives the kit's fanout
+# limit, from an inverter that the netlist has on it. The decode is then nor2 (nand2 (two true bits), the third
+# bit inverted), and the inverter of the third bit is a spare unless the netlist has it.
+set true_bits {}
+set inverted_bits {}
+foreach bit $revision_address {
+    set net [[[register_cell "u_core/u_spi/request_address\[$bit\]"] findITerm Q] getNet]
+    if {[llength [$net getITerms]] <= $metal_fanout} {
+        lappend true_bits $net
+        continue
+    }
+    set inverted ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_inv_1"} {
+            set output [output_net $inst]
+            if {[llength [$output getITerms]] <= $metal_fanout} {
+                set inverted $output
+            }
+        }
+    }
+    if {$inverted eq ""} {
+        error "address bit $bit drives $metal_fanout inputs and has no inverter with a free output"
+    }
+    lappend inverted_bits $inverted
+}
+if {[llength $inverted_bits] > 1} {
+    error "the decode covers one inverted address bit, and [llength $inverted_bits] are"
+}
+set address [concat $true_bits $inverted_bits]
 set bits {}
 for {set bit 0} {$bit < $revision_bits} {incr bit} {
     set level [expr {($metal_revision >> $bit) & 1}]
@@ -199,7 +228,11 @@ proc plan {bits taken} {
         }
         foreach decode [candidates sg13g2_nor2_1 [concat $sinks $::address] $taken] {
             set pair [lindex [candidates sg13g2_nand2_1 [list $decode {*}[lrange $::address 0 1]] $taken] 0]
-            set invert [lindex [candidates sg13g2_inv_1 [list $decode [lindex $::address 2]] $taken] 0]
+            if {[llength $::inverted_bits] > 0} {
+                set invert none
+            } else {
+                set invert [lindex [candidates sg13g2_inv_1 [list $decode [lindex $::address 2]] $taken] 0]
+            }
             if {$pair ne "" && $invert ne ""} {
                 return [list [list decode $decode $pair $invert]]
             }
@@ -271,22 +304,29 @@ foreach entry $bits option [lrange $choice 0 end-1] {
         [[$load_pin getMTerm] getName] [expr {$tie_level ? "high" : "low"}]]
 }
 
-# address decode: hit = a6 & a5 & a4, as nor2 (nand2 (a6, a5), inv (a4))
+# address decode: hit = a6 & a5 & a4
 lassign [lrange [lindex $choice end] 1 end] decode pair invert
 set upper [new_net revision_upper]
-set lower [new_net revision_lower]
 wire $pair A [lindex $address 0]
 wire $pair B [lindex $address 1]
 wire $pair Y $upper
-wire $invert A [lindex $address 2]
-wire $invert Y $lower
 wire $decode A $upper
-wire $decode B $lower
-wire $decode Y $hit
 link $pair [list {*}[lrange $address 0 1] $decode]
-link $invert [list [lindex $address 2] $decode]
-link $decode [concat $hit_sinks $address]
-puts $report "  decode: [$decode getName] (nor2), [$pair getName] (nand2), [$invert getName] (inv)"
+if {$invert eq "none"} {
+    wire $decode B [lindex $address 2]
+    link $decode [concat $hit_sinks $address]
+    set form "[$decode getName] (nor2), [$pair getName] (nand2), the netlist's inverter on one bit"
+} else {
+    set lower [new_net revision_lower]
+    wire $invert A [lindex $address 2]
+    wire $invert Y $lower
+    wire $decode B $lower
+    link $invert [list [lindex $address 2] $decode]
+    link $decode [concat $hit_sinks $address]
+    set form "[$decode getName] (nor2), [$pair getName] (nand2), [$invert getName] (inv)"
+}
+wire $decode Y $hit
+puts $report "  decode: $form"
 
 # reach and ties
 set farthest 0.0
@@ -294,6 +334,13 @@ foreach pair_link $links {
     set farthest [expr {max($farthest, [distance {*}$pair_link])}]
 }
 puts $report [format "  farthest link %.1f um (reach %.1f um)" $farthest $metal_reach]
+
+# every net that gained an input stays within the kit's fanout
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] > $metal_fanout + 1} {
+        error "net $name drives [expr {[llength [$net getITerms]] - 1}] inputs, over the fanout of $metal_fanout"
+    }
+}
 
 # nothing but wiring may differ
 set after [cell_snapshot $block]

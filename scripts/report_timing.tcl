@@ -220,8 +220,10 @@ puts $report ""
 # a register's name is matched without its bus index and the suffix that synthesis gives it
 set registers {}
 foreach cell [all_registers -cells] {
+    # spare flops have their clock pins tied and carry no clock
     set clock_pin [lindex [get_pins -quiet -of_objects $cell -filter "is_clock"] 0]
-    set clock [expr {$clock_pin eq "" ? "" : [get_name [lindex [get_property $clock_pin clocks] 0]]}]
+    set clocks [expr {$clock_pin eq "" ? "" : [get_property $clock_pin clocks]}]
+    set clock [expr {[llength $clocks] == 0 ? "" : [get_name [lindex $clocks 0]]}]
     if {$clock ne ""} {
         lappend registers [list $cell [regsub {\[\d+\]$} [regsub {\$_.*$} [get_full_name $cell] {}] {}] $clock]
     }

@@ -1,7 +1,11 @@
 include = ["signoff/lena_adm.limits.toml", "signoff/lena_adm.shared.toml", "signoff/lena_adm_1v1.frozen.toml"]
 name = "lena_adm-1v1"
-design = "eco/design.json"
+design = "$description"
 patience = 8
+
+# the release 1.2 bench runs on this release with -D description=eco/1v2/design_1v1.json
+[vars]
+description = "eco/design.json"
 
 [files]
 synth = "build/eco/synth.v"

@@ -9,5 +9,5 @@ set revision_address {6 5 4}
 # (um), the spare placement's own reach
 set metal_reach 150.0
 
-# tie cells of a cluster drive at most the kit's fanout
-set metal_tie_fanout 8
+# the kit's fanout limit, for every net that gains an input, ties included
+set metal_fanout 8
