@@ -348,15 +348,16 @@ each cell that it is wired to. A bit takes a ``sg13g2_mux2_1`` where one is with
      - Spares used
      - For
    * - ``spare_spi_0``
-     - ``mux2`` (3), ``a21oi`` (6), ``nor2`` (11, 12), ``nand2`` (9), ``inv`` (13)
+     - ``mux2`` (3), ``a21oi`` (6), ``nor2`` (11, 12), ``nand2`` (9)
      - bit 0, bit 3, the address decode
    * - ``spare_aps_1``
      - ``mux2`` (3), ``a21oi`` (6), ``nor2`` (11)
      - bits 1 and 2
 
 The SPI unit has one cluster, and its only mux2 and a21oi serve two bits, so the other two come from the APS unit's
-cluster 1, whose spares lie 110 to 150 um from the SPI logic. The longest link is 149.9 um. Afterwards the SPI
-unit's cluster holds 3 flops, 2 xor2, 1 nand2, 1 inv, 1 o21ai and 1 buf_2, and the APS unit's four clusters hold 12
+cluster 1, whose spares lie 110 to 150 um from the SPI logic. The longest link is 149.9 um. Address bit 5 already drives eight inputs, the kit's fanout limit, so the decode takes it
+from the inverter that the netlist has on it: nor2 (nand2 (bit 6, bit 4), not bit 5). Afterwards the SPI
+unit's cluster holds 3 flops, 2 xor2, 2 inv, 1 nand2, 1 o21ai and 1 buf_2, and the APS unit's four clusters hold 12
 flops and 45 gates, one mux2, one a21oi and one nor2 fewer than before. Every other unit keeps all its spares. A later
 fix in the SPI logic beyond a gate or two needs the register file's clusters, the nearest of which lie 160 to 220 um
 away.
