@@ -291,7 +291,9 @@ after the write reaches the register file (or one edge later, as it is synchroni
 809. A restart (a new ``fsync`` phase or an applied ``TX_OFFSET`` change) at edge ``S`` moves the pins from the old
 timing to the new at edge ``S + 24``. With ``TX_OFFSET`` of 2 or more the first new frame is complete. With 0 or 1 the
 new timing is entered at position ``2 - TX_OFFSET`` with no frame pulse. Bytes at edges ``S + 19`` to ``S + 23`` may be
-0x00. The read side follows the new timing from edge ``S``, so a receive port may see a jump or report SLIP.
+0x00. The read side follows the new timing after edge ``S``: a read that the old timing requests at edge ``S`` itself
+is still made, and from the next edge on the requests follow the new timing, so a receive port may see a jump or
+report SLIP.
 
 Each port outputs one column of its 12 slots per column-time in STS-1 order, and inserts:
 

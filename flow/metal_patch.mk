@@ -80,9 +80,28 @@ $(METAL_RELEASE)/final.gds: $(METAL_RELEASE)/gds.stamp $(METAL_RELEASE)/final.od
 	@FLOW_BUILD=$(METAL_RELEASE) $(STAGE) end gds $(gds_inputs)
 	@grep "^layer" $(METAL_RELEASE)/gds.log
 
-metal-views: $(foreach corner,slow typ fast,$(METAL_VIEWS)/$(TOP)_$(corner).spef)
+# hand-off views of release 1.2, as release 1.0's; every timing view in a session with one corner loaded
+metal-views: $(METAL_VIEWS)/$(TOP).gds $(METAL_VIEWS)/$(TOP).lef $(METAL_VIEWS)/$(TOP).v $(METAL_VIEWS)/$(TOP)_pg.v \
+	$(METAL_VIEWS)/$(TOP)_func.sdc $(METAL_VIEWS)/$(TOP)_shift.sdc \
+	$(foreach corner,slow typ fast,$(METAL_VIEWS)/$(TOP)_$(corner).lib $(METAL_VIEWS)/$(TOP)_$(corner).spef)
 
-$(METAL_VIEWS)/$(TOP)_%.spef: $(METAL_RELEASE)/final.odb flow/views.tcl flow/settings/views.tcl
+$(METAL_VIEWS)/$(TOP).gds: $(METAL_RELEASE)/final.gds
+	@mkdir -p $(METAL_VIEWS)
+	cp $< $@
+
+$(METAL_VIEWS)/$(TOP).lef $(METAL_VIEWS)/$(TOP).v $(METAL_VIEWS)/$(TOP)_pg.v $(METAL_VIEWS)/$(TOP)_func.sdc &: \
+		$(METAL_RELEASE)/final.odb flow/views.tcl flow/settings/views.tcl
+	@mkdir -p $(METAL_VIEWS)
+	FLOW_BUILD=$(METAL_RELEASE) VIEW=netlist $(OPENROAD) flow/views.tcl > $(METAL_RELEASE)/views_netlist.log 2>&1 \
+		|| { tail -20 $(METAL_RELEASE)/views_netlist.log; exit 1; }
+
+$(METAL_VIEWS)/$(TOP)_shift.sdc: $(METAL_RELEASE)/final.odb flow/views.tcl flow/settings/views.tcl
+	@mkdir -p $(METAL_VIEWS)
+	FLOW_BUILD=$(METAL_RELEASE) VIEW=shift $(OPENROAD) flow/views.tcl > $(METAL_RELEASE)/views_shift.log 2>&1 \
+		|| { tail -20 $(METAL_RELEASE)/views_shift.log; exit 1; }
+
+$(METAL_VIEWS)/$(TOP)_%.lib $(METAL_VIEWS)/$(TOP)_%.spef &: $(METAL_RELEASE)/final.odb flow/views.tcl \
+		flow/settings/views.tcl
 	@mkdir -p $(METAL_VIEWS)
 	FLOW_BUILD=$(METAL_RELEASE) VIEW=timing VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(METAL_RELEASE)/views_$*.log 2>&1 \
 		|| { tail -20 $(METAL_RELEASE)/views_$*.log; exit 1; }
