@@ -153,13 +153,13 @@ the case.
        frame late in 12 of 26 phases.
      - serious
      - Requests are numbered, and a column of position 0 that comes early is kept until its number is due.
-     - review simulation, 26 phases (the bench allows one ``fsync`` phase a run)
+     - review simulation, 26 phases; ``test=commit_switch`` of release 1.2's bench, 26 phases, on releases 1.1 and 1.2
    * - E2
      - A stop of 150 ns just before an ``fsync`` restart with old and new positions of equal parity: a column of
        another place in the frame went out as if in place, and ``TX_EVENT`` was not set.
      - serious
      - Requests are numbered, and the strobes count the same numbers, which do not follow the positions at a restart.
-     - review simulation, 372 runs
+     - review simulation, 372 runs; ``test=commit_switch`` of release 1.2's bench, one placement
    * - E3
      - After a gap the core can take the request toggle two or three times within its first edges, each time with the
        latest position, and skip the earlier ones. The specification's odd/even rule was wrong, a position could be
@@ -167,7 +167,7 @@ the case.
      - moderate
      - The specification states the synchronizer rule (sections Core clock stops and SPI frame). Copies of a column
        carry the same number, so the second is dropped.
-     - S12, S13, S14 (the SPI part is not covered by the bench)
+     - S12, S13, S14; the SPI part by S1, S3, S4, S11 and S17 of release 1.2's bench
    * - E4
      - A read under way when ``clk`` stops completes after the gap with its old column, which the first versions sent
        late or, once a number had come round, in a wrong place.
@@ -212,7 +212,7 @@ the case.
      - After a column cut short by a restart, a column-time without its column sent the cut column's last bytes.
      - minor
      - A column-time without its column sends 0x00 from its byte 0.
-     - review simulation, 372 runs with a 12-byte checker (the bench reaches no restart with a stop)
+     - review simulation, 372 runs with a 12-byte checker; ``test=commit_switch`` of release 1.2's bench
    * - E12
      - The specification allowed the latest position to be read twice; three reads were seen.
      - minor
@@ -241,3 +241,70 @@ the case.
      - minor
      - Stated as within two column-times.
      - review simulation, 120 runs (not in the bench)
+
+Release 1.2
+-----------
+
+The change of release 1.2 (register ``REVISION`` at 0x70 to 0x7F, made from release 1.1's spare cells in metal alone)
+was reviewed by a reviewer who had no part in it and had the interface specification, the plan, the change and the
+routed databases of both releases. Each case was worked through on the RTL with a bench of the SPI interface and a
+model of the core's handshake, on the routed netlist by an exhaustive comparison of the transmit register's input logic
+with the RTL (1,048,576 cases, no difference), and on the extracted views at the slow and fast corners. The review
+found the register's reset value and its read in the first frame after ``rst_n`` as specified, no spare register in
+use (so no clock leaf, reset or scan change), the 1,336 unused spares unchanged with their inputs tied, no antenna
+violation (the worst rewired net at 29% of its limit), and no cell, fill or base-layer shape changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``test=spi`` read 0x0002 at 0x7F on release 1.2 where its case, made by a model that took 0x7F as unmapped,
+       expects 0x0000, and no run read 0x70, so the bench checked neither the new register nor its absence in release
+       1.1.
+     - moderate
+     - The model marks each answered read of 0x70 to 0x7F, and the bench compares it with ``EXPECT_REVISION``. The
+       runs read ``REVISION`` at reset, after a write to it, during a clock stop and in the release identification.
+     - all twelve runs on both releases; with revision 2 expected on release 1.1, ``test=spi`` fails 5 reads and
+       ``test=clock_stop_long`` 1
+   * - M2
+     - The decode adds loads to ``request_address[4]`` and to the netlist's inverter on ``request_address[5]``. The
+       command's crossing into the core (bound 7.518 ns) falls from +0.242 ns to +0.158 ns at the slow corner, the
+       worst bounded crossing of the chip, and neither the rewire stage nor the route stage's slack table, which
+       leaves bounded crossings out, shows it.
+     - moderate
+     - Kept, since the crossing still meets its bound with the flow's Liberty and with the sign-off's. Release 1.2's
+       run record gives the bounded crossings before and after at each corner. A rewire stage that times each net
+       that gains an input is not written.
+     - ``make reports`` on releases 1.1 and 1.2, sign-off ``slack``
+   * - M3
+     - The reach to a spare's data net was taken to the net's nearest cell, which is the load gate that the spare
+       goes before. Bit 1's mux lies 154.6 um from the inverter that drives it once that gate is cut away, while the
+       report gave 149.9 um as the farthest link.
+     - minor
+     - The rewire report lists every link after the rewiring, with its distance to the driver, and marks the one
+       over the reach. The link is kept on its timing (+5.734 ns or more at the slow corner). With the reach taken to
+       the driver no choice of spares holds the change (floorplan document, section Spares used by release 1.2).
+     - rewire report, ``make reports``
+   * - M4
+     - A read of 0x0000 means both an older release and a read that the core did not answer. A release 1.2 chip read
+       with ``clk`` stopped came out of the identification as release 1.0, and a stop after step 3's write could leave
+       ``TX_IRQ_MASK`` at 0x0004 on a chip taken for release 1.0.
+     - minor
+     - The sequence begins with a read of ``ID`` that must return 0xAD12 and ends with reads of ``TX_IRQ_MASK`` as
+       0x0000 and of ``ID``, with ``clk`` running, and is repeated otherwise (section Release identification).
+     - review simulation; ``test=commit`` runs the identification with ``clk`` running
+   * - M5
+     - A later metal-only release could not change the value with the rewire stage, which stops on a database that
+       has the register, no document gave the pins to move, the bits differ in sense, and the value was written in
+       the RTL and in the flow settings with nothing to keep them equal.
+     - minor
+     - The floorplan document lists each bit's tie pin, its level for 0 and 1 and the tie nets of its cluster. The
+       rewire stage stops when the settings' value differs from the patched RTL's (seen to stop with 3 against 2). A
+       stage that moves only the tie pins is left to the release that needs it.
+     - floorplan document, rewire stage

@@ -361,3 +361,45 @@ unit's cluster holds 3 flops, 2 xor2, 2 inv, 1 nand2, 1 o21ai and 1 buf_2, and t
 flops and 45 gates, one mux2, one a21oi and one nor2 fewer than before. Every other unit keeps all its spares. A later
 fix in the SPI logic beyond a gate or two needs the register file's clusters, the nearest of which lie 160 to 220 um
 away.
+
+The spares are chosen with the reach taken to the nearest cell of each net that they join, which for a bit's data net
+is the gate that the spare goes before. Once that gate is cut away the net runs from its driver, and bit 1's mux then
+lies 154.6 um from the inverter that drives it, 4.6 um over the reach (rewire report). Its path, a crossing from
+``clk`` bounded at 7.518 ns, keeps +5.734 ns or more at the slow corner (``make reports`` on release 1.2), so the link
+was kept. With the reach taken to the driver, or to every cell that stays on the net, no choice of spares holds the
+four bits and the decode, since the decode would have to lie within reach of every bit and of the address register.
+
+.. list-table:: Tie pins of ``REVISION``
+   :header-rows: 1
+
+   * - Bit
+     - Tie pin
+     - Level for 0
+     - Level for 1
+     - Tie nets of the cluster
+   * - 0
+     - ``spare_spi_0_3/A1`` (mux2)
+     - high
+     - low
+     - ``spare_spi_0_high_0`` (5 inputs), ``spare_spi_0_low_4`` (2 inputs)
+   * - 1
+     - ``spare_aps_1_3/A1`` (mux2)
+     - high
+     - low
+     - ``spare_aps_1_high_0`` (3 inputs), ``spare_aps_1_low_1`` (6 inputs)
+   * - 2
+     - ``spare_aps_1_6/A2`` (a21oi)
+     - low
+     - high
+     - ``spare_aps_1_low_2`` (6 inputs), ``spare_aps_1_high_0`` (3 inputs)
+   * - 3
+     - ``spare_spi_0_6/A2`` (a21oi)
+     - high
+     - low
+     - ``spare_spi_0_high_0`` (5 inputs), ``spare_spi_0_low_4`` (2 inputs)
+
+The levels differ from bit to bit because the load gates read bits 0 to 2 through inverters and bit 3 as it is, and
+bits 2 and 3 use the a21oi form, whose tie pin has the other sense. Release 1.2 reads 2 with bit 1's pin low and the
+other three as listed for 0. A later metal-only release moves these pins between the listed nets, every one of which
+stays within the fanout of 8. The rewire stage builds the register on release 1.1's database and stops on one that
+already has it, so such a release needs a stage of its own that moves only the tie pins.

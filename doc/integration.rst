@@ -173,7 +173,9 @@ reset and before it enables ``irq_n``:
      - reads 0x0004
      - reads 0x0004
 
-A nonzero ``REVISION`` ends the sequence. Bits [3:0] are the metal revision, taken from tie cells of the layout, so a
+The driver reads ``ID`` (0xAD12) before and after these accesses, with ``clk`` running, because a read that the core
+does not answer also returns 0x0000, and it reads ``TX_IRQ_MASK`` as 0x0000 at the end. A nonzero ``REVISION`` ends
+the sequence. Bits [3:0] are the metal revision, taken from tie cells of the layout, so a
 later release that changes only metal and vias can give another value. The interface specification (section Release
 identification) states the rule.
 

@@ -653,15 +653,18 @@ Release identification
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``ID`` reads 0xAD12 in every release. The releases differ in what a host driver must do around a core clock stop
-(section Core clock stops), and the driver tells them apart by these accesses, made after reset and before it enables
-``irq_n`` at the host:
+(section Core clock stops), and the driver tells them apart by these accesses, made after reset with ``clk`` running
+and before it enables ``irq_n`` at the host:
 
-1. Read ``REVISION`` (0x70). A value other than 0x0000 gives the metal revision: 0x0002 is release 1.2.
-2. If it reads 0x0000, read ``TX_IRQ_MASK`` (0x1F). A value other than 0x0000 is release 1.1.
-3. If that also reads 0x0000, write 0x0004 to ``TX_IRQ_MASK``, read it, and write back 0x0000. Release 1.1 reads
+1. Read ``ID`` (0x00). It must return 0xAD12, which shows that the core answers reads.
+2. Read ``REVISION`` (0x70). A value other than 0x0000 gives the metal revision: 0x0002 is release 1.2.
+3. If it reads 0x0000, read ``TX_IRQ_MASK`` (0x1F). A value other than 0x0000 is release 1.1.
+4. If that also reads 0x0000, write 0x0004 to ``TX_IRQ_MASK``, read it, and write back 0x0000. Release 1.1 reads
    0x0004; release 1.0 has no register there and reads 0x0000.
+5. Read ``TX_IRQ_MASK`` and ``ID`` again. They must return 0x0000 and 0xAD12, or the sequence is repeated.
 
-Step 3 enables the drop port's ``TX_EVENT`` bit onto ``irq_n`` for the time between its two writes, which is why it
+A read that the core does not answer, with ``clk`` stopped for example, also returns 0x0000, which steps 1 and 5
+guard against. Step 4 enables the drop port's ``TX_EVENT`` bit onto ``irq_n`` for the time between its two writes, which is why it
 comes before the host enables the interrupt.
 
 ``REVISION`` is answered by the SPI interface from the address that it holds, and not by the register file: the core

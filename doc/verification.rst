@@ -8,10 +8,13 @@ writes them, and ``--check`` compares them with the files in the repository). Th
 every transmit byte, frame pulse and SPI answer, and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take
 about 40 s.
 
-This chapter describes the bench of release 1.1, which is the release 1.0 bench with ``eco/bench.patch`` applied and
-reads its cases from the patched copy (``CASES_DIR``). The bench of release 1.0 in ``tb/`` has ``test=pages`` as a run
-of its own in place of ``test=clock_stop_long``, reads no ``TX_EVENT``, and its model refuses a core clock stop over
-135 ns while a transmit port runs.
+This chapter describes the bench of release 1.2, which is the release 1.1 bench with ``eco/1v2/bench.patch`` applied
+and reads its cases from the patched copy (``CASES_DIR``). It also runs on release 1.1's RTL and netlists
+(``eco/1v2/design_1v1.json``), where the define ``EXPECT_REVISION`` is 0 in place of 2. The bench of release 1.1 is the
+release 1.0 bench with ``eco/bench.patch``; it has one ``fsync`` step a run, no restart with a clock stop, and neither
+``REVISION`` nor the SPI half of E3. The bench of release 1.0 in ``tb/`` has ``test=pages`` as a run of its own in
+place of ``test=clock_stop_long``, reads no ``TX_EVENT``, and its model refuses a core clock stop over 135 ns while a
+transmit port runs.
 
 Runs
 ----
@@ -31,23 +34,28 @@ Runs
    * - ``test=ais_loc``
      - AIS-L, loss of clock and recovery, and the interrupt mask
    * - ``test=port_reset``
-     - soft resets of each receive and transmit port, the release edge of each transmitter, and a chip reset
+     - soft resets of each receive and transmit port, the release edge of each transmitter, and a chip reset; then
+       a west port released 1.6 column-times before a frame start, and 24 short core clock stops in one frame
    * - ``test=spi``
-     - SPI frames, register access rules, lost requests, frames cut short, and test mode
+     - SPI frames, register access rules, lost requests, frames cut short, test mode, and ``REVISION`` at 0x70 and
+       0x7F against 0x6F and the addresses that share its low bits
    * - ``test=commit_switch``
-     - commit of a new page during a switch, and a frame-sync restart that empties a transmit FIFO
+     - commit of a new page during a switch, a frame-sync restart that empties a transmit FIFO, then with
+       ``TX_OFFSET`` 2 a restart in each of 26 frames with a port released in the frame before (E1), a stop of
+       150 ns before a restart (E2), and a column cut short by a restart (E11)
    * - ``test=both_sides``
      - ring switch on both sides
    * - ``test=slip_window``
      - receive phases at both edges of the slip window, LOF and AIS-P
    * - ``test=commit``
-     - commit rules while transmit ports are in reset, and pending commits
+     - the release identification as the first SPI frames after ``rst_n``, commit rules while transmit ports are in
+       reset, and pending commits
    * - ``test=idle``
      - stopped receive clocks, restart and recovery, SPI requests while the core clock is stopped, and a core clock
        stop that fills every receive FIFO
    * - ``test=clock_stop_long``
      - core clock stops of 135 ns to a whole frame with every transmit port running, the realignment of the
-       transmit ports, ``TX_EVENT`` and ``TX_IRQ_MASK``
+       transmit ports, ``TX_EVENT`` and ``TX_IRQ_MASK``, and SPI commands given during stops (E3)
 
 Every run other than ``test=clock_stop_long`` ends with a read of ``TX_EVENT``, which must return 0, so a transmit
 port that misses a column without a clock stop fails the run. The sign-off's design check allows twelve runs, so the
@@ -272,10 +280,11 @@ The review of the core clock stop change raised the findings below. Each is eith
    * - Finding
      - Checked by
    * - F1, idle port at an fsync restart with ``TX_OFFSET`` = 2
-     - Not reached. The model carries one fsync step per run and no clock stop with it, and a case needs a port
-       released within a few column-times of the restart and one fsync phase per run.
+     - ``test=commit_switch`` of release 1.2's bench: frames 4 to 29 each restart with a step of 1 to 26
+       ``ref_clk`` edges back, after a port (east, west and drop in turn) was released in the frame before
    * - F2, stop near an fsync restart
-     - Not reached, for the same reason.
+     - ``test=commit_switch``, frame 30: a stop of 150 ns just before a restart of 24 edges, old and new positions
+       of equal parity, ``TX_EVENT`` 0x0007 with ``irq_n``
    * - F3 and N5, a request taken two or three times
      - S12, S13 and S14
    * - F4 and N1, a read in the pipeline across a long stop
@@ -293,12 +302,12 @@ The review of the core clock stop change raised the findings below. Each is eith
    * - N3, write while full
      - S14, S9 and S10, under the FIFO's write assertion
    * - N4, restart and a stop
-     - Not reached, for the reason of F1. Without a restart a column-time without its column follows a whole
-       column, and every such column-time is checked for 0x00 in the windows above.
+     - ``test=commit_switch``, frame 31: a restart of 5 edges cuts a column short and a stop of 250 ns then loses
+       new positions 0 and 1, whose column-times must carry 0x00 in all 12 bytes
    * - N7, byte 0 of a column-time without its column
      - Every window above, which requires 0x00 in all 12 bytes of such a column-time. Without a restart the column
        register has shifted out the column before by the strobe, so the byte was 0x00 before the change as well and
-       only a restart (N4) could show the difference.
+       only a restart (N4) shows the difference, which frame 31 of ``test=commit_switch`` does
 
 Corrections of the specification
 --------------------------------
@@ -316,6 +325,13 @@ Corrections of the specification
        stop it carries out the last one, with its held command, address and data, and after an even number none.
      - A probe run with ``clk`` stopped as in ``test=idle``, in which a write of 0x0055 to ``SD_SET`` landed during
        the stop and reads 20 and 30 column-times later returned 0x0055. ``test=idle`` now checks both counts.
+   * - Transmit port
+     - The read side follows the new timing from the restart edge ``S``.
+     - A read that the old timing requests at edge ``S`` itself is still made, and the requests follow the new timing
+       from the next edge, so that column is read and no jump follows.
+     - ``test=commit_switch`` of release 1.2's bench, at 2 of its 26 restart phases (steps of 6 and 18 edges), on
+       releases 1.1 and 1.2 alike. The model took the literal reading and expected AIS-P for 108 positions of the
+       next frame. The specification now states the chip's behaviour, which sends the data, and the model follows it.
 
 The rule for a stop of more than 135 ns while transmit ports run rests on two probe runs of ``test=idle`` rather than
 on a run of the bench, because the transmit FIFO's assertions fail in such a stop. With its last stop lengthened to
@@ -374,3 +390,12 @@ bench, not of the design, and each needs a case that the model cannot yet give.
        timing's last strobe, with ``TX_OFFSET`` 2 and a port released in the frame before (review finding E1). The
        model allows one ``fsync`` step a run and refuses it in a run with long clock stops, so no run has it. At a
        ``TX_OFFSET`` restart the column comes one ``ref_clk`` cycle too late to be early.
+
+Release 1.2's bench catches all three. On release 1.2's copy, in the sign-off's coverage and mutant checks at commit
+``e3c9ed1``, coverage reaches 99.77% of lines and 99.14% of branches, and the mutant check catches 28 of 30 over all
+modules and 20 of 20 in control logic, leaving only release 1.0's two redundant terms. The ``adm_read`` enable is caught
+by a west port released 1.6 column-times before a frame start in ``test=port_reset``, which the mutant starts a frame
+early. The west FIFO's write-pointer bit is caught by 24 clock stops of 3 ``ref_clk`` cycles in one frame of the same
+run, which bring a write just after the strobe that empties the FIFO, so that the mutant's false full refuses it and
+four columns go out as 0x00. ``head_tag_q[4]`` is caught by the E1 restarts of ``test=commit_switch``, where the mutant
+starts ports a frame late in 11 of the 26 phases.

@@ -64,3 +64,27 @@ that the new bench runs also judge release 1.1
      - ``rtl/adm_spi.sv``
      - bits [3:0] of the answer loaded into the transmit register take the metal revision (2) while the held address
        is 0x70 to 0x7F
+   * - ``1v2/bench.patch``
+     - ``tb/lena_adm_tb.sv``, ``model/``, ``tests/cases/``
+     - reads of ``REVISION`` and the release identification against the define ``EXPECT_REVISION``; several
+       ``fsync`` steps a run, with clock stops and ports released just before (findings E1, E2 and E11); SPI commands
+       given during a clock stop (the SPI half of E3); a late transmit release and short clock stops that catch two
+       mutants; the transmit release window of the model one ``ref_clk`` edge earlier
+
+.. list-table:: What differs between the releases
+   :header-rows: 1
+
+   * - Releases
+     - Modules
+     - Tests
+   * - 1.0 and 1.1
+     - ``adm_frame``, ``adm_read``, ``adm_gray_fifo``, ``adm_tx_port``, ``adm_regs``, ``adm_core``
+     - ``test=pages`` folded into ``test=workload``; ``test=clock_stop_long`` added; ``TX_EVENT`` read at the end of
+       every other run
+   * - 1.1 and 1.2
+     - ``adm_spi``
+     - ``test=spi``, ``test=commit``, ``test=commit_switch``, ``test=clock_stop_long`` and ``test=port_reset`` extended;
+       the same twelve runs
+
+Release 1.2's layout is release 1.1's routed database with eight spare cells rewired in metal
+(``flow/metal_rewire.tcl``, ``flow/metal_route.tcl``), and every other module, test and script is the same in both.

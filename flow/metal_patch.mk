@@ -44,13 +44,14 @@ $(METAL_BUILD)/synth.v: $(METAL_BUILD)/synth.stamp
 
 # the spares rewired on release 1.1's routed database, and the nets that they join routed again globally
 metal_rewire_inputs := flow/metal_rewire.tcl flow/eco_common.tcl $(COMMON) flow/settings/floorplan.tcl \
-	flow/settings/route.tcl flow/settings/metal.tcl
-$(METAL_BUILD)/rewire.stamp: FORCE
+	flow/settings/route.tcl flow/settings/metal.tcl build/metal/src/rtl/adm_spi.sv
+$(METAL_BUILD)/rewire.stamp: FORCE $(METAL_SRC)/.applied
 	$(call metal_stamp,rewire)
 
 $(METAL_BUILD)/rewired.odb: $(METAL_BUILD)/rewire.stamp $(ECO_RELEASE)/final.odb
 	$(call metal_begin,rewire)
-	METAL_BASE=$(ECO_RELEASE) $(call METAL_OPENROAD,rewire,$(THREADS)) flow/metal_rewire.tcl \
+	METAL_BASE=$(ECO_RELEASE) METAL_RTL=$(METAL_SRC)/rtl/adm_spi.sv $(call METAL_OPENROAD,rewire,$(THREADS)) \
+		flow/metal_rewire.tcl \
 		> $(METAL_BUILD)/rewire.log 2>&1 || { tail -20 $(METAL_BUILD)/rewire.log; exit 1; }
 	$(call metal_end,rewire)
 	@cat $(METAL_BUILD)/reports/rewire.txt

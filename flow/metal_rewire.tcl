@@ -7,6 +7,14 @@ source $::env(FLOW_ROOT)/flow/eco_common.tcl
 # Release 1.2 is made from release 1.1's spare cells alone: the cells that the change needs are found by query, the
 # nearest free spares of each kind take their places, and their inputs are moved from the tie nets to the logic. No
 # cell is added, removed, moved or resized, and the fill stays, so only metal and vias change.
+# the value is the patched RTL's, written again here for the tie levels
+set channel [open $::env(METAL_RTL)]
+set found [regexp {METAL_REVISION\s*=\s*4'd(\d+)} [read $channel] -> rtl_revision]
+close $channel
+if {!$found || $rtl_revision != $metal_revision} {
+    error "metal revision $metal_revision in the settings, [expr {$found ? $rtl_revision : {none}}] in $::env(METAL_RTL)"
+}
+
 read_db $::env(METAL_BASE)/final.odb
 set block [ord::get_db_block]
 set report [open $build_dir/reports/rewire.txt w]
@@ -41,7 +49,9 @@ proc distance {first second} {
     if {[string match *dbNet* $second]} {
         set nearest Inf
         foreach iterm [$second getITerms] {
-            set nearest [expr {min($nearest, [distance $first [$iterm getInst]])}]
+            if {[$iterm getInst] ne $first} {
+                set nearest [expr {min($nearest, [distance $first [$iterm getInst]])}]
+            }
         }
         return $nearest
     }
@@ -333,7 +343,20 @@ set farthest 0.0
 foreach pair_link $links {
     set farthest [expr {max($farthest, [distance {*}$pair_link])}]
 }
-puts $report [format "  farthest link %.1f um (reach %.1f um)" $farthest $metal_reach]
+puts $report [format "  farthest link %.1f um (reach %.1f um), after the rewiring" $farthest $metal_reach]
+
+# The spares are chosen with the reach taken to the nearest cell of an existing net, which for a bit's data net is
+# the gate that the spare goes before. Once that gate is cut away the net runs from its driver and its other loads,
+# so the distances after the rewiring are listed.
+foreach pair_link $links {
+    lassign $pair_link spare other
+    if {[string match *dbNet* $other]} {
+        set from_driver [distance $spare [driver $other]]
+        set nearest [distance $spare $other]
+        puts $report [format "  %-16s %-36s nearest cell %6.1f um, driver %6.1f um%s" [$spare getName] \
+            [$other getName] $nearest $from_driver [expr {min($nearest, $from_driver) > $metal_reach ? ", over the reach" : ""}]]
+    }
+}
 
 # every net that gained an input stays within the kit's fanout
 dict for {name net} $touched {
