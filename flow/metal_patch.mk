@@ -128,4 +128,4 @@ metal-checks: $(METAL_RELEASE)/final.gds metal-views
 metal-picture: $(METAL_RELEASE)/final.odb
 	FLOW_BUILD=$(METAL_RELEASE) PICTURE_PATCH=$(METAL_BUILD)/reports/used_spares.txt $(OPENROAD) flow/eco_picture.tcl \
 		> $(METAL_RELEASE)/picture.log 2>&1 || { tail -20 $(METAL_RELEASE)/picture.log; exit 1; }
-	$(PYTHON_EXE) scripts/eco_picture.py $(METAL_RELEASE)/picture_cells.txt runs/lena_adm_metal_patch.png 120 480
+	$(PYTHON_EXE) scripts/eco_picture.py $(METAL_RELEASE)/picture_cells.txt runs/lena_adm_metal_patch.png 240 480
