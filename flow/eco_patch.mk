@@ -15,7 +15,7 @@ eco_end = @FLOW_BUILD=$(ECO_BUILD) $(STAGE) end $(1) $(eco_$(1)_inputs)
 ECO_OPENROAD = FLOW_BUILD=$(ECO_BUILD) FLOW_STAGE=$(1) openroad -no_init -threads $(2) -exit
 
 .PHONY: eco-src eco-synth eco-netlist eco-place eco-route eco-timing eco-final eco-gds eco-views eco-checks eco-picture \
-	eco-frozen
+	eco-frozen eco-reports
 
 eco-src: $(ECO_SRC)/.applied
 eco-synth: $(ECO_BUILD)/synth.v
@@ -165,3 +165,8 @@ eco-picture: $(ECO_RELEASE)/final.odb
 # the frozen table of the release 1.1 sign-off, from the cells that the netlist stage removed
 eco-frozen: $(ECO_BUILD)/netlist.odb
 	$(PYTHON_EXE) scripts/eco_frozen.py $(ECO_BUILD)/netlist.txt signoff/lena_adm_1v1.frozen.toml
+
+# timing and power reports of release 1.1, as make reports gives them for release 1.0
+eco-reports: eco-views
+	$(MAKE) reports REPORTS_DB=$(ECO_RELEASE)/final.odb REPORTS_SPEF_DIR=$(ECO_VIEWS) REPORTS_OUT=$(ECO_RELEASE)/handoff \
+		REPORTS_CONFIG=signoff/$(TOP)_1v1.toml

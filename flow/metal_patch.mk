@@ -13,7 +13,7 @@ metal_stamp = @mkdir -p $(METAL_BUILD)/reports; FLOW_BUILD=$(METAL_BUILD) $(STAG
 metal_begin = @FLOW_BUILD=$(METAL_BUILD) $(STAGE) begin $(1) $(metal_$(1)_inputs)
 metal_end = @FLOW_BUILD=$(METAL_BUILD) $(STAGE) end $(1) $(metal_$(1)_inputs)
 
-.PHONY: metal-src metal-synth metal-rewire metal-route metal-gds metal-views metal-checks metal-picture
+.PHONY: metal-src metal-synth metal-rewire metal-route metal-gds metal-views metal-checks metal-picture metal-reports
 
 metal-src: $(METAL_SRC)/.applied
 metal-synth: $(METAL_BUILD)/synth.v
@@ -129,3 +129,8 @@ metal-picture: $(METAL_RELEASE)/final.odb
 	FLOW_BUILD=$(METAL_RELEASE) PICTURE_PATCH=$(METAL_BUILD)/reports/used_spares.txt $(OPENROAD) flow/eco_picture.tcl \
 		> $(METAL_RELEASE)/picture.log 2>&1 || { tail -20 $(METAL_RELEASE)/picture.log; exit 1; }
 	$(PYTHON_EXE) scripts/eco_picture.py $(METAL_RELEASE)/picture_cells.txt runs/lena_adm_metal_patch.png 240 480
+
+# timing and power reports of release 1.2
+metal-reports: metal-views
+	$(MAKE) reports REPORTS_DB=$(METAL_RELEASE)/final.odb REPORTS_SPEF_DIR=$(METAL_VIEWS) \
+		REPORTS_OUT=$(METAL_RELEASE)/handoff REPORTS_CONFIG=signoff/$(TOP)_1v2.toml
