@@ -172,15 +172,18 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off from a clean checkout: every stage of release 1.0 to GDS, the release 1.1 ECO on its routed
-# database, the release 1.2 metal-only change on release 1.1's, the sign-off command on the three releases side by
-# side and the project's own checks on each final database; every part runs even when one fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# database, the release 1.2 metal-only change on release 1.1's, the sign-off command on each release and the
+# project's own checks on each final database; every part runs even when one fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+# Two sign-offs run side by side at most: with three, their DRC decks together outgrew the machine's 48 GiB and the
+# kernel stopped one of them (run 16).
 signoff: $(BUILD)/final.gds views $(ECO_RELEASE)/final.gds eco-views $(METAL_BUILD)/synth.v $(METAL_RELEASE)/final.gds \
 		metal-views
 	@mkdir -p build/signoff; status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > build/signoff/release_1v0.log 2>&1 & first=$$!; \
 	signoff run signoff/$(TOP)_1v1.toml $(SIGNOFF_ARGS) > build/signoff/release_1v1.log 2>&1 & second=$$!; \
-	signoff run signoff/$(TOP)_1v2.toml $(SIGNOFF_ARGS) > build/signoff/release_1v2.log 2>&1 & third=$$!; \
+	( while kill -0 $$first 2> /dev/null; do sleep 30; done; \
+	  signoff run signoff/$(TOP)_1v2.toml $(SIGNOFF_ARGS) > build/signoff/release_1v2.log 2>&1 ) & third=$$!; \
 	$(MAKE) checks POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \

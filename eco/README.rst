@@ -85,6 +85,10 @@ that the new bench runs also judge release 1.1
      - ``adm_spi``
      - ``test=spi``, ``test=commit``, ``test=commit_switch``, ``test=clock_stop_long`` and ``test=port_reset`` extended;
        the same twelve runs
+   * - 1.0 and 1.2
+     - both of the above: ``adm_frame``, ``adm_read``, ``adm_gray_fifo``, ``adm_tx_port``, ``adm_regs``, ``adm_core``
+       and ``adm_spi``
+     - both of the above
 
 Release 1.2's layout is release 1.1's routed database with eight spare cells rewired in metal
 (``flow/metal_rewire.tcl``, ``flow/metal_route.tcl``), and every other module, test and script is the same in both.

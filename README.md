@@ -9,22 +9,28 @@ an 87-pad ring on a 2,594 um square die, and ships in a 100-pin TQFP.
 
 ![Routed chip](runs/lena_adm_route.png)
 
-There are two releases. Release 1.0 (tag `v1.0`) is the chip as frozen. Release 1.1 makes the transmit ports realign
-by themselves after a core clock stop of any length, with a status bit for the host, and is built as a functional ECO
-on the routed release 1.0 database, with spare cells added across the core for later metal-only fixes.
+There are three releases. Release 1.0 (tag `v1.0`) is the chip as frozen. Release 1.1 makes the transmit ports
+realign by themselves after a core clock stop of any length, with a status bit for the host, and is built as a
+functional ECO on the routed release 1.0 database, with spare cells added across the core for later metal-only fixes.
+Release 1.2 adds the register `REVISION`, by which a host driver tells the three releases apart, as a metal-only ECO on
+the routed release 1.1 chip made from eight of those spare cells.
 
 | Release | Commit | Built by | Sign-off | Verdict | Run |
 |---|---|---|---|---|---|
 | 1.0 | `4f5a8bf` (tag `v1.0`), sources as of `6665d99` | `make gds` in `build/flow/` | `signoff/lena_adm.toml` | SIGNOFF OPEN on the `tool:` row alone | run 10, and again runs 12, 13 and 14 |
 | 1.1 | ECO stages and sign-off files of commit `47a1338`; own checks at `3318647` | `make eco-gds` in `build/eco/`, on release 1.0's `build/flow/final.odb` | `signoff/lena_adm_1v1.toml` | SIGNOFF OPEN on the `tool:` row alone | run 14, and again run 15 (runs 12 and 13 before it) |
+| 1.2 | stages and sign-off files of commit `e3c9ed1`, the same database from the stages of `8e745ab` on | `make metal-gds` in `build/metal/`, on release 1.1's `build/eco/release/final.odb` | `signoff/lena_adm_1v2.toml` | SIGNOFF OPEN on the `tool:` row alone | run 16 |
 
-Neither release is **signed off**. Each gives SIGNOFF OPEN on one item of the routing check, which counts the 71
-ports over the bond pads as nets above Metal5, a limitation of the check listed as a `tool:` row in
-`signoff/pending`, for which `make signal-layers` stands in. Apart from that row, every sign-off group and every own
-check passes on both releases in run 14 (`runs/014_release_1v1_closure.rst`), a `make signoff` from a new checkout
-with an empty `build/` (stopped once and continued at a later commit, as the record says), and again in run 15, one
-uninterrupted `make signoff` of commit `9ba2d1b` from a new checkout (143 min 53 s, same figures, release 1.1's
-database equal to the byte). Release 1.1's figures in this README come from run 14.
+No release is **signed off**. Each gives SIGNOFF OPEN on one item of the routing check, which counts the 71 ports
+over the bond pads as nets above Metal5, a limitation of the check listed as a `tool:` row in `signoff/pending`, for
+which `make signal-layers` stands in. Apart from that row, every sign-off group and every own check passes on every
+release. Run 16 (`runs/016_release_1v2.rst`) is one `make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of
+commit `e3c9ed1` from a new checkout with an empty `build/` (2 h 56 min): it rebuilt release 1.0, release 1.1 on it
+(its database equal to the byte to run 15's) and release 1.2 on that, and ran every own check and the sign-off of
+releases 1.0 and 1.2 (SIGNOFF OPEN on the tool row alone, release 1.0 with run 10's figures). Its sign-off of release
+1.1, one of three run side by side, was stopped by the kernel for want of memory during DRC, and was run again alone
+on the same database after it (RUN16REDO); `make signoff` now runs two sign-offs at a time. Release 1.1's figures in
+this README come from run 14, release 1.2's from run 16.
 
 ## Targets and results
 
@@ -152,14 +158,64 @@ counts them (`signoff/lena_adm_1v1.toml`). Runs 12 and 13 (`runs/012_release_1v1
 The picture shows a 120 um square of release 1.1 in the drop transmit port (`make eco-picture`): patch cells red,
 spare cells blue, release 1.0 cells grey, fill light grey.
 
+## Release 1.2
+
+Release 1.2 adds the register `REVISION` (0x70, repeated up to 0x7F, read-only), whose bits [3:0] give the metal
+revision (2), so that a host driver can tell the releases apart: release 1.0 needs its transmit ports in reset before a
+core clock stop of more than 135 ns, and releases 1.1 and 1.2 need nothing. Releases 1.0 and 1.1 read 0x0000 there,
+and they differ in `TX_IRQ_MASK` (section Release identification of the interface specification, and the integration
+notes). The register is answered by the SPI interface from the address that it holds, and its four bits come from
+tie cells, so a later metal-only release can change them.
+
+The layout is release 1.1's routed database with eight spare cells rewired in metal and nothing else changed, in
+scripted stages after the last release 1.1 stage, each with a record of its inputs in `build/metal/`:
+
+| Stage | Script | What it does |
+|---|---|---|
+| synthesis | `flow/synth.tcl` | release 1.1's patched copy with `eco/1v2/rtl.patch`, for the sign-off's equivalence proof |
+| rewire | `flow/metal_rewire.tcl` | finds the transmit, answer and address registers by name, maps the change onto the nearest free spares (a mux2, or a nor2 and an a21oi, for each bit; nor2 and nand2 for the decode), moves their inputs from the tie nets, holds every net to the fanout of 8, and routes the 23 touched nets globally; stops if a cell changed or the metal revision differs from the RTL's |
+| route | `flow/metal_route.tcl` | detailed route of those nets with the fill in place and no diode, into `build/metal/release/`; stops on a violation, an antenna or an open net |
+| GDS, views | `flow/gds.tcl`, `flow/views.tcl` | stream, seal ring and fill, and the hand-off views, as for release 1.0 |
+
+Release 1.2 brings the bench cases that release 1.1's review had only simulated on its own: E1 over 26 restart phases,
+E2, E11 and the SPI half of E3, with `REVISION` reads and the identification, in the same twelve runs. They pass on
+release 1.1's RTL and netlists as well as on release 1.2's, so release 1.1 needs no fix for them. The first version
+of the new bench found that the specification's rule for a restart differed by one edge from what both releases do;
+the chip's behaviour, which sends the data, is now the rule. The bench also catches release 1.1's three surviving
+mutants. Run 16 (`runs/016_release_1v2.rst`) records the cases, the rewiring and the timing before and after.
+
+| Figure | Release 1.1 (run 14) | Release 1.2 (run 16) |
+|---|---|---|
+| Verdict | SIGNOFF OPEN (tool row), 29 passed | SIGNOFF OPEN (tool row), 29 passed |
+| Setup, slow corner | +0.194 ns (`func`); `shift` +0.272 ns | +0.194 ns (`func`); `shift` +0.261 ns (the SPI command's crossing into the core, whose address bits the decode loads) |
+| Hold, fast corner | +0.059 ns | +0.059 ns |
+| Power, typical, `test=workload` | 129.57 mW | 129.57 mW |
+| Static IR drop | 0.54% VDD, 0.52% VSS | 0.54% |
+| DRC, LVS | 0 markers (3,289 s), pass | 0 markers (3,657 s), pass (1,776 s) |
+| Equivalence, RTL, frozen, goals | pass: 4,858 cells added, 339 removed, 8 resized, 0 moved, 7,702 nets rerouted | pass: 0 cells added, 0 removed, 0 resized, 0 moved, 23 nets rerouted; `base_layers` kept (same cells, places and fill) |
+| Bench, gatesim, coverage, mutants | pass: 12 runs; lines 99.77%, branches 99.14%; mutants 27 of 30, 18 of 20 | pass: 12 runs; lines 99.77%, branches 99.14%; mutants 28 of 30, 20 of 20 |
+| Clocks, crossings | pass, clock slew 110.4 ps | pass, clock slew 110.4 ps |
+| Cells | 59,319 standard cells (flow count); `synth_cells` 41,324 | release 1.1's, 8 spares in use; `synth_cells` 41,257 (release 1.2's own synthesis) |
+| Own checks | all pass | all pass: reset-x, read-latency (5 cycles, nine banks), die-rule, idle-power (9.44%), signal-layers, fill-rules, scan-shift (24 chains, release 1.1's), clock-report (2.787 ns slow, 1.278 ns fast) |
+| Timing with the flow's Liberty (0.1.4), `make eco-reports` / `make metal-reports` | setup +0.030 ns, hold +0.042 ns, worst bounded crossing +0.212 ns | setup +0.030 ns, hold +0.042 ns, worst bounded crossing +0.158 ns |
+
+Both releases meet timing with either Liberty revision. Release 1.2's hand-off views are in `build/metal/release/views/`,
+as release 1.0's in `build/flow/views/`.
+
+![Release 1.2 rewired spares](runs/lena_adm_metal_patch.png)
+
+The picture shows a 240 um square over the SPI unit's cluster and the APS unit's cluster 1 (`make metal-picture`):
+the eight rewired spares red, other spares blue, release 1.1 cells grey, fill light grey.
+
 ## Closed and open
 
 Closed:
 
-- Specification (`doc/interface.rst`, release 1.1 with the differences of release 1.0), plan with the clock tree as
+- Specification (`doc/interface.rst`, release 1.2 with the differences of releases 1.1 and 1.0), plan with the clock tree as
   built (`doc/plan.rst`), constraints (`doc/constraints.rst`), floorplan with the spare cells (`doc/floorplan.rst`), pad
   list, bonding diagram and wire table (`doc/pads.rst`), verification (`doc/verification.rst`), integration notes
-  (`doc/integration.rst`) and the design review table with the review of release 1.1 (`doc/design_review.rst`).
+  (`doc/integration.rst`) and the design review table with the reviews of releases 1.1 and 1.2
+  (`doc/design_review.rst`).
 - Release 1.0: RTL frozen, reference model and self-checking testbench of twelve runs, flow from synthesis to GDS
   rebuilt in one go by `make` from a new checkout (run 10, and run 12 with the same database to the byte; runs 13
   and 14 on new machines, same sign-off figures), every
@@ -170,7 +226,13 @@ Closed:
   from a new checkout, and run 15, one uninterrupted `make signoff` of commit `9ba2d1b`), release 1.1 rows in `runs/signoff.csv`, picture of the patch area. The core clock stop
   weakness of release 1.0 is removed in release 1.1; release 1.0 keeps its host rule (transmit ports in reset before a
   stop over 135 ns).
-- CI (`bash .ci/run`, which calls `make ci`) passed at commit `3318647` in a new clone with an empty HOME: "ci: 4
+- Release 1.2: specification (`REVISION`, release identification, the read at a restart edge), RTL patch, bench
+  cases E1, E2, E11 and the SPI half of E3 passing on releases 1.1 and 1.2 (RTL and both netlists), release 1.1's
+  three surviving mutants caught, one design review (rows M1 to M5), metal-only stages from release 1.1's routed
+  database to GDS and hand-off views (8 spares rewired, 23 nets rerouted, no cell added, removed, resized or moved),
+  sign-off SIGNOFF OPEN on the `tool:` row alone with every own check passing (run 16), release 1.2 rows in
+  `runs/signoff.csv`, picture of the rewired spares.
+- CI (`bash .ci/run`, which calls `make ci`) passed at commit `bc3fff8` in a new clone with an empty HOME: "ci: 4
   passed, 0 failed". The commits after it change only `README.md`, `doc/` and `runs/`.
 
 Open:
@@ -186,7 +248,8 @@ Open:
 - The routing check's `top_layer` item counts the 71 ports, pins on TopMetal2 over the bond pads that the package is
   bonded to, as nets above Metal5. It stays as a `tool:` row in `signoff/pending` for each release (tried again with
   sign-off 1.6d for release 1.1, same count), and `make signal-layers` stands in for it: no signal or clock wire or
-  via lies above Metal5. Since only SIGNOFF PASS signs a chip off, neither release is signed off while this row stands.
+  via lies above Metal5. Since only SIGNOFF PASS signs a chip off, no release is signed off while this row stands
+  (tried again with sign-off 1.6d at the start of release 1.2, same 71).
 - The banks' clock pins run about 0.8 ns ahead of the registers, which the read path's setup relies on, but the clock
   tree script does not ask for it. The sign-off's setup check would catch its loss. Holding it on purpose in the clock
   tree stage is the next change to that stage (a release 1.0 stage, so a change for a later base-layer release).
@@ -197,13 +260,26 @@ Open:
 - The antenna loop and the rerouting of changed nets are repeated between the release 1.0 scripts
   `flow/route_repair.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl`, which stay as they are so that `make` rebuilds
   release 1.0. The release 1.1 stages share one procedure file, `flow/eco_common.tcl`.
-- Release 1.1's bench does not reach an `fsync` restart together with a clock stop or with a port released just
-  before it (review findings E1, E2, E11): the model allows one `fsync` step a run. Those cases rest on the review's
-  own simulation of the transmit path. The SPI half of finding E3 (a command carried out twice after a clock stop) is
-  specified but not in the bench.
-- Three mutants survive on release 1.1 besides release 1.0's two (verification document): a redundant request
-  enable, a write-pointer bit of the west transmit FIFO whose stale columns the port drops, and the drop of an early
-  column of position 0 by a port not yet aligned, which only the `fsync` case above would reach.
+- Release 1.2's bench places E2 once, where the review simulated 372 placements, and stops the west and add lines in
+  its E2 and E11 frames, since the model cannot follow receive bytes lost at a restart. Restarts are only stepped
+  back (1 to 26 edges): a step forward would read an old position twice, which the model does not follow.
+- A request that is in the second stage of the core's request synchronizer when `clk` stops makes the chip carry
+  out the latest command twice, as for the first stage. The specification states the first-stage case only, and no
+  bench case has the second.
+- The release 1.0 and 1.1 benches keep their model's transmit release window, one `ref_clk` edge later than the
+  specification gives (found in release 1.2's bench work). Every case of theirs passes and none is refused with the
+  corrected window, but their models would accept a release one edge earlier than the chip can make it.
+- Release 1.2's decode loads address bits 4 and 5, and the command's crossing into the core falls from +0.242 ns to
+  +0.158 ns at the slow corner with the flow's Liberty, the worst bounded crossing of the chip (review finding M2).
+  The rewire stage checks distance and fanout but times nothing, and the route stage's table leaves bounded
+  crossings out; `make metal-reports` and the sign-off show them.
+- Bit 1's spare lies 154.6 um from the inverter that drives it, 4.6 um over the 150 um reach, kept on its timing
+  (+5.734 ns); with the reach taken to the driver no choice of spares holds the change (review finding M3).
+- A later metal-only release changes `REVISION` by moving the four tie pins that the floorplan document lists, but no
+  stage does that yet: the rewire stage builds the register on release 1.1's database and stops on one that has it
+  (review finding M5).
+- The SPI unit has one spare cluster, and after release 1.2 it holds 3 flops and 7 gates (no mux2, a21oi or nor2). A
+  further SPI fix beyond a gate or two needs the register file's clusters, 160 to 220 um away, beyond the reach.
 - A core clock stop within two column-times of a multiple of eight frames can let one stale column of position 0
   reach the pins at the frame start of realignment, as the specification states.
 
@@ -220,10 +296,13 @@ sign-off command `signoff`, which judges every result and which the project need
 | `make gds` | clock trees, global and detailed routing, the repair round and ECO rounds, and the GDS with seal ring and fill |
 | `make views` | hand-off views in `build/flow/views/` (below) |
 | `make reports` | timing of both modes at three corners and power at the typical corner, full load and idle, in `build/reports/` |
-| `make signoff` | every stage of both releases to GDS and the views, then `signoff run` on each release side by side and the project's own checks on each (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage of the three releases to GDS and the views, then `signoff run` on each release side by side and the project's own checks on each (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make eco-gds` | release 1.1: the patched copy, its synthesis and the ECO stages on `build/flow/final.odb`, in `build/eco/` |
 | `make eco-views`, `make eco-checks` | release 1.1's parasitics at each corner, and the own checks on its database (the RTL checks run in the patched copy) |
 | `make eco-frozen`, `make eco-picture` | the frozen table of release 1.1's sign-off from the netlist stage's list, and the picture of the patch area |
+| `make eco-reports` | release 1.1's timing and power reports, as `make reports` for release 1.0 |
+| `make metal-gds`, `make metal-synth` | release 1.2: its patched copy, the rewire and route stages on `build/eco/release/final.odb` and the GDS, in `build/metal/`; the copy's synthesis for the equivalence proof |
+| `make metal-views`, `make metal-checks`, `make metal-reports`, `make metal-picture` | release 1.2's hand-off views, own checks, timing and power reports, and the picture of the rewired spares |
 | `make checks` | the project's own checks: reset, read latency, die rule, idle power, signal layers, fill rules |
 | `make scan-shift`, `make clock-report` | shift simulation through every chain; insertion and skew of every clock branch and the worst paths between branches |
 | `make bonding` | bonding diagram `doc/bonding.png` and the wire table in `doc/pads.rst`, failing on a crossing wire |
