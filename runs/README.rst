@@ -8,7 +8,8 @@ derate and 0.25 ns uncertainty, with ideal clocks before the clock tree. Hold is
 against which the sign-off's record check compares later runs. Run 10 rebuilt every stage from a new checkout and gave
 the same figures, so the file was not renewed. Run 14's ``make signoff SIGNOFF_ARGS=--record`` wrote release 1.0's
 figures again, equal to those held, and added release 1.1's rows (``lena_adm-1v1``), which
-``signoff/lena_adm_1v1.toml`` compares against from then on.
+``signoff/lena_adm_1v1.toml`` compares against from then on. Run 16 wrote release 1.0's rows equal again and added
+release 1.2's (``lena_adm-1v2``).
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,13 @@ figures again, equal to those held, and added release 1.1's rows (``lena_adm-1v1
      - 0 on both
      - as run 14 (release 1.1 database equal to the byte)
      - Run 14's record, section Run 15 (both SIGNOFF OPEN, only the ``tool:`` row)
+   * - 16
+     - ``make signoff`` of commit ``e3c9ed1`` from a new checkout, three releases; release 1.2 as a metal-only ECO on
+       release 1.1 (8 spares rewired); release 1.1's sign-off stopped for memory and run again alone
+     - 1.0 +0.366, 1.2 +0.194 (sign-off, func, slow)
+     - 0
+     - 1.0 +0.054, 1.2 +0.059 (fast)
+     - 0
+     - 0 on both
+     - 1.2: 1,023,338 (sign-off), release 1.1's cells
+     - Release 1.2 (1.0 and 1.2 SIGNOFF OPEN, only the ``tool:`` row)
