@@ -84,8 +84,9 @@ antenna nets, 0 open nets, in about two minutes of detailed routing. The stage s
 Timing before and after
 -----------------------
 
-``make eco-reports`` and ``make metal-reports`` (the flow's Liberty, revision 0.1.4, one corner a session, the views'
-parasitics), worst slack in ns:
+``make reports`` on release 1.1's and release 1.2's databases and views in the working checkout (the variables that
+``make eco-reports`` and ``make metal-reports`` now set; the flow's Liberty, revision 0.1.4, one corner a session),
+worst slack in ns. Both databases are equal to the byte to run 16's.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +177,11 @@ against the RTL's value. Every own check passed on the three databases.
 
 The three sign-offs ran side by side, and at 05:46 the kernel stopped release 1.1's (``Out of memory: Killed process
 23778 (python3) ... anon-rss:8151708kB``) while the three DRC decks ran together; its log ends after ``rtl``, with
-every group before it passing. ``make signoff`` exited 2 for that reason alone. RUN16REDO1 ``make signoff`` now starts
+every group before it passing. ``make signoff`` exited 2 for that reason alone. Run again alone on the same database
+(``signoff run signoff/lena_adm_1v1.toml --record``, 60 min), release 1.1 gave SIGNOFF OPEN on the ``tool:`` row
+alone, 29 passed, with run 14's figures: setup +0.194 ns, hold +0.059 ns, 129.57 mW, 4,858 cells added, 339 removed,
+8 resized, 0 moved, 7,702 nets rerouted, DRC 0 markers (3,168 s), LVS pass; its rows were written equal. ``make
+signoff`` now starts
 release 1.2's sign-off when release 1.0's ends, so at most two run at once, as in runs 14 and 15.
 
 What was not run: ``make signoff`` has not been repeated with the two-at-a-time order, and release 1.1's sign-off of

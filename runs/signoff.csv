@@ -37,3 +37,22 @@ lena_adm-1v1,setup_slack_ns,0.194222
 lena_adm-1v1,synth_cells,41324
 lena_adm-1v1,timed_endpoints,32005
 lena_adm-1v1,wire_length_um,4.65603e+06
+lena_adm-1v2,bench_carried_mbps,622.08
+lena_adm-1v2,bench_idle_end_ns,221134
+lena_adm-1v2,bench_idle_start_ns,113110
+lena_adm-1v2,bench_load_end_ns,648292
+lena_adm-1v2,bench_load_start_ns,148295
+lena_adm-1v2,bench_slips,0
+lena_adm-1v2,cell_area_um2,1.02334e+06
+lena_adm-1v2,core_area_um2,3.47334e+06
+lena_adm-1v2,die_area_um2,6.72884e+06
+lena_adm-1v2,excepted_endpoints,14737
+lena_adm-1v2,exceptions,19
+lena_adm-1v2,hold_slack_ns,0.059402
+lena_adm-1v2,max_delays_ns,47.518
+lena_adm-1v2,period_ns,7.518
+lena_adm-1v2,power_mw,129.573
+lena_adm-1v2,setup_slack_ns,0.194222
+lena_adm-1v2,synth_cells,41257
+lena_adm-1v2,timed_endpoints,32005
+lena_adm-1v2,wire_length_um,4.65711e+06

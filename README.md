@@ -17,8 +17,8 @@ the routed release 1.1 chip made from eight of those spare cells.
 
 | Release | Commit | Built by | Sign-off | Verdict | Run |
 |---|---|---|---|---|---|
-| 1.0 | `4f5a8bf` (tag `v1.0`), sources as of `6665d99` | `make gds` in `build/flow/` | `signoff/lena_adm.toml` | SIGNOFF OPEN on the `tool:` row alone | run 10, and again runs 12, 13 and 14 |
-| 1.1 | ECO stages and sign-off files of commit `47a1338`; own checks at `3318647` | `make eco-gds` in `build/eco/`, on release 1.0's `build/flow/final.odb` | `signoff/lena_adm_1v1.toml` | SIGNOFF OPEN on the `tool:` row alone | run 14, and again run 15 (runs 12 and 13 before it) |
+| 1.0 | `4f5a8bf` (tag `v1.0`), sources as of `6665d99` | `make gds` in `build/flow/` | `signoff/lena_adm.toml` | SIGNOFF OPEN on the `tool:` row alone | run 10, and again runs 12 to 16 |
+| 1.1 | ECO stages and sign-off files of commit `47a1338`; own checks at `3318647` | `make eco-gds` in `build/eco/`, on release 1.0's `build/flow/final.odb` | `signoff/lena_adm_1v1.toml` | SIGNOFF OPEN on the `tool:` row alone | run 14, and again runs 15 and 16 (runs 12 and 13 before it) |
 | 1.2 | stages and sign-off files of commit `e3c9ed1`, the same database from the stages of `8e745ab` on | `make metal-gds` in `build/metal/`, on release 1.1's `build/eco/release/final.odb` | `signoff/lena_adm_1v2.toml` | SIGNOFF OPEN on the `tool:` row alone | run 16 |
 
 No release is **signed off**. Each gives SIGNOFF OPEN on one item of the routing check, which counts the 71 ports
@@ -29,7 +29,7 @@ commit `e3c9ed1` from a new checkout with an empty `build/` (2 h 56 min): it reb
 (its database equal to the byte to run 15's) and release 1.2 on that, and ran every own check and the sign-off of
 releases 1.0 and 1.2 (SIGNOFF OPEN on the tool row alone, release 1.0 with run 10's figures). Its sign-off of release
 1.1, one of three run side by side, was stopped by the kernel for want of memory during DRC, and was run again alone
-on the same database after it (RUN16REDO); `make signoff` now runs two sign-offs at a time. Release 1.1's figures in
+on the same database after it (SIGNOFF OPEN on the tool row alone, 29 passed, run 14's figures, DRC 0 markers); `make signoff` now runs two sign-offs at a time. Release 1.1's figures in
 this README come from run 14, release 1.2's from run 16.
 
 ## Targets and results
