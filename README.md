@@ -233,7 +233,8 @@ Closed:
   sign-off SIGNOFF OPEN on the `tool:` row alone with every own check passing (run 16), release 1.2 rows in
   `runs/signoff.csv`, picture of the rewired spares.
 - CI (`bash .ci/run`, which calls `make ci`) passed at commit `bc3fff8` in a new clone with an empty HOME: "ci: 4
-  passed, 0 failed". The commits after it change only `README.md`, `doc/` and `runs/`.
+  passed, 0 failed". The commits after it change only the `signoff` target of the `Makefile`, `README.md`,
+`eco/README.rst` and `runs/`.
 
 Open:
 
