@@ -151,8 +151,6 @@ picture: $(BUILD)/place.odb
 -include flow/bonding.mk
 -include checks.mk
 -include flow/reports.mk
--include flow/eco_patch.mk
--include flow/metal_patch.mk
 
 # continuous integration: sign-off of the sources, the flow through global placement and scan stitching, the
 # floorplan and scan rules, and the sign-off's early checks on that database
@@ -171,30 +169,20 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off from a clean checkout: every stage of release 1.0 to GDS, the release 1.1 ECO on its routed
-# database, the release 1.2 metal-only change on release 1.1's, the sign-off command on each release and the
-# project's own checks on each final database; every part runs even when one fails. SIGNOFF_ARGS=--record renews
+# the whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command and the
+# project's own checks on the final database; every part runs even when one fails. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-# Two sign-offs run side by side at most: with three, their DRC decks together outgrew the machine's 48 GiB and the
-# kernel stopped one of them (run 16).
-signoff: $(BUILD)/final.gds views $(ECO_RELEASE)/final.gds eco-views $(METAL_BUILD)/synth.v $(METAL_RELEASE)/final.gds \
-		metal-views
+signoff: $(BUILD)/final.gds views
 	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > build/signoff/release_1v0.log 2>&1 & first=$$!; \
-	signoff run signoff/$(TOP)_1v1.toml $(SIGNOFF_ARGS) > build/signoff/release_1v1.log 2>&1 & second=$$!; \
-	( while kill -0 $$first 2> /dev/null; do sleep 30; done; \
-	  signoff run signoff/$(TOP)_1v2.toml $(SIGNOFF_ARGS) > build/signoff/release_1v2.log 2>&1 ) & third=$$!; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > build/signoff/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) checks POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) metal-checks || status=1; \
-	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
-	tail -n 3 build/signoff/release_1v0.log build/signoff/release_1v1.log build/signoff/release_1v2.log; \
+	wait $$run || status=1; \
+	tail -n 3 build/signoff/signoff.log; \
 	exit $$status
 
 clean:
-	rm -rf $(ECO_BUILD) $(METAL_BUILD)
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/*.built $(BUILD)/*.read $(BUILD)/*.v $(BUILD)/*.log $(BUILD)/reports
 
 FORCE:

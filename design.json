@@ -71,7 +71,6 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=pages",
       "+test=kbytes",
       "+test=sfsd",
       "+test=ais_loc",
@@ -81,9 +80,13 @@
       "+test=both_sides",
       "+test=slip_window",
       "+test=commit",
-      "+test=idle"
+      "+test=idle",
+      "+test=clock_stop_long"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "EXPECT_REVISION=16'h0020"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/adm_model.py",

@@ -204,6 +204,7 @@ module adm_core #(
 
     // read side
     logic        request_toggle;
+    logic [3:0]  request_sequence;
     logic [9:0]  request_position;
     logic [2:0]  request_enable;
     logic        read_valid;
@@ -224,6 +225,7 @@ module adm_core #(
     logic        column_valid;
     logic [287:0] column_data;
     logic [9:0]  column_position;
+    logic [3:0]  column_sequence;
     logic [2:0]  column_enable;
     logic        read_side_running;
 
@@ -233,6 +235,7 @@ module adm_core #(
         .clk(read_clk),
         .rst_n(core_rst_n),
         .request_toggle(request_toggle),
+        .request_sequence(request_sequence),
         .request_position(request_position),
         .request_enable(request_enable),
         .page_select_next(page_select_next),
@@ -253,6 +256,7 @@ module adm_core #(
         .column_valid(column_valid),
         .column_data(column_data),
         .column_position(column_position),
+        .column_sequence(column_sequence),
         .column_enable(column_enable)
     );
 
@@ -474,10 +478,12 @@ module adm_core #(
 
     // transmit ports
     logic        tx_column_start;
+    logic [3:0]  tx_column_sequence;
     logic        tx_frame_start;
     logic [9:0]  tx_position;
     logic [3:0]  tx_byte;
     logic [2:0]  tx_request_enable;
+    logic [2:0]  tx_column_missed;
     logic [15:0] k_tx [3];
 
     assign k_tx[2] = 16'h0000;
@@ -489,15 +495,18 @@ module adm_core #(
         .column_enable(column_enable[0]),
         .column_data(column_data[95:0]),
         .column_position(column_position),
+        .column_sequence(column_sequence),
         .k_bytes(k_tx[0]),
         .ref_clk(ref_clk),
         .ref_rst_n(tx_ref_rst_n[0]),
         .scan_en(scan_en),
         .tx_column_start(tx_column_start),
+        .tx_column_sequence(tx_column_sequence),
         .tx_frame_start(tx_frame_start),
         .tx_position(tx_position),
         .tx_byte(tx_byte),
         .request_enable(tx_request_enable[0]),
+        .column_missed(tx_column_missed[0]),
         .line_clk(line_tx_clk[0]),
         .line_data(line_tx_data[0]),
         .line_fp(line_tx_fp[0])
@@ -510,15 +519,18 @@ module adm_core #(
         .column_enable(column_enable[1]),
         .column_data(column_data[191:96]),
         .column_position(column_position),
+        .column_sequence(column_sequence),
         .k_bytes(k_tx[1]),
         .ref_clk(ref_clk),
         .ref_rst_n(tx_ref_rst_n[1]),
         .scan_en(scan_en),
         .tx_column_start(tx_column_start),
+        .tx_column_sequence(tx_column_sequence),
         .tx_frame_start(tx_frame_start),
         .tx_position(tx_position),
         .tx_byte(tx_byte),
         .request_enable(tx_request_enable[1]),
+        .column_missed(tx_column_missed[1]),
         .line_clk(line_tx_clk[1]),
         .line_data(line_tx_data[1]),
         .line_fp(line_tx_fp[1])
@@ -531,15 +543,18 @@ module adm_core #(
         .column_enable(column_enable[2]),
         .column_data(column_data[287:192]),
         .column_position(column_position),
+        .column_sequence(column_sequence),
         .k_bytes(k_tx[2]),
         .ref_clk(ref_clk),
         .ref_rst_n(tx_ref_rst_n[2]),
         .scan_en(scan_en),
         .tx_column_start(tx_column_start),
+        .tx_column_sequence(tx_column_sequence),
         .tx_frame_start(tx_frame_start),
         .tx_position(tx_position),
         .tx_byte(tx_byte),
         .request_enable(tx_request_enable[2]),
+        .column_missed(tx_column_missed[2]),
         .line_clk(line_tx_clk[2]),
         .line_data(line_tx_data[2]),
         .line_fp(line_tx_fp[2])
@@ -557,9 +572,11 @@ module adm_core #(
         .tx_offset_toggle(tx_offset_toggle),
         .tx_request_enable(tx_request_enable),
         .request_toggle(request_toggle),
+        .request_sequence(request_sequence),
         .request_position(request_position),
         .request_enable(request_enable),
         .tx_column_start(tx_column_start),
+        .tx_column_sequence(tx_column_sequence),
         .tx_frame_start(tx_frame_start),
         .tx_position(tx_position),
         .tx_byte(tx_byte)
@@ -703,6 +720,7 @@ module adm_core #(
         .b2_errors_west(rx_b2_errors[1]),
         .b2_errors_add(rx_b2_errors[2]),
         .b2_valid(rx_b2_valid),
+        .tx_column_missed(tx_column_missed),
         .irq_n(irq_n)
     );
 

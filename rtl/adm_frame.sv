@@ -6,9 +6,11 @@ module adm_frame (
     input  logic       tx_offset_toggle,
     input  logic [2:0] tx_request_enable,
     output logic       request_toggle,
+    output logic [3:0] request_sequence,
     output logic [9:0] request_position,
     output logic [2:0] request_enable,
     output logic       tx_column_start,
+    output logic [3:0] tx_column_sequence,
     output logic       tx_frame_start,
     output logic [9:0] tx_position,
     output logic [3:0] tx_byte
@@ -126,6 +128,7 @@ module adm_frame (
 
     // read requests, toggled as byte 6 of column q-2 reaches the pins
     logic       request_toggle_q;
+    logic [3:0] request_sequence_q;
     logic [9:0] request_position_q;
     logic [2:0] request_enable_q;
 
@@ -135,16 +138,19 @@ module adm_frame (
     always_ff @(posedge ref_clk or negedge ref_rst_n) begin
         if (!ref_rst_n) begin
             request_toggle_q <= 1'b0;
+            request_sequence_q <= '0;
             request_position_q <= '0;
             request_enable_q <= '0;
         end else if (request_due) begin
             request_toggle_q <= !request_toggle_q;
+            request_sequence_q <= request_sequence_q + 4'd1;
             request_position_q <= lead_position_q;
             request_enable_q <= tx_request_enable & (request_enable_q | {3{lead_position_q == 10'd0}});
         end
     end
 
     assign request_toggle = request_toggle_q;
+    assign request_sequence = request_sequence_q;
     assign request_position = request_position_q;
     assign request_enable = request_enable_q;
 
@@ -161,6 +167,20 @@ module adm_frame (
     end
 
     assign tx_column_start = strobe_q[STROBE_DELAY-1];
+
+    // Each request is numbered, and its column carries the number to the transmit FIFO. Strobes are the requests
+    // delayed, so they count the same numbers, and the column due is the one numbered one past the last strobe
+    logic [3:0] strobe_sequence_q;
+
+    always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+        if (!ref_rst_n) begin
+            strobe_sequence_q <= '0;
+        end else if (tx_column_start) begin
+            strobe_sequence_q <= strobe_sequence_q + 4'd1;
+        end
+    end
+
+    assign tx_column_sequence = strobe_sequence_q + 4'd1;
 
     // transmit counter, one cycle ahead of the pins
     logic [9:0] tx_position_q;

@@ -7,12 +7,14 @@ module adm_gray_fifo #(
     input  logic             wr_en,
     input  logic [WIDTH-1:0] wr_data,
     output logic             wr_full,
+    output logic [DEPTH_LOG2-1:0] wr_index,
 
     input  logic             rd_clk,
     input  logic             rd_rst_n,
     input  logic             rd_en,
     output logic [WIDTH-1:0] rd_data,
     output logic             rd_empty,
+    output logic [DEPTH_LOG2-1:0] rd_index,
 
     // free-running read-side clock for the write pointer synchronizer
     input  logic             rd_sync_clk,
@@ -97,5 +99,7 @@ module adm_gray_fifo #(
     );
 
     assign rd_sync_empty = rd_empty;
+    assign wr_index = wr_ptr_q[DEPTH_LOG2-1:0];
+    assign rd_index = rd_ptr_q[DEPTH_LOG2-1:0];
 
 endmodule

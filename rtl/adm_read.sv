@@ -6,6 +6,7 @@ module adm_read #(
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   request_toggle,
+    input  logic [3:0]             request_sequence,
     input  logic [9:0]             request_position,
     input  logic [2:0]             request_enable,
     input  logic [2:0]             page_select_next,
@@ -26,6 +27,7 @@ module adm_read #(
     output logic                   column_valid,
     output logic [287:0]           column_data,
     output logic [9:0]             column_position,
+    output logic [3:0]             column_sequence,
     output logic [2:0]             column_enable
 );
 
@@ -42,6 +44,7 @@ module adm_read #(
     logic [4:0]  valid_q;
     logic [9:0]  position_q [5];
     logic [2:0]  enable_q [5];
+    logic [3:0]  sequence_q [5];
     logic [7:0]  address_q;
     logic [2:0]  page_select_q;
     logic [35:0] mask_q;
@@ -84,11 +87,13 @@ module adm_read #(
             valid_q[0] <= 1'b0;
             position_q[0] <= '0;
             enable_q[0] <= '0;
+            sequence_q[0] <= '0;
             address_q <= '0;
         end else begin
             valid_q[0] <= request_seen;
             if (request_seen) begin
                 position_q[0] <= request_position;
+                sequence_q[0] <= request_sequence;
                 enable_q[0] <= request_enable;
                 address_q <= address_q + 8'd1;
             end
@@ -151,9 +156,11 @@ module adm_read #(
             if (!rst_n) begin
                 position_q[stage] <= '0;
                 enable_q[stage] <= '0;
+                sequence_q[stage] <= '0;
             end else begin
                 position_q[stage] <= position_q[stage-1];
                 enable_q[stage] <= enable_q[stage-1];
+                sequence_q[stage] <= sequence_q[stage-1];
             end
         end
     end
@@ -177,6 +184,7 @@ module adm_read #(
     assign column_valid = valid_q[4];
     assign column_position = position_q[4];
     assign column_enable = enable_q[4];
+    assign column_sequence = sequence_q[4];
 
     // five edges from the column address register to the transmit FIFO write, for every bank
     a_read_latency : assert property (@(posedge clk) disable iff (!rst_n)

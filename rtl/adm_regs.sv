@@ -51,6 +51,7 @@ module adm_regs #(
     input  logic [6:0]             b2_errors_west,
     input  logic [6:0]             b2_errors_add,
     input  logic [2:0]             b2_valid,
+    input  logic [2:0]             tx_column_missed,
     output logic                   irq_n
 );
 
@@ -82,6 +83,8 @@ module adm_regs #(
     localparam logic [6:0] ADDR_MASK_0 = 7'h1B;
     localparam logic [6:0] ADDR_MASK_1 = 7'h1C;
     localparam logic [6:0] ADDR_MASK_2 = 7'h1D;
+    localparam logic [6:0] ADDR_TX_EVENT = 7'h1E;
+    localparam logic [6:0] ADDR_TX_IRQ_MASK = 7'h1F;
     localparam logic [6:0] ADDR_STAGE_PAGE = 7'h20;
     localparam logic [6:0] ADDR_STAGE_RING = 7'h38;
     localparam logic [6:0] ADDR_STAGE_SQUELCH = 7'h40;
@@ -151,6 +154,7 @@ module adm_regs #(
 
     // configuration
     logic [15:0] irq_mask;
+    logic [2:0]  tx_irq_mask;
     logic [11:0] page_map_field;
 
     always_ff @(posedge regs_clk or negedge rst_n) begin
@@ -170,6 +174,7 @@ module adm_regs #(
             sf_clear <= 16'd16;
             page_map_field <= {3'd3, 3'd2, 3'd1, 3'd0};
             irq_mask <= '0;
+            tx_irq_mask <= '0;
         end else begin
             if (host_write && spi_request_address == ADDR_PORT_RESET) begin
                 rx_reset <= spi_request_data[2:0];
@@ -215,6 +220,9 @@ module adm_regs #(
             end
             if (host_write && spi_request_address == ADDR_IRQ_MASK) begin
                 irq_mask <= spi_request_data;
+            end
+            if (host_write && spi_request_address == ADDR_TX_IRQ_MASK) begin
+                tx_irq_mask <= spi_request_data[2:0];
             end
         end
     end
@@ -330,17 +338,25 @@ module adm_regs #(
     assign event_set[15] = write_rejected;
     assign event_clear = (host_write && spi_request_address == ADDR_EVENT) ? spi_request_data : 16'h0000;
 
+    // transmit ports that missed a column, as after a long core clock stop; cleared as EVENT is
+    logic [2:0] tx_event_flags;
+    logic [2:0] tx_event_clear;
+
+    assign tx_event_clear = (host_write && spi_request_address == ADDR_TX_EVENT) ? spi_request_data[2:0] : 3'b000;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             status_seen <= '0;
             aps_state_seen <= '0;
             event_flags <= '0;
+            tx_event_flags <= '0;
             irq_n <= 1'b1;
         end else begin
             status_seen <= status;
             aps_state_seen <= aps_state;
             event_flags <= (event_flags & ~event_clear) | event_set;
-            irq_n <= (event_flags & irq_mask) == 16'h0000;
+            tx_event_flags <= (tx_event_flags & ~tx_event_clear) | tx_column_missed;
+            irq_n <= ((event_flags & irq_mask) == 16'h0000) && ((tx_event_flags & tx_irq_mask) == 3'b000);
         end
     end
 
@@ -417,6 +433,8 @@ module adm_regs #(
             ADDR_MASK_0: register_value = mask[15:0];
             ADDR_MASK_1: register_value = mask[31:16];
             ADDR_MASK_2: register_value = {12'd0, mask[35:32]};
+            ADDR_TX_EVENT: register_value = {13'd0, tx_event_flags};
+            ADDR_TX_IRQ_MASK: register_value = {13'd0, tx_irq_mask};
             default: register_value = 16'h0000;
         endcase
     end
