@@ -150,8 +150,8 @@ Release identification
 ----------------------
 
 ``ID`` reads 0xAD12 in every release. The register ``REVISION`` (0x70, repeated up to 0x7F) first appears in release
-1.2, and release 1.1 differs from release 1.0 by its ``TX_IRQ_MASK``. The driver runs these accesses once, after
-reset and before it enables ``irq_n``:
+1.2, release 2.0 adds its base-layer field, and release 1.1 differs from release 1.0 by its ``TX_IRQ_MASK``. The driver
+runs these accesses once, after reset and before it enables ``irq_n``:
 
 .. list-table::
    :header-rows: 1
@@ -160,11 +160,14 @@ reset and before it enables ``irq_n``:
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 2.0
    * - read 0x70 (``REVISION``)
      - 0x0000
      - 0x0000
      - 0x0002
+     - 0x0020
    * - read 0x1F (``TX_IRQ_MASK``, 0x0000 after reset)
+     - 0x0000
      - 0x0000
      - 0x0000
      - 0x0000
@@ -172,12 +175,14 @@ reset and before it enables ``irq_n``:
      - reads 0x0000
      - reads 0x0004
      - reads 0x0004
+     - reads 0x0004
 
 The driver reads ``ID`` (0xAD12) before and after these accesses, with ``clk`` running, because a read that the core
 does not answer also returns 0x0000, and it reads ``TX_IRQ_MASK`` as 0x0000 at the end. A nonzero ``REVISION`` ends
-the sequence. Bits [3:0] are the metal revision, taken from tie cells of the layout, so a
-later release that changes only metal and vias can give another value. The interface specification (section Release
-identification) states the rule.
+the sequence. Bits [7:4] are the base-layer revision (0 for the first base layers) and bits [3:0] the metal revision,
+whose bits come from tie cells of the layout, so a later release that changes only metal and vias can give another
+value. Releases 1.2 and 2.0 have the same host rules. The interface specification (section Release identification)
+states the rule.
 
 Receive frame alignment
 -----------------------

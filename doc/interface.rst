@@ -5,9 +5,10 @@ Lena-ADM switches the 36 STS-1 paths of three STS-12 streams (east line, west li
 outputs (east line, west line, drop bus) through a switch memory, and runs the BLSR K1/K2 protocol of a two-fiber ring
 node. This chapter gives everything that can be seen at the pins and in the registers, with the exact rules needed to
 predict every transmitted byte from the received bytes and the host's accesses. The reference model implements it.
-It describes release 1.2. Release 1.1 lacks the register ``REVISION``, and release 1.0 differs from release 1.1 only
+It describes release 2.0, whose function is that of release 1.2 with the wider ``REVISION`` register below. Release
+1.2 differs only in the value of that register, release 1.1 lacks it, and release 1.0 differs from release 1.1 only
 where section Core clock stops says so and lacks the registers ``TX_EVENT`` and ``TX_IRQ_MASK``. Section Release
-identification gives the reads that tell the three apart.
+identification gives the reads that tell the four apart.
 
 Terms and numbering
 -------------------
@@ -643,8 +644,9 @@ Registers are 16 bits. Unused bits and unmapped addresses read 0, and writes to 
    * - 0x70 to 0x7F
      - ``REVISION``
      - RO
-     - 0x0002
-     - [3:0] metal revision of the release (2 in release 1.2), the same at every address of the range; [15:4] read 0
+     - 0x0020
+     - [3:0] metal revision, [7:4] base-layer revision (see Release identification), the same at every address of the
+       range; [15:8] read 0
 
 Every live map page resets to code 63 in all slots, so all outputs carry AIS-P until the host commits a page. The live
 ring map and squelch table reset to zero.
@@ -652,25 +654,61 @@ ring map and squelch table reset to zero.
 Release identification
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` reads 0xAD12 in every release. The releases differ in what a host driver must do around a core clock stop
-(section Core clock stops), and the driver tells them apart by these accesses, made after reset with ``clk`` running
-and before it enables ``irq_n`` at the host:
+``ID`` reads 0xAD12 in every release. ``REVISION`` holds two fields. Bits [7:4] give the base-layer revision, which
+changes only with a new set of masks, and bits [3:0] the metal revision within it, which a release that changes only
+metal and vias can step.
+
+.. list-table:: ``REVISION`` by release
+   :header-rows: 1
+
+   * - Release
+     - Base layers
+     - ``REVISION``
+     - [7:4]
+     - [3:0]
+   * - 1.0
+     - first
+     - no register, reads 0x0000
+     - 0
+     - 0
+   * - 1.1
+     - first
+     - no register, reads 0x0000
+     - 0
+     - 0
+   * - 1.2
+     - first
+     - 0x0002
+     - 0
+     - 2
+   * - 2.0
+     - second
+     - 0x0020
+     - 2
+     - 0
+
+Release 1.2 defined only bits [3:0], so a base-layer field of 0 means the first base layers. The releases differ in
+what a host driver must do around a core clock stop (section Core clock stops), and the driver tells them apart by
+these accesses, made after reset with ``clk`` running and before it enables ``irq_n`` at the host:
 
 1. Read ``ID`` (0x00). It must return 0xAD12, which shows that the core answers reads.
-2. Read ``REVISION`` (0x70). A value other than 0x0000 gives the metal revision: 0x0002 is release 1.2.
+2. Read ``REVISION`` (0x70). A value other than 0x0000 names the release: bits [7:4] give its major number, with 0
+   read as 1, and bits [3:0] its minor number. 0x0020 is release 2.0 and 0x0002 is release 1.2.
 3. If it reads 0x0000, read ``TX_IRQ_MASK`` (0x1F). A value other than 0x0000 is release 1.1.
 4. If that also reads 0x0000, write 0x0004 to ``TX_IRQ_MASK``, read it, and write back 0x0000. Release 1.1 reads
    0x0004; release 1.0 has no register there and reads 0x0000.
 5. Read ``TX_IRQ_MASK`` and ``ID`` again. They must return 0x0000 and 0xAD12, or the sequence is repeated.
 
 A read that the core does not answer, with ``clk`` stopped for example, also returns 0x0000, which steps 1 and 5
-guard against. Step 4 enables the drop port's ``TX_EVENT`` bit onto ``irq_n`` for the time between its two writes, which is why it
-comes before the host enables the interrupt.
+guard against. Step 4 enables the drop port's ``TX_EVENT`` bit onto ``irq_n`` for the time between its two writes,
+which is why it comes before the host enables the interrupt. Releases 1.2 and 2.0 behave alike at the pins apart from
+``REVISION``, and a driver treats them alike.
 
 ``REVISION`` is answered by the SPI interface from the address that it holds, and not by the register file: the core
-still has to answer the read (section SPI frame), and gives 0x0000 at these addresses, whose bits [15:4] pass
-through. Its four bits come from tie cells of the layout, so a later release that changes only metal and vias can
-give it another value. The register takes no write.
+still has to answer the read (section SPI frame), and gives 0x0000 at these addresses, whose bits [15:8] pass
+through. The four bits of the metal revision come from tie cells of the layout, one a bit, so a later release that
+changes only metal and vias can give it another value. The base-layer revision is fixed by the logic. The register
+takes no write.
 
 Resets
 ------
