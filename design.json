@@ -6,6 +6,7 @@
     "rtl/adm_clock_gate.sv",
     "rtl/adm_gray_fifo.sv",
     "rtl/adm_bank.sv",
+    "rtl/adm_revision_tie.sv",
     "rtl/adm_spi.sv",
     "rtl/adm_regs.sv",
     "rtl/adm_frame.sv",

@@ -1,9 +1,11 @@
 module adm_gray_fifo #(
     parameter int WIDTH = 9,
-    parameter int DEPTH_LOG2 = 3
+    parameter int DEPTH_LOG2 = 3,
+    parameter bit ENTRY_GATES = 1'b0
 ) (
     input  logic             wr_clk,
     input  logic             wr_rst_n,
+    input  logic             scan_en,
     input  logic             wr_en,
     input  logic [WIDTH-1:0] wr_data,
     output logic             wr_full,
@@ -54,12 +56,37 @@ module adm_gray_fifo #(
         end
     end
 
+    // An entry of a wide FIFO takes one write in DEPTH, so its registers get a clock gate of their own, which opens
+    // on the cycle that writes the entry.
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-        always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-            if (!wr_rst_n) begin
-                storage_q[entry] <= '0;
-            end else if (wr_en && !wr_full && wr_ptr_q[DEPTH_LOG2-1:0] == entry) begin
-                storage_q[entry] <= wr_data;
+        logic entry_write;
+
+        assign entry_write = wr_en && !wr_full && wr_ptr_q[DEPTH_LOG2-1:0] == entry;
+
+        if (ENTRY_GATES) begin : g_gated
+            logic entry_clk;
+
+            adm_clock_gate u_cg_entry (
+                .clk(wr_clk),
+                .enable(entry_write),
+                .scan_en(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always_ff @(posedge entry_clk or negedge wr_rst_n) begin
+                if (!wr_rst_n) begin
+                    storage_q[entry] <= '0;
+                end else begin
+                    storage_q[entry] <= wr_data;
+                end
+            end
+        end else begin : g_plain
+            always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+                if (!wr_rst_n) begin
+                    storage_q[entry] <= '0;
+                end else if (entry_write) begin
+                    storage_q[entry] <= wr_data;
+                end
             end
         end
     end

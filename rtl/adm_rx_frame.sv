@@ -1,6 +1,7 @@
 module adm_rx_frame (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        in_valid,
     input  logic [7:0]  in_data,
@@ -160,7 +161,6 @@ module adm_rx_frame (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             parity_q <= '0;
-            parity_last_q <= '0;
             check_q <= 1'b0;
             error_weight_q <= '0;
             error_add_q <= 1'b0;
@@ -176,7 +176,6 @@ module adm_rx_frame (
             if (byte_valid_q) begin
                 parity_q <= {parity_head, parity_q[95:8]};
                 if (byte_start_q) begin
-                    parity_last_q <= parity_q;
                     check_q <= !byte_restart_q;
                 end
             end
@@ -186,6 +185,24 @@ module adm_rx_frame (
             end else if (error_add_q) begin
                 error_count_q <= error_count_q + 7'(error_weight_q);
             end
+        end
+    end
+
+    // the finished parity loads once a frame, behind a gate of its own
+    logic parity_clk;
+
+    adm_clock_gate u_cg_parity (
+        .clk(clk),
+        .enable(byte_valid_q && byte_start_q),
+        .scan_en(scan_en),
+        .gated_clk(parity_clk)
+    );
+
+    always_ff @(posedge parity_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parity_last_q <= '0;
+        end else begin
+            parity_last_q <= parity_q;
         end
     end
 

@@ -8,6 +8,7 @@ module adm_rx_port (
     input  logic        free_rst_n,
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     output logic        clock_enable,
 
     input  logic        read_valid,
@@ -55,6 +56,7 @@ module adm_rx_port (
     ) u_fifo (
         .wr_clk(line_clk),
         .wr_rst_n(line_rst_n),
+        .scan_en(1'b0),
         .wr_en(1'b1),
         .wr_data({capture_fp_q, capture_data_q}),
         .wr_full(),
@@ -128,6 +130,7 @@ module adm_rx_port (
     adm_rx_frame u_frame (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .in_valid(in_valid_q),
         .in_data(in_data_q),
         .in_fp(in_fp_q),

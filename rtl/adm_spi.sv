@@ -91,16 +91,24 @@ module adm_spi (
         end
     end
 
-    // release revision: register REVISION (0x70 to 0x7F) is answered here from the held address; the core answers
-    // 0x0000 there, and its bits 15 to 4 pass. The layout takes the four bits from tie cells, so that a release that
-    // changes only metal can change them.
-    localparam logic [3:0] METAL_REVISION = 4'd2;
+    // release revision: register REVISION (0x70 to 0x7F) is answered here from the held address, where the core
+    // answers 0x0000. The metal revision comes from tie cells of its own, so that a release that changes only metal
+    // can change it.
+    localparam logic [3:0] BASE_REVISION = 4'd2;
+    localparam logic [3:0] METAL_REVISION = 4'd0;
 
+    logic [3:0]  metal_revision;
     logic        revision_hit;
     logic [15:0] answer;
 
+    adm_revision_tie #(
+        .VALUE(METAL_REVISION)
+    ) u_metal_revision (
+        .value(metal_revision)
+    );
+
     assign revision_hit = request_address[6:4] == 3'b111;
-    assign answer = {response_data[15:4], revision_hit ? METAL_REVISION : response_data[3:0]};
+    assign answer = {response_data[15:8], revision_hit ? {BASE_REVISION, metal_revision} : response_data[7:0]};
 
     // shift out
     logic [15:0] transmit_shift;

@@ -57,10 +57,12 @@ module adm_tx_port (
 
     adm_gray_fifo #(
         .WIDTH(97),
-        .DEPTH_LOG2(2)
+        .DEPTH_LOG2(2),
+        .ENTRY_GATES(1'b1)
     ) u_fifo (
         .wr_clk(clk),
         .wr_rst_n(rst_n),
+        .scan_en(scan_en),
         .wr_en(column_write),
         .wr_data(write_entry),
         .wr_full(write_full),
@@ -257,12 +259,30 @@ module adm_tx_port (
         always_ff @(posedge ref_gated_clk or negedge ref_rst_n) begin
             if (!ref_rst_n) begin
                 parity_q[sts] <= '0;
-                b2_q[sts] <= '0;
             end else if (tx_frame_start) begin
                 parity_q[sts] <= '0;
-                b2_q[sts] <= parity_q[sts];
             end else if (tx_byte == 4'(sts) && !section_overhead) begin
                 parity_q[sts] <= parity_q[sts] ^ line_byte;
+            end
+        end
+    end
+
+    // finished B2 bytes, loaded once a frame behind a gate of their own
+    logic b2_clk;
+
+    adm_clock_gate u_cg_b2 (
+        .clk(ref_gated_clk),
+        .enable(tx_frame_start),
+        .scan_en(scan_en),
+        .gated_clk(b2_clk)
+    );
+
+    for (genvar sts = 0; sts < 12; sts++) begin : g_b2_load
+        always_ff @(posedge b2_clk or negedge ref_rst_n) begin
+            if (!ref_rst_n) begin
+                b2_q[sts] <= '0;
+            end else begin
+                b2_q[sts] <= parity_q[sts];
             end
         end
     end
