@@ -82,6 +82,14 @@ die-rule-selftest:
 	@grep -q "^FAIL die-rule: die side" $(CHECKS)/die_rule_selftest.log \
 		|| { echo "FAIL die-rule-selftest: the check stopped without finding the die side"; exit 1; }
 	@echo "PASS die-rule-selftest: tests/cases/die_rule_large_die.tcl rejected"
+	@if DIE_DB=$(DIE_DB) DIE_REPORT=$(DIE_REPORT) DIE_CASE=tests/cases/die_rule_small_die.tcl \
+			$(OPENROAD) scripts/check_die_rule.tcl > $(CHECKS)/die_rule_selftest_small.log 2>&1; then \
+		echo "FAIL die-rule-selftest: a die 20 um too small passed"; exit 1; \
+	fi
+	@grep "^FIGURE\|^FAIL" $(CHECKS)/die_rule_selftest_small.log
+	@grep -q "^FAIL die-rule: the rule needs" $(CHECKS)/die_rule_selftest_small.log \
+		|| { echo "FAIL die-rule-selftest: the check stopped without finding the rule's side"; exit 1; }
+	@echo "PASS die-rule-selftest: tests/cases/die_rule_small_die.tcl rejected"
 
 # signal and clock routing on Metal1-Metal5, the ports on the bond pads aside
 LAYERS_OUT ?= $(CHECKS)/signal_layers

@@ -124,12 +124,18 @@ foreach edge {north east south west} {
     note $report [format "%-5s pads %2d, row %.1f um" $edge [llength $pad_order($edge)] $length]
 }
 
-# die: the larger of the pad-limited and the core-limited side
+# The die is the package's fixed outline, which must hold the larger of the pad-limited and the core-limited
+# side, and the core is centred in it.
 set pad_limited_side [expr {2 * ($pad_offset + $corner_size) + $pad_row_length}]
 set core_limited_side [expr {max($core_width, $core_height) + 2 * ($ring_margin + $ring_depth)}]
-set die_side [snap_up [expr {max($pad_limited_side, $core_limited_side)}] 1.0]
-note $report [format "pad-limited side %.1f um, core-limited side %.1f um, die %.1f um" \
-    $pad_limited_side $core_limited_side $die_side]
+set rule_side [snap_up [expr {max($pad_limited_side, $core_limited_side)}] 1.0]
+if {$rule_side > $die_outline} {
+    error [format "the pad ring and the core need a die of %.1f um, over the fixed outline of %.1f um" \
+        $rule_side $die_outline]
+}
+set die_side $die_outline
+note $report [format "pad-limited side %.1f um, core-limited side %.1f um, die %.1f um (fixed outline, rule %.1f um)" \
+    $pad_limited_side $core_limited_side $die_side $rule_side]
 
 set core_x [snap_down [expr {($die_side - $core_width) / 2}] $site_width]
 set core_y [snap_down [expr {($die_side - $core_height) / 2}] $row_height]

@@ -1,10 +1,11 @@
-# The die is the smallest square that holds both the pad ring at minimum pitch and the core at its starting
-# utilization. Pad, corner and filler sizes are taken from the database, the cell area from the floorplan report.
+# The smallest square that holds both the pad ring at minimum pitch and the core at its starting utilization must
+# fit in the die, which is the outline fixed at release 1.0's RTL freeze. Pad, corner and filler sizes are taken
+# from the database, the cell area from the floorplan report.
 set utilization 0.48
+set outline_side 2594.0
 set ring_pads 87
 set sealring_offset 70.0
 set ring_margin 40.0
-set die_grid 1.0
 
 proc fail {text} {
     puts "FAIL die-rule: $text"
@@ -193,9 +194,11 @@ set findings {}
 if {$die_width != $die_height || [$die xMin] != 0 || [$die yMin] != 0} {
     lappend findings "the die is not a square from the origin"
 }
-if {$excess < -1e-6 || $excess >= $die_grid} {
-    lappend findings [format "die side %.3f um against the rule's %.3f um rounded up to %.0f um" \
-        $die_width $rule_side $die_grid]
+if {$excess < -1e-6} {
+    lappend findings [format "the rule needs a side of %.3f um, over the die's %.3f um" $rule_side $die_width]
+}
+if {abs($die_width - $outline_side) > 1e-3} {
+    lappend findings [format "die side %.3f um against the fixed outline of %.1f um" $die_width $outline_side]
 }
 if {abs($core_x2 - $core_x1 - $core_width) > 1e-3 || abs($core_y2 - $core_y1 - $core_height) > 1e-3} {
     lappend findings [format "core %.2f x %.2f um against %.2f x %.2f um" [expr {$core_x2 - $core_x1}] \

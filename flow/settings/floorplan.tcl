@@ -1,5 +1,6 @@
-# core size
+# core size, and the die outline fixed by the package at release 1.0's RTL freeze
 set core_utilization 0.48
+set die_outline 2594.0
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
