@@ -1,0 +1,348 @@
+Releases 1.0 to 1.2
+===================
+
+Releases 1.0, 1.1 and 1.2 share one set of base layers. Release 1.0 is the chip as frozen, release 1.1 a functional
+ECO on its routed database, and release 1.2 a metal-only change on release 1.1's. All three are built from commit
+``b5f2f5f``, where release 1.0's sources stand in ``rtl/``, ``tb/`` and ``model/`` and the later releases are patches
+in ``eco/`` that ``make`` applies to copies in ``build/``. Release 2.0 folds those patches into the sources, so the
+commits after ``b5f2f5f`` build release 2.0 alone.
+
+To rebuild the three releases, check out that commit in a worktree of its own with an empty ``build/`` and run the
+whole sign-off with pinned threads:
+
+.. code-block:: text
+
+   git worktree add ../lena-adm-1v2 b5f2f5f
+   cd ../lena-adm-1v2
+   make signoff THREADS=4 ROUTE_THREADS=8
+
+It builds release 1.0 to GDS, the release 1.1 ECO stages on its routed database, the release 1.2 metal-only stages on
+release 1.1's, the hand-off views of each, and runs the sign-off of each release and the project's own checks. It
+takes about four hours, with at most two sign-offs side by side. Each sign-off compares the project with the locked
+bench and limits of its time, so against the locks of release 2.0 (release 1.2's bench and the power goal) the
+configurations of commit ``b5f2f5f`` fail the lock item.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``4f5a8bf``. The repository holds no tag, so a release is named by its commit. Its sources,
+flow, constraints, bench and scripts are those of commit ``6665d99``, and the commits after it up to ``4f5a8bf``
+change only the README, ``doc/``, ``runs/`` and the wording of the pending row.
+Run 10 is its ``make signoff`` from a new checkout: the stages were built from commit ``e9a2f86``, whose stage inputs
+equal those of ``6665d99`` (each stage's record holds the same hash), and the sign-off command and the own checks ran at
+``6665d99``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Verdict
+     - SIGNOFF OPEN: 29 groups pass, routing open on its ``top_layer`` item (``tool:`` row). The chip is not signed off.
+   * - Own checks
+     - all pass: reset-x, read-latency (5 cycles, nine banks), die-rule, idle-power (9.52%), signal-layers, fill-rules, scan-shift (24 of 24 chains), clock-report (2.785 ns slow, 1.278 ns fast)
+   * - Hand-off
+     - the hand-off views (``make views``), timing and power reports (``make reports``, ``runs/011_handoff_reports.rst``), pad list and bonding diagram (``doc/pads.rst``), integration notes (``doc/integration.rst``)
+   * - Figures
+     - run 10 (``runs/010_clean_signoff.rst``) and run 11 (``runs/011_handoff_reports.rst``); the README of commit ``4f5a8bf`` tabulates them by target
+
+
+Release 1.1
+-----------
+
+Release 1.1 answers the one functional weakness of release 1.0: a core clock stop of more than 135 ns while a transmit
+port runs left every running transmitter one column late until it was reset, with no status bit. In release 1.1
+each column request carries a number, a transmit port sends a column only in its own column-time and sends 0x00 where
+its column is missing, realigns by itself (within three column-times after a stop of up to 1.5 us, at a frame start
+after a longer one), and sets its bit in the new register ``TX_EVENT`` (0x1E, write 1 to clear), which raises ``irq_n``
+under ``TX_IRQ_MASK`` (0x1F). The interface specification (section Core clock stops) gives the rules, and `section Patches below`
+the modules and tests that differ.
+
+The sources of release 1.0 stay as they are. Release 1.1's RTL, model and bench changes are patches in ``eco/``, which
+``make`` applies to a copy in ``build/eco/src``. The layout is an ECO on the routed release 1.0 database, in scripted stages
+after the last release 1.0 stage, each with a record of its inputs in ``build/eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - synthesis
+     - ``flow/synth.tcl``
+     - the patched copy, with the release's own synthesis script
+   * - netlist
+     - ``flow/eco_netlist.tcl``, ``scripts/eco_netlist.py``
+     - the changed registers' cones copied into the routed database, equal signals proved and reused, freed gates rewired in place, logic without a load removed
+   * - place
+     - ``flow/eco_place.tcl``, ``flow/eco_spares.tcl``
+     - spare cells beside every unit, new cells into free sites beside their logic with every release 1.0 cell locked, buffers on every net with a new cell at most 100 um apart (the patch's routes detour through the routed wiring), new flops on leaf nets of their own clock branch and on the nearest chain of their domain with the scan enable leaf of the flop that they precede, repair of the patch, changed nets routed globally (a new net within one routing cell, for which the incremental global route saves no guide, is guided over its pins)
+   * - route
+     - ``flow/eco_reroute.tcl``
+     - detailed route of the changed nets and antenna rounds (``flow/eco_common.tcl``), a second pass for any net left without wires (a net still open stops the stage), extraction
+   * - timing
+     - ``flow/eco_timing.tcl``
+     - the last misses mended on the routed database with its extracted parasitics, one mode and corner a session as the sign-off loads them (setup in ``func`` at the slow corner, then hold in ``shift`` at the fast one), release 1.0 cells held
+   * - final
+     - ``flow/eco_final.tcl``
+     - those nets routed in detail, with antenna rounds and the same open-net pass, into ``build/eco/release/``
+   * - GDS
+     - ``flow/gds.tcl``
+     - stream, seal ring and fill as for release 1.0, in ``build/eco/release/``
+
+
+Run 14 (``runs/014_release_1v1_closure.rst``) is release 1.1's sign-off: in a new clone with an empty ``build/``,
+``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`` built release 1.0, the ECO stages of commit ``47a1338`` on
+it, and ran both sign-offs and every own check (the run was stopped once during release 1.0's route and continued at
+a later commit; the record gives each step). Release 1.0's figures came out as run 10's, and its database equal to the
+byte to the working checkout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 14)
+     - Release 1.1 (run 14)
+   * - Verdict
+     - SIGNOFF OPEN (tool row), 28 passed
+     - SIGNOFF OPEN (tool row), 29 passed
+   * - Setup, slow corner
+     - +0.366 ns (``func``)
+     - +0.194 ns (``func``); ``shift`` +0.272 ns
+   * - Hold, fast corner
+     - +0.054 ns
+     - +0.059 ns
+   * - Power, typical, ``test=workload``
+     - 117.42 mW
+     - 129.57 mW
+   * - Static IR drop
+     - 0.50% VDD, 0.48% VSS
+     - 0.54% VDD, 0.52% VSS
+   * - DRC, LVS
+     - 0 markers (3,282 s), pass
+     - 0 markers (3,289 s), pass
+   * - Equivalence, RTL, frozen, goals
+     - pass
+     - pass: 4,858 cells added (goal at most 5,189), 339 removed (listed), 8 resized, 0 moved, 7,702 nets rerouted
+   * - Bench, gatesim, coverage, mutants
+     - pass
+     - pass: 12 runs; lines 99.77%, branches 99.14%; mutants 27 of 30, 18 of 20
+   * - Clocks, crossings
+     - pass, clock slew 106.2 ps
+     - pass, clock slew 110.4 ps
+   * - Cells
+     - 54,800 standard cells
+     - 59,319 standard cells (flow count, fill and diodes left out): 1,041 patch cells, 1,344 spares and ties, 2,427 long-net buffers, 16 leaf clock buffers, repair and hold buffers; ``synth_cells`` 41,324
+   * - Own checks
+     - all pass (idle 9.52%, insertion 2.785 ns slow, 1.278 ns fast)
+     - all pass: reset-x, read-latency (5 cycles, nine banks), die-rule, idle-power (9.44%), signal-layers, fill-rules, scan-shift (24 chains, 151 new flops), clock-report (2.787 ns slow, 1.278 ns fast)
+
+
+What closed it: the patch's cells are placed at the centre of the pins they join, so its chains of new gates are
+strung out over several hundred um inside a transmit port, and their routes detour through the routed release 1.0
+wiring (one 400 um two-pin net carried 0.29 pF). Runs 12 and 13 tried sizing on the routed database and missed by
+0.45 and 0.34 ns. Run 14 first tried a re-timed patch (comparisons registered a cycle ahead), which passed the bench
+but read -2.38 ns on the layout and was withdrawn, and then buffered every net with a new cell to at most 100 um in the
+place stage. The timing round then found no failing path at the slow corner (+0.104 ns before its 8 sizings), and
+the sign-off read +0.194 ns. The 2,427 buffers raise the cells added above the first goal (2,762), so that goal now
+counts them (``signoff/lena_adm_1v1.toml``). Runs 12 and 13 (``runs/012_release_1v1.rst``,
+``runs/013_release_1v1_eco_fixes.rst``) record the open nets, scan enable slew and shift hold mended before.
+
+.. image:: ../runs/lena_adm_eco_patch.png
+   :alt: Release 1.1 patch area
+
+
+The picture shows a 120 um square of release 1.1 in the drop transmit port (``make eco-picture``): patch cells red,
+spare cells blue, release 1.0 cells grey, fill light grey.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``REVISION`` (0x70, repeated up to 0x7F, read-only), whose bits [3:0] give the metal
+revision (2, read as 0x0002), so that a host driver can tell the releases apart: release 1.0 needs its transmit ports in reset before a
+core clock stop of more than 135 ns, and releases 1.1 and 1.2 need nothing. Releases 1.0 and 1.1 read 0x0000 there,
+and they differ in ``TX_IRQ_MASK`` (section Release identification of the interface specification, and the integration
+notes). The register is answered by the SPI interface from the address that it holds, and its four bits come from
+tie cells, so a later metal-only release can change them.
+
+The layout is release 1.1's routed database with eight spare cells rewired in metal and nothing else changed, in
+scripted stages after the last release 1.1 stage, each with a record of its inputs in ``build/metal/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - synthesis
+     - ``flow/synth.tcl``
+     - release 1.1's patched copy with ``eco/1v2/rtl.patch``, for the sign-off's equivalence proof
+   * - rewire
+     - ``flow/metal_rewire.tcl``
+     - finds the transmit, answer and address registers by name, maps the change onto the nearest free spares (a mux2, or a nor2 and an a21oi, for each bit; nor2 and nand2 for the decode), moves their inputs from the tie nets, holds every net to the fanout of 8, and routes the 23 touched nets globally; stops if a cell changed or the metal revision differs from the RTL's
+   * - route
+     - ``flow/metal_route.tcl``
+     - detailed route of those nets with the fill in place and no diode, into ``build/metal/release/``; stops on a violation, an antenna or an open net
+   * - GDS, views
+     - ``flow/gds.tcl``, ``flow/views.tcl``
+     - stream, seal ring and fill, and the hand-off views, as for release 1.0
+
+
+Release 1.2 brings the bench cases that release 1.1's review had only simulated on its own: E1 over 26 restart phases,
+E2, E11 and the SPI half of E3, with ``REVISION`` reads and the identification, in the same twelve runs. They pass on
+release 1.1's RTL and netlists as well as on release 1.2's, so release 1.1 needs no fix for them. The first version
+of the new bench found that the specification's rule for a restart differed by one edge from what both releases do;
+the chip's behaviour, which sends the data, is now the rule. The bench also catches release 1.1's three surviving
+mutants. Run 16 (``runs/016_release_1v2.rst``) records the cases, the rewiring and the timing before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 14)
+     - Release 1.2 (run 16)
+   * - Verdict
+     - SIGNOFF OPEN (tool row), 29 passed
+     - SIGNOFF OPEN (tool row), 29 passed
+   * - Setup, slow corner
+     - +0.194 ns (``func``); ``shift`` +0.272 ns
+     - +0.194 ns (``func``); ``shift`` +0.261 ns (the SPI command's crossing into the core, whose address bits the decode loads)
+   * - Hold, fast corner
+     - +0.059 ns
+     - +0.059 ns
+   * - Power, typical, ``test=workload``
+     - 129.57 mW
+     - 129.57 mW
+   * - Static IR drop
+     - 0.54% VDD, 0.52% VSS
+     - 0.54%
+   * - DRC, LVS
+     - 0 markers (3,289 s), pass
+     - 0 markers (3,657 s), pass (1,776 s)
+   * - Equivalence, RTL, frozen, goals
+     - pass: 4,858 cells added, 339 removed, 8 resized, 0 moved, 7,702 nets rerouted
+     - pass: 0 cells added, 0 removed, 0 resized, 0 moved, 23 nets rerouted; ``base_layers`` kept (same cells, places and fill)
+   * - Bench, gatesim, coverage, mutants
+     - pass: 12 runs; lines 99.77%, branches 99.14%; mutants 27 of 30, 18 of 20
+     - pass: 12 runs; lines 99.77%, branches 99.14%; mutants 28 of 30, 20 of 20
+   * - Clocks, crossings
+     - pass, clock slew 110.4 ps
+     - pass, clock slew 110.4 ps
+   * - Cells
+     - 59,319 standard cells (flow count); ``synth_cells`` 41,324
+     - release 1.1's, 8 spares in use; ``synth_cells`` 41,257 (release 1.2's own synthesis)
+   * - Own checks
+     - all pass
+     - all pass: reset-x, read-latency (5 cycles, nine banks), die-rule, idle-power (9.44%), signal-layers, fill-rules, scan-shift (24 chains, release 1.1's), clock-report (2.787 ns slow, 1.278 ns fast)
+   * - Timing with the flow's Liberty (0.1.4), ``make eco-reports`` / ``make metal-reports``
+     - setup +0.030 ns, hold +0.042 ns, worst bounded crossing +0.212 ns
+     - setup +0.030 ns, hold +0.042 ns, worst bounded crossing +0.158 ns
+
+
+Both releases meet timing with either Liberty revision. Release 1.2's hand-off views are in ``build/metal/release/views/``,
+as release 1.0's in ``build/flow/views/``.
+
+.. image:: ../runs/lena_adm_metal_patch.png
+   :alt: Release 1.2 rewired spares
+
+
+The picture shows a 240 um square over the SPI unit's cluster and the APS unit's cluster 1 (``make metal-picture``):
+the eight rewired spares red, other spares blue, release 1.1 cells grey, fill light grey.
+
+Patches
+-------
+
+Release 1.1 patches
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with the transmit ports realigning by themselves after a core clock stop of any length
+(section Core clock stops of the interface specification). The release 1.0 sources stay as they are, so that
+``make`` still rebuilds the release 1.0 database with the records of its stages. Release 1.1 is built from a copy of
+the sources in ``build/eco/src`` with the patches below applied, and its layout is an ECO on the routed release 1.0
+database (``flow/eco_patch.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - File
+     - Change
+   * - ``rtl.patch``
+     - ``rtl/adm_frame.sv``
+     - each column request gets a number (its count modulo 4), and the strobes count the same numbers, so that the
+       number due at each strobe is known
+   * -
+     - ``rtl/adm_read.sv``
+     - the number travels with the position through the five read stages to the transmit FIFO
+   * -
+     - ``rtl/adm_gray_fifo.sv``
+     - the write and read indices are brought out, so that a port can keep tags beside the entries without renaming
+       the FIFO's storage registers
+   * -
+     - ``rtl/adm_tx_port.sv``
+     - a tag beside each FIFO entry holds the number and the position; a port sends a column only at the strobe of
+       its number and position and drops stale ones, a column-time without its column is sent as 0x00, and a missed
+       column is reported to the core side by a request and acknowledge pair
+   * -
+     - ``rtl/adm_regs.sv``
+     - registers ``TX_EVENT`` (0x1E, write 1 to clear) and ``TX_IRQ_MASK`` (0x1F), and ``irq_n`` from both event
+       registers
+   * -
+     - ``rtl/adm_core.sv``
+     - wiring of the numbers and of the transmit ports' reports
+   * - ``bench.patch``
+     - ``tb/lena_adm_tb.sv``, ``model/``
+     - the reference model of the new behaviour and the testbench runs of long clock stops
+
+``eco/design.json`` is the design description of release 1.1 for the sign-off (``signoff/lena_adm_1v1.toml``). It
+names the patched copy and adds the new bench runs. Every other module, test and script is the same in both releases.
+
+Release 1.2 patches
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with register ``REVISION`` (section Release identification of the interface
+specification), made in metal alone from release 1.1's spare cells. Its patches in ``eco/1v2`` are applied to a copy
+of release 1.1's patched sources in ``build/metal/src`` (``flow/metal_patch.mk``), so that releases 1.0 and 1.1 are
+still built from their own sources. ``eco/1v2/design.json`` names that copy for the sign-off
+(``signoff/lena_adm_1v2.toml``), and ``eco/1v2/design_1v1.json`` names release 1.1's RTL with release 1.2's bench, so
+that the new bench runs also judge release 1.1
+(``signoff run signoff/lena_adm_1v1.toml -D description=eco/1v2/design_1v1.json --only bench,gatesim``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - File
+     - Change
+   * - ``1v2/rtl.patch``
+     - ``rtl/adm_spi.sv``
+     - bits [3:0] of the answer loaded into the transmit register take the metal revision (2) while the held address
+       is 0x70 to 0x7F
+   * - ``1v2/bench.patch``
+     - ``tb/lena_adm_tb.sv``, ``model/``, ``tests/cases/``
+     - reads of ``REVISION`` and the release identification against the define ``EXPECT_REVISION``; several
+       ``fsync`` steps a run, with clock stops and ports released just before (findings E1, E2 and E11); SPI commands
+       given during a clock stop (the SPI half of E3); a late transmit release and short clock stops that catch two
+       mutants; the transmit release window of the model one ``ref_clk`` edge earlier
+
+.. list-table:: What differs between the releases
+   :header-rows: 1
+
+   * - Releases
+     - Modules
+     - Tests
+   * - 1.0 and 1.1
+     - ``adm_frame``, ``adm_read``, ``adm_gray_fifo``, ``adm_tx_port``, ``adm_regs``, ``adm_core``
+     - ``test=pages`` folded into ``test=workload``; ``test=clock_stop_long`` added; ``TX_EVENT`` read at the end of
+       every other run
+   * - 1.1 and 1.2
+     - ``adm_spi``
+     - ``test=spi``, ``test=commit``, ``test=commit_switch``, ``test=clock_stop_long`` and ``test=port_reset`` extended;
+       the same twelve runs
+   * - 1.0 and 1.2
+     - both of the above: ``adm_frame``, ``adm_read``, ``adm_gray_fifo``, ``adm_tx_port``, ``adm_regs``, ``adm_core``
+       and ``adm_spi``
+     - both of the above
+
+Release 1.2's layout is release 1.1's routed database with eight spare cells rewired in metal
+(``flow/metal_rewire.tcl``, ``flow/metal_route.tcl``), and every other module, test and script is the same in both.
