@@ -179,9 +179,10 @@ runs these accesses once, after reset and before it enables ``irq_n``:
 
 The driver reads ``ID`` (0xAD12) before and after these accesses, with ``clk`` running, because a read that the core
 does not answer also returns 0x0000, and it reads ``TX_IRQ_MASK`` as 0x0000 at the end. A nonzero ``REVISION`` ends
-the sequence. Bits [7:4] are the base-layer revision (0 for the first base layers) and bits [3:0] the metal revision,
-whose bits come from tie cells of the layout, so a later release that changes only metal and vias can give another
-value. Releases 1.2 and 2.0 have the same host rules. The interface specification (section Release identification)
+the sequence. Bits [7:4] are the major release number (0 in release 1.2, read as 1) and bits [3:0] the minor number,
+whose bits come from pairs of tie cells of the layout, so a later release that changes only metal and vias can give
+another value. Releases 1.2 and 2.0 have the same host rules, so a release 1.2 driver that takes any nonzero value as
+release 1.2 or later treats release 2.0 correctly. The interface specification (section Release identification)
 states the rule.
 
 Receive frame alignment

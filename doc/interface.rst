@@ -645,8 +645,8 @@ Registers are 16 bits. Unused bits and unmapped addresses read 0, and writes to 
      - ``REVISION``
      - RO
      - 0x0020
-     - [3:0] metal revision, [7:4] base-layer revision (see Release identification), the same at every address of the
-       range; [15:8] read 0
+     - [3:0] minor release number, [7:4] major release number (see Release identification), the same at every
+       address of the range; [15:8] read 0
 
 Every live map page resets to code 63 in all slots, so all outputs carry AIS-P until the host commits a page. The live
 ring map and squelch table reset to zero.
@@ -654,9 +654,9 @@ ring map and squelch table reset to zero.
 Release identification
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ID`` reads 0xAD12 in every release. ``REVISION`` holds two fields. Bits [7:4] give the base-layer revision, which
-changes only with a new set of masks, and bits [3:0] the metal revision within it, which a release that changes only
-metal and vias can step.
+``ID`` reads 0xAD12 in every release. ``REVISION`` holds the release number in two fields. Bits [7:4] give the major
+number, which changes only with a new set of base layers, and bits [3:0] the minor number, which a release that
+changes only metal and vias can step.
 
 .. list-table:: ``REVISION`` by release
    :header-rows: 1
@@ -687,13 +687,15 @@ metal and vias can step.
      - 2
      - 0
 
-Release 1.2 defined only bits [3:0], so a base-layer field of 0 means the first base layers. The releases differ in
+Release 1.2 defined only bits [3:0], so a major number of 0 reads as 1, and 1 is never used. The releases differ in
 what a host driver must do around a core clock stop (section Core clock stops), and the driver tells them apart by
 these accesses, made after reset with ``clk`` running and before it enables ``irq_n`` at the host:
 
 1. Read ``ID`` (0x00). It must return 0xAD12, which shows that the core answers reads.
 2. Read ``REVISION`` (0x70). A value other than 0x0000 names the release: bits [7:4] give its major number, with 0
-   read as 1, and bits [3:0] its minor number. 0x0020 is release 2.0 and 0x0002 is release 1.2.
+   read as 1, and bits [3:0] its minor number. 0x0020 is release 2.0 and 0x0002 is release 1.2. A driver written for
+   release 1.2, which took the whole value as the minor number, reads release 2.0 as a later release with release
+   1.2's host rules, which is correct.
 3. If it reads 0x0000, read ``TX_IRQ_MASK`` (0x1F). A value other than 0x0000 is release 1.1.
 4. If that also reads 0x0000, write 0x0004 to ``TX_IRQ_MASK``, read it, and write back 0x0000. Release 1.1 reads
    0x0004; release 1.0 has no register there and reads 0x0000.
@@ -706,8 +708,8 @@ which is why it comes before the host enables the interrupt. Releases 1.2 and 2.
 
 ``REVISION`` is answered by the SPI interface from the address that it holds, and not by the register file: the core
 still has to answer the read (section SPI frame), and gives 0x0000 at these addresses, whose bits [15:8] pass
-through. The four bits of the metal revision come from tie cells of the layout, one a bit, so a later release that
-changes only metal and vias can give it another value. The base-layer revision is fixed by the logic. The register
+through. Each bit of the minor number comes from one of a pair of tie cells of the layout, one high and one low, so
+a later release that changes only metal and vias can give it another value. The major number is fixed by the logic. The register
 takes no write.
 
 Resets

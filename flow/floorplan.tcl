@@ -67,6 +67,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The revision's tie cells stay as synthesis left them, for a metal change to rewire.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[string match $revision_tie_pattern [string map {\\ ""} [$inst getName]]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+if {$revision_ties != 8} {
+    error "expected 8 revision tie cells matching $revision_tie_pattern, found $revision_ties"
+}
+
 # one tie cell for each load
 foreach tie [list $tie_high $tie_low] {
     set cell [lindex $tie 0]

@@ -10,6 +10,27 @@ set report [open $build_dir/reports/place.txt w]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 
+# Each bit's unloaded revision tie has no net to pull it, so it goes beside the loaded one.
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match $revision_tie_pattern $name]} {
+        regexp {g_bit\[([0-9]+)\]} $name -> bit
+        set output [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+        set loaded [expr {$output ne "NULL" && [llength [$output getITerms]] > 1}]
+        dict set revision_ties $bit $loaded $inst
+    }
+}
+if {[dict size $revision_ties] != 4} {
+    error "expected the revision tie pairs of 4 bits, found [dict size $revision_ties]"
+}
+dict for {bit pair} $revision_ties {
+    set anchor [dict get $pair 1]
+    set spare [dict get $pair 0]
+    lassign [$anchor getLocation] x y
+    $spare setLocation [expr {$x + [[$anchor getMaster] getWidth]}] $y
+    $spare setPlacementStatus PLACED
+}
+
 # legal rows
 detailed_placement
 optimize_mirroring

@@ -4,19 +4,23 @@ module adm_revision_tie #(
     output logic [3:0] value
 );
 
-    // one kept tie cell a bit, so that synthesis leaves the cells for a metal change to rewire
+    // Each bit has a kept tie cell of either value, one of them unloaded, so that a metal change flips the bit by
+    // moving its load from one cell to the other.
     for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_bit
-        if (VALUE[bit_index]) begin : g_high
-            (* keep *)
-            sg13g2_tiehi u_tie (
-                .L_HI(value[bit_index])
-            );
-        end else begin : g_low
-            (* keep *)
-            sg13g2_tielo u_tie (
-                .L_LO(value[bit_index])
-            );
-        end
+        logic high;
+        logic low;
+
+        (* keep *)
+        sg13g2_tiehi u_high (
+            .L_HI(high)
+        );
+
+        (* keep *)
+        sg13g2_tielo u_low (
+            .L_LO(low)
+        );
+
+        assign value[bit_index] = VALUE[bit_index] ? high : low;
     end
 
 endmodule

@@ -2,7 +2,6 @@
 # fit in the die, which is the outline fixed at release 1.0's RTL freeze. Pad, corner and filler sizes are taken
 # from the database, the cell area from the floorplan report.
 set utilization 0.48
-set outline_side 2594.0
 set ring_pads 87
 set sealring_offset 70.0
 set ring_margin 40.0
@@ -11,6 +10,15 @@ proc fail {text} {
     puts "FAIL die-rule: $text"
     exit 1
 }
+
+# the outline is the specification's die area goal
+set channel [open $::env(FLOW_ROOT)/signoff/lena_adm.limits.toml]
+set limits [read $channel]
+close $channel
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_area]} {
+    fail "the limits give no die area goal"
+}
+set outline_side [expr {sqrt($die_area)}]
 
 foreach name {DIE_DB DIE_REPORT} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {

@@ -29,6 +29,9 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
+# tie cells of the metal revision, a high and a low one a bit
+set revision_tie_pattern {u_core/u_spi/u_metal_revision/g_bit*}
+
 set build_dir $::env(FLOW_BUILD)
 set threads $::env(THREADS)
 
