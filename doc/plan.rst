@@ -178,6 +178,35 @@ output of its ``ref_clk`` reset synchronizer, because its 300 flops clocked in r
 in the first estimate. What keeps running is the core tree trunk to the gates, the free-running branch, the ``ref_clk`` frame timing and
 leakage. The limit is 15% of full-load standard-cell power.
 
+Gates below the root gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that load on a small share of the cycles sit behind a scan clock gate of their own, below their unit's root
+gate, in place of a load enable. Their clock pins are the larger part of their power, and the gate also removes the
+multiplexer that held each register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Opens on
+   * - ``u_cg_entry`` in each transmit FIFO, one an entry
+     - 4 entries of 97 flops a port, 1,164 in all
+     - the write of that entry, one cycle in about 80 while the port runs
+   * - ``u_cg_parity`` in each receive frame unit
+     - the finished B2 parity, 96 flops a port
+     - the frame start, once a frame
+   * - ``u_cg_b2`` in each transmit port, behind ``u_cg_ref``
+     - the B2 bytes to send, 96 flops a port
+     - the transmit frame start, once a frame
+
+Each gate's enable is the load condition that the registers had, so the function is unchanged. The gated registers
+get their clock later than their free-running neighbours by the gate and its own subtree, which the clock tree stage
+takes out (section Core tree as built), because the data into them come from those neighbours and would otherwise
+need hold buffers on every input. The receive FIFOs (8 entries of 9 flops on the line clocks) keep their load
+enables, since a gate for nine flops saves little and would add to the line clocks' capture trees.
+
 Core tree as built
 ~~~~~~~~~~~~~~~~~~
 

@@ -67,16 +67,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The revision's tie cells stay as synthesis left them, for a metal change to rewire.
-set revision_ties 0
+# The revision's tie cells are held out of the repair below, which would replace them by ties named after their
+# loads, because a metal change finds them by name. The hold is lifted afterwards, since global_connect in the power
+# grid stage passes over a dont_touch cell.
+set revision_ties {}
 foreach inst [$block getInsts] {
     if {[string match $revision_tie_pattern [string map {\\ ""} [$inst getName]]]} {
         $inst setDoNotTouch 1
-        incr revision_ties
+        lappend revision_ties $inst
     }
 }
-if {$revision_ties != 8} {
-    error "expected 8 revision tie cells matching $revision_tie_pattern, found $revision_ties"
+if {[llength $revision_ties] != 8} {
+    error "expected 8 revision tie cells matching $revision_tie_pattern, found [llength $revision_ties]"
 }
 
 # one tie cell for each load
@@ -84,6 +86,9 @@ foreach tie [list $tie_high $tie_low] {
     set cell [lindex $tie 0]
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 0 $library/$cell/[lindex $tie 1]
+}
+foreach inst $revision_ties {
+    $inst setDoNotTouch 0
 }
 
 # cell area with scan flops
