@@ -8,13 +8,15 @@ writes them, and ``--check`` compares them with the files in the repository). Th
 every transmit byte, frame pulse and SPI answer, and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take
 about 40 s.
 
-This chapter describes the bench of release 1.2, which is the release 1.1 bench with ``eco/1v2/bench.patch`` applied
-and reads its cases from the patched copy (``CASES_DIR``). It also runs on release 1.1's RTL and netlists
-(``eco/1v2/design_1v1.json``), where the define ``EXPECT_REVISION`` is 0 in place of 2. The bench of release 1.1 is the
-release 1.0 bench with ``eco/bench.patch``; it has one ``fsync`` step a run, no restart with a clock stop, and neither
-``REVISION`` nor the SPI half of E3. The bench of release 1.0 in ``tb/`` has ``test=pages`` as a run of its own in
-place of ``test=clock_stop_long``, reads no ``TX_EVENT``, and its model refuses a core clock stop over 135 ns while a
-transmit port runs.
+The bench in ``tb/`` is that of release 1.2, and it judges release 2.0 unchanged. The testbench, the model, the case
+generator and the twelve case files are held equal to a locked copy, which the sign-off's lock check compares. The
+design description sets the define ``EXPECT_REVISION`` to 16'h0020, the value that release 2.0 answers at
+``REVISION``, in place of release 1.2's 16'h0002. The bench takes a nonzero ``REVISION`` read as the release and
+compares it with the define, so it checks the value alone and prints release 2.0 as "release identified as 1.32"; the
+two fields of the register are not decoded by any run. A test that release 2.0 needs beyond the locked runs would go
+into an extra bench of the sign-off configuration (``extra_bench``), and none was needed: the mutant check's two
+survivors are the redundant terms below, the same as in release 1.2. The benches of releases 1.0 and 1.1, and how the
+release 1.2 bench came about, are described with those releases (commit ``b5f2f5f``).
 
 Runs
 ----
