@@ -146,6 +146,7 @@ picture: $(BUILD)/place.odb
 	cp $(BUILD)/place.png runs/lena_adm_place.png
 
 # later stages and the project's own checks
+-include flow/spares.mk
 -include flow/scan.mk
 -include flow/backend.mk
 -include flow/bonding.mk

@@ -6,7 +6,7 @@ scan_inputs := flow/scan.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings
 $(BUILD)/scan.stamp: FORCE
 	$(call stamp,scan)
 
-$(BUILD)/scan.odb: $(BUILD)/scan.stamp $(BUILD)/place_global.odb
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp $(BUILD)/spares.odb
 	$(call begin,scan)
 	FLOW_STAGE=scan $(OPENROAD) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || { tail -20 $(BUILD)/scan.log; exit 1; }
 	$(call end,scan)

@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/scan.tcl
 
-read_db $build_dir/place_global.odb
+read_db $build_dir/spares.odb
 set block [ord::get_db_block]
 set report [open $build_dir/reports/scan.txt w]
 
