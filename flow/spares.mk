@@ -1,4 +1,4 @@
-.PHONY: spares
+.PHONY: spares spare-check spare-check-selftest
 
 spares: $(BUILD)/spares.odb
 
@@ -13,3 +13,30 @@ $(BUILD)/spares.odb: $(BUILD)/spares.stamp $(BUILD)/place_global.odb
 	$(call end,spares)
 	@cat $(BUILD)/reports/spares.txt
 
+# content, ties, clocks and reach of the spares on a database read where it lies, the legalized one unless
+# SPARE_DB names a later one
+SPARE_DB ?= $(BUILD)/place.odb
+SPARE_OUT ?= $(CURDIR)/build/checks/spares
+SPARE_CASES := spare_cluster_moved:reach spare_input_open:ties
+spare-check:
+	@test -f $(SPARE_DB) || { echo "FAIL spare-check: no database $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(dir $(SPARE_OUT))
+	@SPARE_DB=$(SPARE_DB) $(OPENROAD) scripts/check_spares.tcl > $(SPARE_OUT).log 2>&1; \
+		status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components\|^\[INFO ORD" $(SPARE_OUT).log; \
+		[ $$status -eq 0 ] && grep -q "^PASS spare-check" $(SPARE_OUT).log \
+		|| { grep -q "^FAIL" $(SPARE_OUT).log || echo "FAIL spare-check: the check stopped"; exit 1; }
+
+# a unit's clusters moved to the far corner of the core, and a spare input cut from its tie
+spare-check-selftest:
+	@test -f $(SPARE_DB) || { echo "FAIL spare-check-selftest: no database $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(dir $(SPARE_OUT))
+	@for item in $(SPARE_CASES); do \
+		case=$${item%%:*}; finding=$${item##*:}; log=$(SPARE_OUT)_$$case.log; \
+		if SPARE_DB=$(SPARE_DB) SPARE_CASE=tests/cases/$$case.tcl $(OPENROAD) scripts/check_spares.tcl \
+				> $$log 2>&1; then \
+			echo "FAIL spare-check-selftest: tests/cases/$$case.tcl passed"; exit 1; \
+		fi; \
+		grep "^FAIL spare $$finding" $$log || { echo "FAIL spare-check-selftest: tests/cases/$$case.tcl stopped without its finding"; \
+			tail -20 $$log; exit 1; }; \
+		echo "PASS spare-check-selftest: tests/cases/$$case.tcl rejected"; \
+	done
