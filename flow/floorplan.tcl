@@ -67,11 +67,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The ties of register REVISION are held out of the repair below, which would replace them with ties named after
+# their loads, because a metal change of the revision finds them by name. The hold is lifted afterwards, since
+# global_connect in the power grid stage passes over a dont_touch cell.
+set held_ties {}
+foreach inst [$block getInsts] {
+    if {[string match u_core/u_spi/*u_metal_revision*u_tie* [string map {\\ ""} [$inst getName]]]} {
+        $inst setDoNotTouch 1
+        lappend held_ties $inst
+    }
+}
+
 # one tie cell for each load
 foreach tie [list $tie_high $tie_low] {
     set cell [lindex $tie 0]
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 0 $library/$cell/[lindex $tie 1]
+}
+foreach inst $held_ties {
+    $inst setDoNotTouch 0
 }
 
 # cell area with scan flops

@@ -1,4 +1,4 @@
-.PHONY: spares spare-check spare-check-selftest
+.PHONY: spares spare-check spare-check-selftest revision-ties
 
 spares: $(BUILD)/spares.odb
 
@@ -40,3 +40,11 @@ spare-check-selftest:
 			tail -20 $$log; exit 1; }; \
 		echo "PASS spare-check-selftest: tests/cases/$$case.tcl rejected"; \
 	done
+
+# tie cells of register REVISION, bits 3 to 0, with the pins they drive and their places
+TIES_DB ?= $(BUILD)/place.odb
+revision-ties:
+	@test -f $(TIES_DB) || { echo "FAIL revision-ties: no database $(TIES_DB)"; exit 1; }
+	@mkdir -p $(dir $(SPARE_OUT))
+	@TIES_DB=$(TIES_DB) $(OPENROAD) scripts/revision_ties.tcl > $(SPARE_OUT)_revision.log 2>&1; \
+		status=$$?; grep "^REVISION\|^bit\|^Error" $(SPARE_OUT)_revision.log; exit $$status
