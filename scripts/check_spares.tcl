@@ -75,7 +75,8 @@ foreach {unit patterns} $spare_units {
 result "spare content" [expr {[llength $wrong] == 0}] \
     "[dict size $clusters] clusters of [llength $wanted] spares, [llength $ties] ties[expr {[llength $wrong] ? ", [join [lrange $wrong 0 9] {, }]" : ""}]"
 
-# A spare is free while its outputs drive nothing but a scan input. Only free spares must keep their ties.
+# A spare is free while its outputs drive nothing but a scan input, through the buffers and hold delays of a scan
+# link at most. Only free spares must keep their ties.
 set stitched 0
 foreach inst $spares {
     set scan_input [$inst findITerm SCD]
@@ -84,12 +85,23 @@ foreach inst $spares {
     }
 }
 proc in_use {inst} {
+    set queue {}
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
         }
-        foreach load [loads_of [$iterm getNet]] {
-            if {[[$load getMTerm] getName] ne "SCD"} {
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach load [loads_of $net] {
+            set master [[[$load getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                foreach iterm [[$load getInst] getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend queue [$iterm getNet]
+                    }
+                }
+            } elseif {[[$load getMTerm] getName] ne "SCD"} {
                 return 1
             }
         }
