@@ -238,7 +238,8 @@ foreach {unit patterns} $spare_units {
     if {[dict exists $spare_min_clusters $unit]} {
         set least [dict get $spare_min_clusters $unit]
     }
-    set centres [cluster_centres $points($unit) [expr {$spare_reach - $spare_centre_margin}] $spare_coverage $least]
+    set centres [cluster_centres $points($unit) [expr {$spare_reach - $spare_centre_margin}] $spare_centre_coverage \
+        $least]
     set groups [lrepeat [llength $centres] {}]
     foreach register $registers($unit) {
         set index [lindex [nearest_index [lrange $register 1 2] $centres] 0]

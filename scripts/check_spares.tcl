@@ -75,8 +75,8 @@ foreach {unit patterns} $spare_units {
 result "spare content" [expr {[llength $wrong] == 0}] \
     "[dict size $clusters] clusters of [llength $wanted] spares, [llength $ties] ties[expr {[llength $wrong] ? ", [join [lrange $wrong 0 9] {, }]" : ""}]"
 
-# A spare is free while its outputs drive nothing but a scan input, through the buffers and hold delays of a scan
-# link at most. Only free spares must keep their ties.
+# A spare is free while its outputs drive nothing but a scan input or a chain's scan output multiplexer, through the
+# buffers and hold delays of a scan link at most. Only free spares must keep their ties.
 set stitched 0
 foreach inst $spares {
     set scan_input [$inst findITerm SCD]
@@ -101,7 +101,7 @@ proc in_use {inst} {
                         lappend queue [$iterm getNet]
                     }
                 }
-            } elseif {[[$load getMTerm] getName] ne "SCD"} {
+            } elseif {[[$load getMTerm] getName] ne "SCD" && ![string match u_scan_out_* [[$load getInst] getName]]} {
                 return 1
             }
         }

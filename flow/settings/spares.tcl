@@ -39,7 +39,9 @@ set spare_fanout 8
 set spare_reach 150.0
 set spare_coverage 0.9
 
-# Centres are chosen for a reach 10 um shorter, which the cluster's own width and legalization take up.
+# Centres are chosen for 93% of the cells within a reach 10 um shorter, because the cluster's own width and
+# legalization cost up to 1.4 points of the share on the release 1.0 and 2.0 netlists.
+set spare_centre_coverage 0.93
 set spare_centre_margin 10.0
 
 # rows a cluster spans, and its keep-out from the core edge and every hard blockage (um)
