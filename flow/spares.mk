@@ -36,8 +36,8 @@ spare-check-selftest:
 				> $$log 2>&1; then \
 			echo "FAIL spare-check-selftest: tests/cases/$$case.tcl passed"; exit 1; \
 		fi; \
-		grep "^FAIL spare $$finding" $$log || { echo "FAIL spare-check-selftest: tests/cases/$$case.tcl stopped without its finding"; \
-			tail -20 $$log; exit 1; }; \
+		grep "^FAIL spare $$finding" $$log || { tail -20 $$log; \
+			echo "FAIL spare-check-selftest: tests/cases/$$case.tcl stopped without its finding"; exit 1; }; \
 		echo "PASS spare-check-selftest: tests/cases/$$case.tcl rejected"; \
 	done
 

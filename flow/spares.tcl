@@ -203,9 +203,13 @@ foreach blockage [$block getBlockages] {
 proc clear_spot {centre} {
     global core keepouts half_width half_height
     lassign $centre x y
+    set x_low [expr {[ord::dbu_to_microns [$core xMin]] + $half_width}]
+    set x_high [expr {[ord::dbu_to_microns [$core xMax]] - $half_width}]
+    set y_low [expr {[ord::dbu_to_microns [$core yMin]] + $half_height}]
+    set y_high [expr {[ord::dbu_to_microns [$core yMax]] - $half_height}]
     for {set pass 0} {$pass < 4} {incr pass} {
-        set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]] + $half_width), [ord::dbu_to_microns [$core xMax]] - $half_width)}]
-        set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]] + $half_height), [ord::dbu_to_microns [$core yMax]] - $half_height)}]
+        set x [expr {min(max($x, $x_low), $x_high)}]
+        set y [expr {min(max($y, $y_low), $y_high)}]
         foreach box $keepouts {
             lassign $box x1 y1 x2 y2
             if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
@@ -259,9 +263,10 @@ foreach {unit patterns} $spare_units {
             list [distance $centre [lrange $register 1 2]] [lindex $register 0]}]]
         set enable NULL
         foreach entry $by_distance {
-            set candidate [[[lindex $entry 1] findITerm SCE] getNet]
+            set register [lindex $entry 1]
+            set candidate [[$register findITerm SCE] getNet]
             set extra [expr {[dict exists $added_loads $candidate] ? [dict get $added_loads $candidate] : 0}]
-            if {[[[lindex $entry 1] findITerm CLK] getNet] eq $clock && [load_count $candidate] + $extra < $spare_fanout} {
+            if {[[$register findITerm CLK] getNet] eq $clock && [load_count $candidate] + $extra < $spare_fanout} {
                 set enable $candidate
                 break
             }
@@ -374,7 +379,8 @@ foreach net $tie_nets {
     $net setDoNotTouch 1
 }
 puts $report ""
-puts $report "[llength $clusters] clusters, [llength $spare_names] spare cells and ties, $flops flops on their units' clocks"
+puts $report "[llength $clusters] clusters, [llength $spare_names] spare cells and ties,\
+    $flops flops on their units' clocks"
 
 # reach before legalization
 puts $report ""

@@ -19,6 +19,14 @@ proc result {name ok detail} {
     }
 }
 
+# the first ten findings, to follow a result's detail
+proc findings {faults} {
+    if {[llength $faults] == 0} {
+        return ""
+    }
+    return ", [join [lrange $faults 0 9] {, }]"
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -73,7 +81,7 @@ foreach {unit patterns} $spare_units {
     }
 }
 result "spare content" [expr {[llength $wrong] == 0}] \
-    "[dict size $clusters] clusters of [llength $wanted] spares, [llength $ties] ties[expr {[llength $wrong] ? ", [join [lrange $wrong 0 9] {, }]" : ""}]"
+    "[dict size $clusters] clusters of [llength $wanted] spares, [llength $ties] ties[findings $wrong]"
 
 # A spare is free while its outputs drive nothing but a scan input or a chain's scan output multiplexer, through the
 # buffers and hold delays of a scan link at most. Only free spares must keep their ties.
@@ -167,7 +175,7 @@ foreach tie $ties {
     }
 }
 result "spare ties" [expr {[llength $faults] == 0}] \
-    "[expr {[llength $spares] - $used}] free spares on [llength $tie_nets] tie nets, $used in use[expr {[llength $faults] ? ", [join [lrange $faults 0 9] {, }]" : ""}]"
+    "[expr {[llength $spares] - $used}] free spares on [llength $tie_nets] tie nets, $used in use[findings $faults]"
 
 # dont_touch on free gates, ties and tie nets, never on a flop
 set faults {}
@@ -185,7 +193,7 @@ foreach net $tie_nets {
     }
 }
 result "spare dont_touch" [expr {[llength $faults] == 0}] \
-    "gates, ties and tie nets held, [llength $flops] flops free[expr {[llength $faults] ? ", [join [lrange $faults 0 9] {, }]" : ""}]"
+    "gates, ties and tie nets held, [llength $flops] flops free[findings $faults]"
 
 # once the tree is built, every spare flop sits on a leaf, a net driven by a clock buffer or inverter
 set tree [expr {[$block findNet clk_tap_free] ne "NULL"}]
@@ -200,8 +208,9 @@ foreach inst $flops {
         lappend faults "[$inst getName] clocked by $kind"
     }
 }
+set by_driver [join [lmap {kind count} $drivers {string cat $kind " " $count}] {, }]
 result "spare clocks" [expr {[llength $faults] == 0}] \
-    "[expr {$tree ? "clock tree built" : "no clock tree yet"}], flops by clock driver: [join [lmap {kind count} $drivers {string cat $kind " " $count}] {, }][expr {[llength $faults] ? ", [join [lrange $faults 0 9] {, }]" : ""}]"
+    "[expr {$tree ? "clock tree built" : "no clock tree yet"}], flops by clock driver: $by_driver[findings $faults]"
 
 # reach of every kind from every unit's named cells
 set kinds [lsort -unique [dict keys $spare_cluster]]
@@ -214,14 +223,14 @@ foreach row $rows {
     puts [format "%-8s %-18s %6d %6d %9.1f %6.1f%%" $unit $kind $cells $count $farthest [expr {100 * $share}]]
     set lowest [expr {min($lowest, $share)}]
     if {$share < $spare_coverage} {
-        lappend short [format "%s %s %.1f%%" $unit $kind [expr {100 * $share}]]
+        lappend short [format "%s %s at %.1f%%" $unit $kind [expr {100 * $share}]]
     }
 }
 puts [format "FIGURE spare_reach_lowest_share %.3f" $lowest]
 result "spare reach" [expr {[llength $short] == 0}] \
     [format "lowest share of named cells within %.0f um of a spare of each kind %.1f%%, at least %.0f%% needed%s" \
         $spare_reach [expr {100 * $lowest}] [expr {100 * $spare_coverage}] \
-        [expr {[llength $short] ? ", short: [join [lrange $short 0 9] {, }]" : ""}]]
+        [findings $short]]
 
 if {$failures > 0} {
     puts "FAIL spare-check: $failures spare checks failed"
