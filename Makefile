@@ -153,12 +153,14 @@ picture: $(BUILD)/place.odb
 -include checks.mk
 -include flow/reports.mk
 
-# continuous integration: sign-off of the sources, the flow through global placement and scan stitching, the
-# floorplan and scan rules, and the sign-off's early checks on that database
+# continuous integration: sign-off of the sources, the flow through global placement, spares and scan stitching, the
+# floorplan, scan and spare rules, and the sign-off's early checks on that database
 CI_STEPS := \
 	"signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/function" \
 	"$(MAKE) ci-flow" \
 	"$(MAKE) check-floorplan-selftest" \
+	"$(MAKE) spare-check SPARE_DB=$(BUILD)/scan.odb" \
+	"$(MAKE) spare-check-selftest SPARE_DB=$(BUILD)/scan.odb" \
 	"signoff run signoff/$(TOP).toml --early $(BUILD)/scan.odb --out build/ci/early"
 
 ci:
