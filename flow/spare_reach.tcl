@@ -1,6 +1,6 @@
-# Reach of a unit's spares on the layout: for every kind of spare, the farthest of the unit's named cells from its
-# nearest spare of that kind, and the share of those cells within the reach. Rows are unit, kind, cells, spares,
-# farthest and share, distances in um between cell centres.
+# Reach of each unit's spares on the layout, in um between cell centres. A row gives the unit, the kind of spare, the
+# unit's named cells, its spares of that kind, the farthest cell from its nearest spare of that kind, and the share of
+# cells within the reach.
 proc spare_reach_table {block units kinds reach} {
     set named {}
     set spares [dict create]

@@ -222,8 +222,9 @@ proc clear_spot {centre} {
     return [list $x $y]
 }
 
-# Each cluster's flops take the clock net that clocks the most of the unit's registers nearest the cluster, and a
-# leaf of the scan enable tree with room below the fan-out limit from the nearest such register.
+# Each cluster's flops take the clock net that clocks the most of the unit's registers nearest the cluster, and the
+# scan enable leaf of the nearest register of the unit that has room for them within the fan-out limit. Where no leaf
+# has room, they take the nearest register's, and the repair of the place stage splits it.
 proc load_count {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -266,13 +267,13 @@ foreach {unit patterns} $spare_units {
             set register [lindex $entry 1]
             set candidate [[$register findITerm SCE] getNet]
             set extra [expr {[dict exists $added_loads $candidate] ? [dict get $added_loads $candidate] : 0}]
-            if {[[$register findITerm CLK] getNet] eq $clock && [load_count $candidate] + $extra < $spare_fanout} {
+            if {[load_count $candidate] + $extra + $flop_count <= $spare_fanout} {
                 set enable $candidate
                 break
             }
         }
         if {$enable eq "NULL"} {
-            error "unit $unit cluster $number: no scan enable leaf with room among the registers on [$clock getName]"
+            set enable [[[lindex $by_distance 0 1] findITerm SCE] getNet]
         }
         dict incr added_loads $enable $flop_count
         lappend clusters [list $unit $number [clear_spot $centre] $clock $enable]
