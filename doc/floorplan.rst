@@ -148,40 +148,20 @@ Signals route on Metal2 to Metal5, with Metal1 for cell pins. Tracks on Metal1 t
 Spare cells
 -----------
 
-Release 1.1 changes the base layers, and it places clusters of spare cells across the core, so that a later fix can
-be made in metal alone. The clusters are placed on the routed database after the fillers are removed
-(``place_spares`` in ``flow/eco_spares.tcl``, settings in ``flow/settings/eco_spares.tcl``).
+The base flow places clusters of spare cells beside every unit, so that a later fix can be made in metal alone. The
+``spares`` stage (``flow/spares.tcl``, settings in ``flow/settings/spares.tcl``) runs between global placement and
+scan stitching. It reads ``place_global.odb`` and writes ``spares.odb``, which the scan stage reads in its place.
+Releases 1.1 and 1.2 carried spares from a post-tape-out ECO on the routed database (``flow/eco_spares.tcl``), and
+their use sets the sizes below. Their clusters and release 1.2's tie pins of ``REVISION`` are described in this
+document at commit ``b5f2f5f``.
 
-Size of a fix
-~~~~~~~~~~~~~
+Cluster content
+~~~~~~~~~~~~~~~
 
-The change of release 1.1 is the model for a functional fix. Its ECO netlist stage (run 12) added 151 registers and
-890 gates, and rewired 394 existing cells, in the units below.
-
-.. list-table:: Release 1.1 change by unit
-   :header-rows: 1
-
-   * - Unit
-     - Registers
-     - What they hold
-   * - each transmit port
-     - 39
-     - the tags beside the four FIFO entries (20), the head's tag (5), the miss count, alignment and column state (7),
-       the report's request, acknowledge and their synchronizers (7)
-   * - read side
-     - 20
-     - the request number through the five read stages
-   * - frame timing
-     - 8
-     - the request and strobe counts
-   * - register file
-     - 6
-     - ``TX_EVENT`` and ``TX_IRQ_MASK``
-
-Release 1.1 is larger than a metal-only fix can be: it adds tag storage and changes the transmit path. A typical
-metal-only fix is a few gates and one to three registers, and a cluster is sized to hold one. A change of a few
-registers and a few dozen gates in one unit would take three or four clusters of that unit. Each transmit port has
-four or five, and the register file eleven.
+Release 1.2 added register ``REVISION`` with 8 spares. It took a mux2, an a21oi, two nor2 and a nand2 from the SPI
+unit's only cluster, which left that cluster without a mux2, an a21oi or a nor2, and a mux2, an a21oi and a nor2 from
+the APS unit's cluster 1, 110 to 150 um away. Those three kinds ran out first, so a cluster now holds two mux2, two
+a21oi and three nor2, and the whole release 1.2 change fits in one cluster with seven gates left.
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -191,48 +171,56 @@ four or five, and the register file eleven.
      - Use
    * - ``sg13g2_sdfrbpq_1``
      - 3
-     - a new register, the design's own scan flop, so that it can also join a scan chain in metal
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
-     - 2 each
-     - any logic function
+     - a new register, the design's own scan flop, already clocked and on a scan chain
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a register's enable, since the kit's flops have none, or a read-back entry
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2, 1
+     - set and clear terms
+   * - ``sg13g2_nor2_1``, ``sg13g2_nand2_1``, ``sg13g2_inv_1``
+     - 3, 2, 2
+     - any logic function and address decodes
    * - ``sg13g2_xor2_1``
      - 2
      - compares and toggles
-   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 1 each
-     - set and clear terms
-   * - ``sg13g2_mux2_1``
-     - 1
-     - a register's enable, since the kit's flops have none, or a read-back entry
    * - ``sg13g2_buf_2``
      - 1
      - drive for a long rewired net
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 5, 1
-     - ties for the 36 inputs held low and the 3 ``RESET_B`` pins held high, at most 8 inputs each
+     - ties for the 35 inputs held low and the 3 ``RESET_B`` pins held high, at most 8 inputs each
 
-A cluster is 21 cells and 348 um2. Every input is tied, every output is left open, and every spare, tie and tie net is
-``dont_touch``. A spare comes into use when its inputs are cut from the tie nets and rewired in metal. Its names begin
-with ``spare_``, then the unit and the cluster's number (``spare_tx_east_2_5``, ``spare_tx_east_2_tie_17``).
+A cluster is 24 cells and 383 um2. Every spare input other than a flop's clock, scan enable and scan input is tied.
+Every spare gate, tie and tie net is ``dont_touch``, and every gate output is left open. The flops are not
+``dont_touch``, because the clock tree builder stops on a ``dont_touch`` flop (ODB-0370) and the scan stage must
+connect them. The names are those that the metal stages search for: ``spare_<unit>_<cluster>_<index>`` for a spare,
+``spare_<unit>_<cluster>_tie_<index>`` for a tie, and ``spare_<unit>_<cluster>_low_<n>`` and ``_high_<n>`` for the tie
+nets (``spare_spi_1_3``, ``spare_spi_1_tie_18``, ``spare_spi_1_low_0``).
 
-Reach and spread
-~~~~~~~~~~~~~~~~
-
-A spare replaces a gate that would have been placed beside its loads, so the rewired net runs out to the cluster and
-back. At 150 um the wire and one input are 39 fF, with the platform's Metal3 capacitance raised by 1.3 for coupling.
-Into this load an ``sg13g2_nand2_1`` falls in 0.47 ns at the slow corner with a 0.33 ns input slew, against 0.16 ns
-beside its load, and the gate that drives the spare carries the same extra wire. A spare 150 um from the logic it serves
-therefore costs about 0.6 ns of setup. In the routed release 1.0 at the slow corner, 56 of the 15,668 timed data pins of
-registers have less than 1 ns of setup slack and 344 less than 1.5 ns. The reach of a cluster is set at 150 um
-(Manhattan), and a fix on one of those few paths needs a spare nearer than that.
+Clusters per unit
+~~~~~~~~~~~~~~~~~
 
 After flat synthesis only registers and clock gates keep their unit's name, so a unit's spread is that of its named
-cells. Clusters are added to a unit until 90% of its named cells lie within reach of one. Each new cluster starts where
-the most cells are still out of reach, and every cluster's centre is the median of the cells nearest it. The cells of
-a cluster take the free sites nearest its centre, flops first and ties last, at most 100 um from it and at least 5 um
-from the core edge and from every bank's blockage. No existing cell is moved.
+cells. Clusters are added to a unit until 93% of its named cells lie within 140 um of a cluster's centre. Each new
+cluster starts where the most cells are still out of reach, and every centre is the median of the cells nearest it.
+The layout must show 90% within the 150 um reach of a spare of each kind (section Reach). The margins are left for the
+cluster's own width of about 34 um and for legalization, which moved the spares 5.1 um on average and 18.9 um at most
+in the test run. With 90% at 140 um, legalization took up to 1.4 points of the share, and one kind of the transmit
+east unit ended at 90.7% on release 2.0's netlist.
 
-.. list-table:: Spare cells of release 1.1 (run 12)
+The SPI unit would need one cluster for its spread. It holds the register map's answer, where release 1.2's change
+went, and that change needed more gates than a release 1.1 cluster held, so the unit takes at least three clusters
+(``spare_min_clusters``). Once the spread is covered, each further centre starts at the cell farthest from the
+others, and the medians then share the unit's cells among the three. The SPI unit so holds 6 mux2, 6 a21oi and 9 nor2,
+three times release 1.2's change. Every other unit is sized by its spread alone.
+
+The figures of this section come from a test run of the stages from ``spares`` to ``global_route`` (``make
+global_route``) on a copy of run 16's ``place_global.odb``, which holds release 1.0's netlist, unless they name
+release 2.0's. The counts below are from its ``spares`` stage report. They move with the netlist, and release 2.0's
+netlist also took 78 clusters.
+
+.. list-table:: Spare cells by unit (test run on release 1.0's netlist)
    :header-rows: 1
 
    * - Unit
@@ -243,163 +231,230 @@ from the core edge and from every bank's blockage. No existing cell is moved.
      - Cells with ties
    * - ``u_rx_east``
      - 563
-     - 8
-     - 24
-     - 96
-     - 168
+     - 10
+     - 30
+     - 150
+     - 240
    * - ``u_rx_west``
      - 563
-     - 7
-     - 21
-     - 84
-     - 147
+     - 9
+     - 27
+     - 135
+     - 216
    * - ``u_rx_add``
      - 562
-     - 6
-     - 18
-     - 72
-     - 126
+     - 8
+     - 24
+     - 120
+     - 192
    * - ``u_tx_east``
-     - 739
+     - 700
      - 5
      - 15
-     - 60
-     - 105
+     - 75
+     - 120
    * - ``u_tx_west``
-     - 739
-     - 4
-     - 12
-     - 48
-     - 84
-   * - ``u_tx_drop``
-     - 739
+     - 700
      - 5
      - 15
-     - 60
-     - 105
+     - 75
+     - 120
+   * - ``u_tx_drop``
+     - 700
+     - 5
+     - 15
+     - 75
+     - 120
    * - ``u_frame``
-     - 109
+     - 101
      - 2
      - 6
-     - 24
-     - 42
+     - 30
+     - 48
    * - ``u_read``
-     - 1,019
-     - 11
-     - 33
-     - 132
-     - 231
+     - 999
+     - 12
+     - 36
+     - 180
+     - 288
    * - ``u_regs``
-     - 2,116
-     - 11
-     - 33
-     - 132
-     - 231
+     - 2,110
+     - 14
+     - 42
+     - 210
+     - 336
    * - ``u_spi``
      - 72
-     - 1
      - 3
-     - 12
-     - 21
+     - 9
+     - 45
+     - 72
    * - ``u_aps``
      - 218
-     - 4
-     - 12
-     - 48
-     - 84
+     - 5
+     - 15
+     - 75
+     - 120
    * - Total
-     - 7,439
-     - 64
-     - 192
-     - 768
-     - 1,344
+     - 7,288
+     - 78
+     - 234
+     - 1,170
+     - 1,872
 
-The receive ports need the most clusters for their size, because each spreads from its pads to its three banks. The
-units are counted on the patched database, so the new flops of the transmit ports and the read side add a cluster to
-three units against a trial on the release 1.0 database (61 clusters, 1,281 cells). The 1,344 cells take about 22,300
-um2, about 1.3% of the rows left free by the standard cells.
+The 1,872 cells take 29,860 um2. In the test run the placed standard-cell area rose from 877,197 to 907,095 um2
+and the utilization from 50.2% to 51.1% (``place`` stage reports of run 16 and of the test run). The test run's global
+route had no overflow, with 18.53% of the routing resource used against 18.33% in run 16 (``global_route`` stage
+reports).
 
-The reset synchronizers, the port resets and the root clock gates of ``adm_core`` are not a unit of their own. Each
-lies within 148 um of a cluster of a neighbouring unit. The banks' capture registers are not a unit either. They hold
-no logic of their own, and their path from the bank has 1.16 to 1.79 ns of setup slack at the slow corner (Lena-ADM
-design plan, section Core tree as built), of which a spare at reach would take about 0.6 ns. They lie up to 750 um from
-the nearest cluster, so a change there needs the base layers.
+The reset synchronizers, the port resets and the root clock gates of ``adm_core`` are not a unit of their own, and
+neither are the banks' capture registers. The capture registers hold no logic of their own, and their path from the
+bank has 1.16 to 1.79 ns of setup slack at the slow corner (Lena-ADM design plan, section Core tree as built), of
+which a spare at reach would take about 0.6 ns, so a change there needs the base layers.
 
-Note that the spare flops are ``dont_touch`` as well, and the tree builder stops on a ``dont_touch`` flop (ODB-0370).
-A flow that builds the clock tree again must clear the attribute on them first. A spare flop put into use needs a
-clock leaf with fewer than eight sinks, the kit's fanout limit, or a spare buffer of its own.
+Placement
+~~~~~~~~~
 
-Spares used by release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+A cluster's centre is moved clear of the core edge and of every bank's blockage by 5 um and half the cluster. Its cells
+are set side by side in three rows about the centre, flops first and ties last, and are legalized with every other
+cell by the detailed placement of the ``place`` stage. No existing cell is moved by the stage itself.
 
-Release 1.2 adds register ``REVISION`` in metal alone (``flow/metal_rewire.tcl``, settings in
-``flow/settings/metal.tcl``). Each of its four bits enters the SPI transmit register at the gate that loads the core's
-answer, and a spare in front of that gate selects the bit's tie level while the held address is 0x70 to 0x7F. The
-script finds the transmit register, the answer register and the address register by name, follows the load gate's
-input back to the answer (directly or through an inverter, which sets the tie level's sense), and chooses the spares
-for the four bits and the address decode together, nearest first, so that every spare lies within the 150 um reach of
-each cell that it is wired to. A bit takes a ``sg13g2_mux2_1`` where one is within reach, and otherwise a
-``sg13g2_nor2_1`` and a ``sg13g2_a21oi_1``. No register is needed, so no spare flop, clock leaf or scan chain changes.
+Each cluster's flops take, before the clock tree is built, the clock net that clocks the most of the unit's registers
+nearest that cluster. The clock tree stage then moves them to its taps with the unit's registers and clusters them into
+leaves. In the test run 195 of the 234 flops took the net of a clock gate (a root gate, or a transmit port's gate on
+``ref_clk``), 36 the net of a clock pad (the free branch, ``ref_clk``, ``spi_sclk`` and the receive line clocks), and
+the 3 of the SPI unit's cluster 1 the inverted ``spi_sclk`` of the SPI transmit registers. After the tree every spare
+flop was on a leaf driven by an ``sg13g2_buf_16`` (``make spare-check`` on the test run's ``cts.odb``).
 
-.. list-table:: Spares of release 1.2 (rewire stage)
+Scan chains
+~~~~~~~~~~~
+
+The spare flops join the scan chains. The stage connects each cluster's flops to the scan enable leaf of the nearest
+register of the unit that has room for them within 8 loads, or where none has room to the nearest register's leaf,
+which the repair of the ``place`` stage then splits. It leaves their scan inputs open.
+The scan stage then stitches the spare flops by location with the registers of their clock domain. A spare flop that a
+fix puts into use is then already on a chain with its scan enable, where stitching it in metal would cut a chain and
+bring a scan enable leaf to it. A flop left off the chains would also break the floorplan check's rule that every scan
+flop lies on a chain. In the test run the chains held 7,831 flops against 7,597, and the estimated scan wire rose from
+195,946 to 198,343 um with 74 link buffers as before (``scan`` stage reports of run 16 and of the test run). ``make
+scan-shift`` shifted all 24 chains on the test run's ``place.odb``.
+
+Note that a free spare flop's output drives the next scan input of its chain, through hold delays once the tree is
+repaired. ``make spare-check`` counts a spare as in use only when an output reaches another input. The open-output test
+of ``flow/metal_rewire.tcl`` finds free spare gates, but no spare flops.
+
+Reach
+~~~~~
+
+A spare replaces a gate that would have been placed beside its loads, so the rewired net runs out to the cluster and
+back. At 150 um the wire and one input are 39 fF, with the platform's Metal3 capacitance raised by 1.3 for coupling.
+Into this load an ``sg13g2_nand2_1`` falls in 0.47 ns at the slow corner with a 0.33 ns input slew, against 0.16 ns
+beside its load, and the gate that drives the spare carries the same extra wire. A spare 150 um from the logic it serves
+therefore costs about 0.6 ns of setup. In the routed release 1.0 at the slow corner, 56 of the 15,668 timed data pins of
+registers have less than 1 ns of setup slack and 344 less than 1.5 ns. The reach is set at 150 um (Manhattan), and a
+fix on one of those few paths needs a spare nearer than that.
+
+``make spare-check`` (``scripts/check_spares.tcl``, on ``build/flow/place.odb`` unless ``SPARE_DB`` names another)
+measures the reach on the layout. For every unit and every kind of spare it takes each named cell's centre to the
+nearest spare of that kind of the same unit, and reports the farthest cell and the share within 150 um. It fails when
+a share is below 90%, and also when a cluster's content differs, a free spare's input is not on its tie level, a tie
+drives more than 8 inputs, a spare gate, tie or tie net lacks ``dont_touch``, a spare flop has it, or, once the tree
+is built, a spare flop is not on a leaf. ``make spare-check-selftest`` must see it reject a copy with the SPI unit's
+spares moved to the corner of the core (``tests/cases/spare_cluster_moved.tcl``) and one with a mux2 input cut from
+its tie (``tests/cases/spare_input_open.tcl``).
+
+.. list-table:: Reach on the test run's ``cts.odb`` (``make spare-check``)
    :header-rows: 1
 
-   * - Cluster
-     - Spares used
-     - For
-   * - ``spare_spi_0``
-     - ``mux2`` (3), ``a21oi`` (6), ``nor2`` (11, 12), ``nand2`` (9)
-     - bit 0, bit 3, the address decode
-   * - ``spare_aps_1``
-     - ``mux2`` (3), ``a21oi`` (6), ``nor2`` (11)
-     - bits 1 and 2
+   * - Unit
+     - Lowest share within 150 um, any kind
+     - Farthest named cell from a spare of each kind (um)
+   * - ``u_rx_east``
+     - 93.8% (o21ai)
+     - 258.2
+   * - ``u_rx_west``
+     - 94.5% (a21oi)
+     - 266.1
+   * - ``u_rx_add``
+     - 96.1% (o21ai)
+     - 282.1
+   * - ``u_tx_east``
+     - 95.0% (buf_2)
+     - 602.8
+   * - ``u_tx_west``
+     - 97.3% (nand2)
+     - 1,438.9
+   * - ``u_tx_drop``
+     - 93.6% (nand2)
+     - 809.1
+   * - ``u_frame``
+     - 95.0% (o21ai)
+     - 169.0
+   * - ``u_read``
+     - 94.3% (buf_2)
+     - 842.4
+   * - ``u_regs``
+     - 97.1% (a21oi)
+     - 714.8
+   * - ``u_spi``
+     - 98.6% (a21oi)
+     - 423.5
+   * - ``u_aps``
+     - 96.8% (o21ai)
+     - 196.0
 
-The SPI unit has one cluster, and its only mux2 and a21oi serve two bits, so the other two come from the APS unit's
-cluster 1, whose spares lie 110 to 150 um from the SPI logic. The longest link is 149.9 um. Address bit 5 already drives eight inputs, the kit's fanout limit, so the decode takes it
-from the inverter that the netlist has on it: nor2 (nand2 (bit 6, bit 4), not bit 5). Afterwards the SPI
-unit's cluster holds 3 flops, 2 xor2, 2 inv, 1 nand2, 1 o21ai and 1 buf_2, and the APS unit's four clusters hold 12
-flops and 45 gates, one mux2, one a21oi and one nor2 fewer than before. Every other unit keeps all its spares. A later
-fix in the SPI logic beyond a gate or two needs the register file's clusters, the nearest of which lie 160 to 220 um
-away.
+The farthest cells are among those that the 90% rule leaves out of reach. On the legalized ``place.odb`` of the same
+run the lowest share was 93.4%, and 93.6% on both ``cts.odb`` and ``global_route.odb``. Before the tree the SPI unit
+had every cell within 77 um of each kind. On ``cts.odb`` one SPI register lies up to 424 um away, the ``spi_miso``
+register that the clock tree stage moves between its two pads. On release 2.0's netlist, in the run of the table of
+``REVISION`` tie cells below taken on to ``make cts``, the lowest share was 93.8% on ``place.odb`` and 93.6% on
+``cts.odb``, and all 234 spare flops were on leaves.
 
-The spares are chosen with the reach taken to the nearest cell of each net that they join, which for a bit's data net
-is the gate that the spare goes before. Once that gate is cut away the net runs from its driver, and bit 1's mux then
-lies 154.6 um from the inverter that drives it, 4.6 um over the reach (rewire report). Its path, a crossing from
-``clk`` bounded at 7.518 ns, keeps +5.734 ns or more at the slow corner (``make reports`` on release 1.2), so the link
-was kept. With the reach taken to the driver, or to every cell that stays on the net, no choice of spares holds the
-four bits and the decode, since the decode would have to lie within reach of every bit and of the address register.
+Release 1.2 measured its reach to the nearest cell of each net that a spare joined, and one link then ended 154.6 um
+from its driver once the gate it replaced was cut away. The check above measures from cells to spares, so a fix must
+still take the reach to the driver of every net that it rewires.
 
-.. list-table:: Tie pins of ``REVISION``
+``REVISION`` tie cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 answers bits 3 to 0 of register ``REVISION`` from four tie cells kept through synthesis, one a bit, named
+``u_core/u_spi/u_metal_revision/g_bit[N].g_low.u_tie`` (``g_high`` for a bit that is 1), so that a release that changes
+only metal and vias can give the bits another value (Lena-ADM interface specification, section Release identification).
+The floorplan stage's ``repair_tie_fanout`` would replace these cells with ties named after their loads, so the stage
+holds them out of that repair. ``make revision-ties`` lists them from a database (``TIES_DB``, the placed one by
+default), and stops unless it finds all four.
+
+.. list-table:: Tie cells of ``REVISION``
    :header-rows: 1
 
    * - Bit
-     - Tie pin
-     - Level for 0
-     - Level for 1
-     - Tie nets of the cluster
-   * - 0
-     - ``spare_spi_0_3/A1`` (mux2)
-     - high
-     - low
-     - ``spare_spi_0_high_0`` (5 inputs), ``spare_spi_0_low_4`` (2 inputs)
-   * - 1
-     - ``spare_aps_1_3/A1`` (mux2)
-     - high
-     - low
-     - ``spare_aps_1_high_0`` (3 inputs), ``spare_aps_1_low_1`` (6 inputs)
-   * - 2
-     - ``spare_aps_1_6/A2`` (a21oi)
-     - low
-     - high
-     - ``spare_aps_1_low_2`` (6 inputs), ``spare_aps_1_high_0`` (3 inputs)
+     - Tie instance
+     - Value
+     - Pin driven
+     - Location (um, lower-left corner)
    * - 3
-     - ``spare_spi_0_6/A2`` (a21oi)
-     - high
-     - low
-     - ``spare_spi_0_high_0`` (5 inputs), ``spare_spi_0_low_4`` (2 inputs)
+     - ``u_core/u_spi/u_metal_revision/g_bit[3].g_low.u_tie``
+     - 0 (``sg13g2_tielo``)
+     - ``_35909_/A_N`` (``sg13g2_nand2b_1``)
+     - (912.48, 1602.72)
+   * - 2
+     - ``u_core/u_spi/u_metal_revision/g_bit[2].g_low.u_tie``
+     - 0 (``sg13g2_tielo``)
+     - ``_35897_/B`` (``sg13g2_nand2_1``)
+     - (919.68, 1602.72)
+   * - 1
+     - ``u_core/u_spi/u_metal_revision/g_bit[1].g_low.u_tie``
+     - 0 (``sg13g2_tielo``)
+     - ``_36016_/B`` (``sg13g2_nand2_1``)
+     - (914.88, 1602.72)
+   * - 0
+     - ``u_core/u_spi/u_metal_revision/g_bit[0].g_low.u_tie``
+     - 0 (``sg13g2_tielo``)
+     - ``_36020_/A1`` (``sg13g2_a21oi_1``)
+     - (931.20, 1610.28)
 
-The levels differ from bit to bit because the load gates read bits 0 to 2 through inverters and bit 3 as it is, and
-bits 2 and 3 use the a21oi form, whose tie pin has the other sense. Release 1.2 reads 2 with bit 1's pin low and the
-other three as listed for 0. A later metal-only release moves these pins between the listed nets, every one of which
-stays within the fanout of 8. The rewire stage builds the register on release 1.1's database and stops on one that
-already has it, so such a release needs a stage of its own that moves only the tie pins.
+The table is ``make revision-ties`` on ``build/flow/place.odb`` of a run of ``make place`` on release 2.0's RTL (the
+commits of the flow described here merged with the release 2.0 RTL and the fixed die outline). Every bit reads 0, as
+``REVISION`` 0x0020 has it. The driven gates carry synthesis names, and the places move with every placement, so a
+metal release takes both from its own base database. A placed database built without the hold has none of the four
+cells, and ``make revision-ties`` then stops.
