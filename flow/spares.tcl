@@ -234,6 +234,33 @@ proc load_count {net} {
     }
     return $loads
 }
+# A gate that opens only on its registers' load passes a clock that a spare flop would rarely see, so such a clock is
+# followed up to the gate's own input.
+proc spare_clock {net} {
+    while 1 {
+        set gate NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "NULL" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+            return $net
+        }
+        set name [string map {\\ ""} [$gate getName]]
+        set load_gate 0
+        foreach pattern $::spare_load_gates {
+            if {[string match $pattern $name]} {
+                set load_gate 1
+            }
+        }
+        if {!$load_gate} {
+            return $net
+        }
+        set net [[$gate findITerm CLK] getNet]
+    }
+}
+
 set flop_count [dict get $spare_cluster sg13g2_sdfrbpq_1]
 set added_loads [dict create]
 set clusters {}
@@ -257,7 +284,7 @@ foreach {unit patterns} $spare_units {
         }
         set counts [dict create]
         foreach register $group {
-            dict incr counts [[[lindex $register 0] findITerm CLK] getNet]
+            dict incr counts [spare_clock [[[lindex $register 0] findITerm CLK] getNet]]
         }
         set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
         set by_distance [lsort -real -index 0 [lmap register $registers($unit) {
