@@ -58,25 +58,21 @@ forwarded_ports_apart
 proc slack_table {channel} {
     puts $channel [format "%-12s %10s %10s %10s %10s" clock "WNS (ns)" "TNS (ns)" "hold WNS" "hold TNS"]
     foreach clock [all_clocks] {
-        set name [get_name $clock]
-        set row [list $name]
+        set row [list [get_name $clock]]
         foreach {delay corner} {max slow min fast} {
-            set paths [find_timing_paths -path_delay $delay -to $clock -corner $corner \
-                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-            set worst ""
+            # Each path group (the clock's own, asynchronous, path delay) gives its worst path in a fixed order,
+            # so the paths are sorted by slack before the first is taken.
+            set path [lindex [find_timing_paths -path_delay $delay -to $clock -corner $corner -sort_by_slack] 0]
+            set worst none
+            if {$path ne ""} {
+                set worst [format %.3f [get_property $path slack]]
+            }
             set total 0.0
-            foreach path $paths {
-                set slack [get_property $path slack]
-                set total [expr {$total + $slack}]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
+            foreach path [find_timing_paths -path_delay $delay -to $clock -corner $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                set total [expr {$total + [get_property $path slack]}]
             }
-            if {$worst eq ""} {
-                set path [lindex [find_timing_paths -path_delay $delay -to $clock -corner $corner] 0]
-                set worst [expr {$path eq "" ? "none" : [get_property $path slack]}]
-            }
-            lappend row [expr {[string is double -strict $worst] ? [format %.3f $worst] : $worst}] [format %.3f $total]
+            lappend row $worst [format %.3f $total]
         }
         puts $channel [format "%-12s %10s %10s %10s %10s" {*}$row]
     }
