@@ -3,6 +3,7 @@ source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/eco.tcl
+source $::env(FLOW_ROOT)/flow/route_common.tcl
 
 # One round for each mode and corner, since constraints can't be taken back in a session and two
 # corners in one session mix the gated clocks' latencies (hold at the slow corner read 0.8 ns better
@@ -43,10 +44,7 @@ misses $report
 flush $report
 
 # cells as they stand, to find what the round changes
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set placed [cell_snapshot $block]
 remove_fillers
 global_route -start_incremental
 
@@ -97,15 +95,15 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only the new and resized cells may move, so the others are locked while they are legalized.
+set moving [dict create]
+foreach inst [changed_cells $block $placed] {
+    dict set moving $inst 1
+}
 set fixed {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq \
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend fixed $inst
-        }
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
     }
 }
 detailed_placement
@@ -113,29 +111,9 @@ foreach inst $fixed {
     $inst setPlacementStatus PLACED
 }
 
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq \
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-puts $report "$changed cells added, resized or moved, [dict size $touched] nets to route again"
+set changed [llength [changed_cells $block $placed]]
+set touched [reroute_nets [changed_nets $block $placed]]
+puts $report "$changed cells added, resized or moved, $touched nets to route again"
 puts $report "after the round, new nets without parasitics"
 misses $report
 close $report

@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
-source $::env(FLOW_ROOT)/flow/eco_common.tcl
+source $::env(FLOW_ROOT)/flow/route_common.tcl
 
 # The detailed route runs in a session of its own, as after the release 1.0 repair round. Only nets without
 # wires, or with violations, change; the others keep their routes.
@@ -27,15 +27,5 @@ read_spef $build_dir/final.spef
 puts $report "setup at the slow corner and hold at the fast one, extracted parasitics"
 slack_table $report
 
-set cell_area 0.0
-set cell_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER" \
-            && ![string match *antenna* [$master getName]]} {
-        incr cell_count
-        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-}
-puts $report [format "standard cells %d, %.1f um2, fill and diodes left out" $cell_count $cell_area]
+puts $report [standard_cell_summary $block]
 close $report

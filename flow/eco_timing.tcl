@@ -3,7 +3,7 @@ source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/eco_timing.tcl
-source $::env(FLOW_ROOT)/flow/eco_common.tcl
+source $::env(FLOW_ROOT)/flow/route_common.tcl
 
 # The last misses of the patch, mended on the routed database with its extracted parasitics: the placed estimates
 # of the place stage miss the detours of the long nets that the patch taps. A round is one mode at one corner, with

@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/metal.tcl
-source $::env(FLOW_ROOT)/flow/eco_common.tcl
+source $::env(FLOW_ROOT)/flow/route_common.tcl
 
 # Release 1.2 is made from release 1.1's spare cells alone: the cells that the change needs are found by query, the
 # nearest free spares of each kind take their places, and their inputs are moved from the tie nets to the logic. No

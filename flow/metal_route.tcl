@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
-source $::env(FLOW_ROOT)/flow/eco_common.tcl
+source $::env(FLOW_ROOT)/flow/route_common.tcl
 
 # The rewired nets are routed in detail into the release folder. The fill stays where release 1.1 put it and no
 # antenna diode is added, so a net that breaks the antenna rule stops the stage, to be mended by its route or a
@@ -17,13 +17,8 @@ set report [open $release/reports/final.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set before [cell_snapshot $block]
 
-detailed_route -output_drc $release/reports/final_drc.rpt -drc_report_iter_step 10 -verbose 1
-set violations 0
-if {[file exists $release/reports/final_drc.rpt]} {
-    set channel [open $release/reports/final_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+route_in_detail $release/reports/final_drc.rpt
+set violations [route_violations $release/reports/final_drc.rpt]
 set antenna_nets [check_antennas -report_file $release/reports/final_antenna.rpt]
 set open [unrouted_nets $block]
 puts $report "detailed route: $violations violations, $antenna_nets antenna nets, [llength $open] nets without wires"

@@ -1,6 +1,3 @@
-# Steps that the release 1.1 ECO stages share: finding the nets that a step changed, routing them again, and
-# the detailed route with its antenna rounds.
-
 proc cell_snapshot {block} {
     set cells [dict create]
     foreach inst [$block getInsts] {
@@ -9,15 +6,24 @@ proc cell_snapshot {block} {
     return $cells
 }
 
-# signal nets of every cell that is new or differs from the snapshot
-proc changed_nets {block snapshot} {
-    set nets [dict create]
+# cells that are new or differ from the snapshot in master, location or orientation
+proc changed_cells {block snapshot} {
+    set cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq \
                 [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
             continue
         }
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# signal nets of the changed cells
+proc changed_nets {block snapshot} {
+    set nets [dict create]
+    foreach inst [changed_cells $block $snapshot] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -103,35 +109,47 @@ proc repair_antennas_held {} {
     }
 }
 
-# Detailed route, then antenna rounds: each round's diodes need free sites, so the fill comes out around it, and
-# the nets that take a diode are routed again, which can break the rule once more. The result is a list of the
-# router's violations, the nets still over the antenna rule and the rounds taken.
-proc detailed_route_with_antennas {drc_report antenna_report} {
-    set arguments [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
-    filler_placement $::fill_cells
-    check_placement -verbose
-    global_connect
-    detailed_route {*}$arguments
+proc route_in_detail {drc_report} {
+    detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+}
 
-    set rounds 0
-    while {[check_antennas] && $rounds < $::route_antenna_rounds} {
-        remove_fillers
-        repair_antennas_held
-        filler_placement $::fill_cells
-        check_placement -verbose
-        detailed_route {*}$arguments
-        incr rounds
-    }
-    set antenna_nets [check_antennas -report_file $antenna_report]
-    global_connect
-
+# violations in the router's last report
+proc route_violations {drc_report} {
     set violations 0
     if {[file exists $drc_report]} {
         set channel [open $drc_report]
         set violations [regexp -all -line {^\s*violation type:} [read $channel]]
         close $channel
     }
-    return [list $violations $antenna_nets $rounds]
+    return $violations
+}
+
+# Detailed route, then antenna rounds: each round's diodes need free sites, so the fill comes out around it, and
+# the nets that take a diode are routed again, which can break the rule once more. With -move_cells the legalizer
+# may move cells to seat the diodes, as in the release 1.0 stages; otherwise every placed cell is held. The result
+# is a list of the router's violations, the nets still over the antenna rule and the rounds taken.
+proc detailed_route_with_antennas {drc_report antenna_report args} {
+    filler_placement $::fill_cells
+    check_placement -verbose
+    global_connect
+    route_in_detail $drc_report
+
+    set rounds 0
+    while {[check_antennas] && $rounds < $::route_antenna_rounds} {
+        remove_fillers
+        if {"-move_cells" in $args} {
+            repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+        } else {
+            repair_antennas_held
+        }
+        filler_placement $::fill_cells
+        check_placement -verbose
+        route_in_detail $drc_report
+        incr rounds
+    }
+    set antenna_nets [check_antennas -report_file $antenna_report]
+    global_connect
+    return [list [route_violations $drc_report] $antenna_nets $rounds]
 }
 
 # Signal nets with two or more pins, none of them a port, that have neither a routed wire nor a special wire: the
@@ -184,4 +202,19 @@ proc detailed_route_closed {drc_report antenna_report} {
         }
     }
     return [concat $result $second]
+}
+
+# core cells without fill and diodes, for the stage reports
+proc standard_cell_summary {block} {
+    set cell_area 0.0
+    set cell_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER" \
+                && ![string match *antenna* [$master getName]]} {
+            incr cell_count
+            set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    return [format "standard cells %d, %.1f um2, fill and diodes left out" $cell_count $cell_area]
 }
