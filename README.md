@@ -118,7 +118,7 @@ after the last release 1.0 stage, each with a record of its inputs in `build/eco
 | synthesis | `flow/synth.tcl` | the patched copy, with the release's own synthesis script |
 | netlist | `flow/eco_netlist.tcl`, `scripts/eco_netlist.py` | the changed registers' cones copied into the routed database, equal signals proved and reused, freed gates rewired in place, logic without a load removed |
 | place | `flow/eco_place.tcl`, `flow/eco_spares.tcl` | spare cells beside every unit, new cells into free sites beside their logic with every release 1.0 cell locked, buffers on every net with a new cell at most 100 um apart (the patch's routes detour through the routed wiring), new flops on leaf nets of their own clock branch and on the nearest chain of their domain with the scan enable leaf of the flop that they precede, repair of the patch, changed nets routed globally (a new net within one routing cell, for which the incremental global route saves no guide, is guided over its pins) |
-| route | `flow/eco_reroute.tcl` | detailed route of the changed nets and antenna rounds (`flow/eco_common.tcl`), a second pass for any net left without wires (a net still open stops the stage), extraction |
+| route | `flow/eco_reroute.tcl` | detailed route of the changed nets and antenna rounds (`flow/route_common.tcl`), a second pass for any net left without wires (a net still open stops the stage), extraction |
 | timing | `flow/eco_timing.tcl` | the last misses mended on the routed database with its extracted parasitics, one mode and corner a session as the sign-off loads them (setup in `func` at the slow corner, then hold in `shift` at the fast one), release 1.0 cells held |
 | final | `flow/eco_final.tcl` | those nets routed in detail, with antenna rounds and the same open-net pass, into `build/eco/release/` |
 | GDS | `flow/gds.tcl` | stream, seal ring and fill as for release 1.0, in `build/eco/release/` |
@@ -242,10 +242,6 @@ Open:
   `slack_table`, and the timing round's "after" table over global-route estimates) that read far above the
   extracted figures; only the timing round's "before" table on extracted parasitics and the sign-off are figures to
   judge by.
-- The slack table of the release 1.0 stage reports (`slack_table` in `flow/corners.tcl`) shows, for a clock with no
-  failing path, the slack of the first path group found, which can be a recovery check's, in place of the worst
-  (found in run 13). The sign-off's figures are not affected. The file is an input of the release 1.0 stages, so it
-  stays as it is; the release 1.1 timing stage has its own table.
 - The routing check's `top_layer` item counts the 71 ports, pins on TopMetal2 over the bond pads that the package is
   bonded to, as nets above Metal5. It stays as a `tool:` row in `signoff/pending` for each release (tried again with
   sign-off 1.6d for release 1.1, same count), and `make signal-layers` stands in for it: no signal or clock wire or
@@ -258,9 +254,6 @@ Open:
   flow platform's copy (revision 0.1.3). On run 10's database the newer revision gives setup +0.255 ns and hold
   +0.037 ns, the older one +0.366 ns and +0.054 ns, with the same parasitics in both (run 11). The chip meets timing
   with either, but the sign-off judges it with the older figures.
-- The antenna loop and the rerouting of changed nets are repeated between the release 1.0 scripts
-  `flow/route_repair.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl`, which stay as they are so that `make` rebuilds
-  release 1.0. The release 1.1 stages share one procedure file, `flow/eco_common.tcl`.
 - Release 1.2's bench places E2 once, where the review simulated 372 placements, and stops the west and add lines in
   its E2 and E11 frames, since the model cannot follow receive bytes lost at a restart. Restarts are only stepped
   back (1 to 26 edges): a step forward would read an old position twice, which the model does not follow.
