@@ -11,10 +11,11 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(FLOW_ROOT)/flow/corners.tcl
 set block [ord::get_db_block]
-set report [open $build_dir/release/reports/final.txt w]
+set release $build_dir/release
+file mkdir $release/reports
+set report [open $release/reports/final.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set release $build_dir/release
 lassign [detailed_route_closed $release/reports/final_drc.rpt $release/reports/final_antenna.rpt] \
     violations antenna_nets rounds second
 puts $report "detailed route: $violations violations, $antenna_nets antenna nets after $rounds repair rounds,\

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(FLOW_ROOT)/flow/corners.tcl
 set block [ord::get_db_block]
+file mkdir $build_dir/reports
 set report [open $build_dir/reports/final.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

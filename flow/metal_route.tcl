@@ -13,6 +13,7 @@ set ::env(SIGNOFF_MODE) func
 source $::env(FLOW_ROOT)/flow/corners.tcl
 set block [ord::get_db_block]
 set release $build_dir/release
+file mkdir $release/reports
 set report [open $release/reports/final.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set before [cell_snapshot $block]
