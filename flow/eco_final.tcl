@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
-source $::env(FLOW_ROOT)/flow/eco_common.tcl
+source $::env(FLOW_ROOT)/flow/route_common.tcl
 
 # The nets that the timing round changed are routed in detail in a session of its own, as after the route stage,
 # into the release folder that the GDS, the views and the sign-off read.
@@ -11,10 +11,11 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(FLOW_ROOT)/flow/corners.tcl
 set block [ord::get_db_block]
-set report [open $build_dir/release/reports/final.txt w]
+set release $build_dir/release
+file mkdir $release/reports
+set report [open $release/reports/final.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set release $build_dir/release
 lassign [detailed_route_closed $release/reports/final_drc.rpt $release/reports/final_antenna.rpt] \
     violations antenna_nets rounds second
 puts $report "detailed route: $violations violations, $antenna_nets antenna nets after $rounds repair rounds,\
@@ -28,17 +29,7 @@ read_spef $release/final.spef
 puts $report "setup at the slow corner and hold at the fast one, extracted parasitics"
 slack_table $report
 
-set cell_area 0.0
-set cell_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER" \
-            && ![string match *antenna* [$master getName]]} {
-        incr cell_count
-        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-}
-puts $report [format "standard cells %d, %.1f um2, fill and diodes left out" $cell_count $cell_area]
+puts $report [standard_cell_summary $block]
 close $report
 
 # cells that release 1.0 lacks, for the picture of the patch
