@@ -115,3 +115,7 @@ fill-rules-selftest:
 	@grep -q "^FIGURE fill_rule_markers [1-9]" $(CHECKS)/fill_rules_selftest.log \
 		|| { cat $(CHECKS)/fill_rules_selftest.log; echo "FAIL fill-rules-selftest: the check stopped without a marker"; exit 1; }
 	@echo "PASS fill-rules-selftest: two close fill squares rejected"
+
+# make clock-report (flow/backend.mk) also measures the banks' clock lead at both corners against the window in
+# flow/settings/cts.tcl; its selftest must reject a bank read port that lost its lead
+CLOCK_SELFTEST_CASES += slow:clock_bank_lead_lost:lead fast:clock_bank_lead_lost:lead

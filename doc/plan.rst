@@ -390,10 +390,153 @@ derate on the 1.7 ns of clock path below the last trunk buffer that its two ends
 share most of theirs. The root gates' enables are captured at the gates, about 1.5 ns before the registers that launch
 them at the slow corner, which leaves 0.86 ns of setup at ``u_cg_rx_east``.
 
-The tree is left as built. The spread costs at most 0.1 ns of hold and 0.05 ns of setup on the paths where margin is
-short, and every path passes the sign-off. The banks' lead is to be held by the clock tree stage itself, with a stop
-when a bank's port B falls behind the read branch by less than a set amount, so that a change of the tree builder
-cannot take it away unseen.
+The tree was left as built for release 1.0. The spread costs at most 0.1 ns of hold and 0.05 ns of setup on the paths
+where margin is short, and every path passes the sign-off. From release 2.0 the clock tree stage holds the banks' lead
+itself and stops when it is lost (below), so that a change of the tree builder cannot take it away unseen.
+
+Core tree from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 changes three things in the tree stage (``flow/cts.tcl``, figures in ``flow/settings/cts.tcl``): the
+buffers are sized to their loads, the banks' clock lead has a target that the stage produces and checks, and the unit
+clock gates below the root gates (FIFO entries, registers loaded once a frame, the transmit ``ref_clk`` side) are
+brought to the arrival of their free-running neighbours. Trunk, split, root gates and local buffers are as before.
+
+*Buffers sized to their loads.* Left to itself the tree builder made every buffer below the taps a ``sg13g2_buf_16``,
+leaves included: in release 1.0, 1,524 of them took 18.4 mW internal and 10.0 mW switching power at full load in the
+sign-off, a quarter of the chip. A leaf drives at most 8 flops (the kit's fan-out limit, about 25 fF of pins and 20 fF
+of wire), which a ``sg13g2_buf_2`` drives with a slew of 0.05 to 0.08 ns at the slow corner. The stage now gives the
+tree builder ``-sink_clustering_buffer sg13g2_buf_2``, ``-tree_buf sg13g2_buf_4``, ``-root_buf sg13g2_buf_8`` and
+the list ``sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8``, and the fan-out splits use ``sg13g2_buf_4``. After the tree, a
+clock buffer whose slew at a load passes 0.15 ns at the slow corner (placement parasitics, ``clock_slew_target``) is
+sized up one step a round, up to ``sg13g2_buf_16``, and a load that the largest buffer still leaves slow (a long wire,
+as to the transmit line registers beside their pads) gets a ``sg13g2_buf_4`` of its own. A target of 0.13 ns was
+tried: it sized up 1,347 buffers, put 402 loads behind buffers of their own and cost 0.8 ns of ``clk`` setup after
+repair, so it stays at 0.15 ns. The measured figures are in the tables below.
+
+*The banks' clock lead.* The read path (edge 1 to 2 of the read pipeline) launches at the bank's ``B_CLK`` and ends at
+the bank's capture register. At the slow corner, with the 5% derate and the bank pin driven by a buffer of its own
+(0.05 ns of slew), ``B_CLK`` to ``B_DOUT`` takes 5.62 ns; the flight to the capture register (a repair buffer, the
+capture mux and a buffer) takes up to 1.0 ns on the worst bank, ``u_bank_w1``; and the capture flop's setup is 0.33
+ns. That is 6.95 ns of the 7.27 ns that the period leaves after the uncertainty. The clock pessimism removal gives back
+about 0.26 ns, and the derate takes about 0.3 ns on the clock path that the two ends do not share, so with the bank
+pin on time with its branch's registers the worst read path keeps only about 0.26 ns, and each 0.1 ns of lead adds 0.1
+ns to it. The stage's own view of setup is about 0.6 ns better than after global routing (closing notes), and the core's
+worst path at sign-off has 0.37 ns.
+
+The target is therefore a lead of **0.80 ns at the slow corner** for every bank clock pin, ports A and B alike,
+measured as the mean late arrival of the registers of the pin's branch (gated ones included) less the pin's late
+arrival. The window is **0.60 to 1.00 ns** at the slow corner and **0.20 to 0.55 ns** at the fast corner, where the
+lead is about 0.42 of the slow one. The lower end keeps the worst read path at about 0.86 ns of setup after the tree,
+which leaves the 0.6 ns that global routing takes and the core's margin; it also keeps hold into port A at the fast
+corner positive without repair (0.10 to 0.21 ns with the lead, -0.10 to -0.25 ns with the pins on time). The upper end
+bounds what the lead costs: setup into port B (address and enables from the centre), 1.99 ns at least with the lead at
+0.8 ns, hold out of the banks at the fast corner, 1.36 ns at least, and setup into port A, 3.76 ns at least, each lose
+the lead's excess one for one.
+
+The stage produces the lead instead of inheriting it. The bank clock pins stay out of the tree builder, which gave them
+a tree of their own with long wires and no leaf buffers (0.8 ns of slew at the pins), and whose lead over the registers
+followed from the buffer sizes: with the sized buffers it fell to 0.55 ns. Each pin gets a ``sg13g2_buf_2`` beside it,
+fed by a ``sg13g2_buf_8`` that is hung on the branch's register tree one level above the leaf of the register nearest
+the bank and sits beside the driver of the net that it is hung on, so that the register tree sees one input and a
+short wire and the feed drives the long one. Once the branches are balanced, the feed moves up the register tree, past
+the tap's local buffer and the balancing buffers up to the root gate's output where it must (the receive branches'
+trees are too shallow for 0.8 ns below the tap), until the pin is early, and ``sg13g2_buf_1`` cells go ahead of it (or
+come out again) until the lead is within 0.10 ns of the target (``bank_lead_tolerance``). After repair the stage
+writes each pin's lead into ``reports/cts.txt`` and stops with an error when one lies outside the slow corner's window,
+so that no ``cts.odb`` is written. ``make clock-report`` measures the lead at both corners and fails outside either
+window (``FAIL clk: bank lead``); its selftest case ``tests/cases/clock_bank_lead_lost.tcl`` puts two delay cells ahead
+of ``u_bank_w1``'s port B and must be rejected at both corners.
+
+*Unit clock gates.* Each gate below the root gates with more than one load gets a tree of its own from the tree builder,
+which hangs the gate on a shallow tree of its own beside the registers of the parent tree and does not balance the two:
+in the first netlist with the FIFO entry gates, a transmit FIFO entry's 96 registers arrived 0.43 to 0.66 ns after the
+34 free-running registers of their branch, a transmit ``u_cg_ref`` gate's 222 registers 1.1 to 1.8 ns after the 117
+free-running ones of ``ref_clk``, and the flow's repair put 1,553 hold buffers in (630 in release 1.0). The data into
+those registers come from free-running registers of the same branch, so the stage now brings each gate matching
+``u_core/u_rx_*u_cg_*/u_cell`` or ``u_core/u_tx_*u_cg_*/u_cell`` (not the root gates, and not the forwarded clocks'
+gates, which have one load) to within 0.06 ns (``gate_tolerance``) of the mean of the free-running registers on its
+parent tree: a late gate's ``CLK`` moves up the parent tree; where it is at the top of that tree and still late, the
+free-running subtrees below the top are delayed instead, by the latest gate's offset; an early gate gets ``sg13g2_buf_1``
+cells ahead. Gates are aligned before the banks, and once more after the forwarded clocks' inverters have joined the
+transmit gates' nets. ``reports/cts.txt`` lists each gate's difference before and after, the levels it moved and its
+buffers, and again after repair.
+
+The figures below compare the stage of ``main`` at 33a6756 with this one, both on the integrator's placed database of
+the netlist with the FIFO entry gates (``/var/cache/lena-adm/build/flow/place.odb`` of 07:28, 32 clock gates), and the
+release 1.0 tree (``r16_build/flow/cts.odb``) for reference. Power is one OpenROAD session on each ``cts.odb``: the
+typical Liberty set of ``flow/settings/common.tcl``, the flow SDC with the tree built, ``estimate_parasitics
+-placement``, every pin of a clock net at its clock's full activity (2 transitions a period, every gate open) and the
+tool's default activity elsewhere, then ``report_power -corner typ``. Its absolute figures lie above the sign-off's
+(placement parasitics, default data activity); the difference is the point.
+
+.. list-table:: Clock tree power and cells at the typical corner, tree stage (mW)
+   :header-rows: 1
+
+   * - Tree
+     - Clock internal
+     - Clock switching
+     - Clock total
+     - Sequential total
+     - Clock buffers by master
+   * - release 1.0 (release 1.0 netlist)
+     - 29.8
+     - 16.9
+     - 46.8
+     - 101.4
+     - 1,525 buf_16 (1,058 leaves), 12 buf_8, 62 buf_2
+   * - 33a6756 stage, gated netlist
+     - 32.7
+     - 18.5
+     - 51.2
+     - 102.8
+     - 1,669 buf_16 (856 leaves), 12 buf_8, 69 buf_2
+   * - this stage, gated netlist
+     - 12.0
+     - 14.9
+     - 26.9
+     - 102.8
+     - 141 buf_16, 524 buf_8, 307 buf_4, 887 buf_2 (797 leaves), 50 buf_1
+
+.. list-table:: Slack after the stage's repair, placement parasitics (ns, ``reports/cts.txt``; TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Clock
+     - 33a6756 setup WNS
+     - 33a6756 hold WNS
+     - this stage setup WNS
+     - this stage hold WNS
+   * - ``clk``
+     - 2.103
+     - 0.195
+     - 2.204
+     - 0.155
+   * - ``ref_clk``
+     - 7.603
+     - 0.140
+     - 6.368
+     - 0.379
+   * - ``rxe_clk``, ``rxw_clk``, ``rxa_clk``
+     - 8.776, 9.476, 9.321
+     - 0.507, 0.438, 0.441
+     - 8.734, 9.465, 9.339
+     - 0.513, 0.440, 0.443
+   * - ``spi_sclk``
+     - 0.302
+     - 0.385
+     - 0.398
+     - 0.371
+
+Before repair the gated netlist's hold TNS was -164.0 ns on ``clk`` and -49.2 ns on ``ref_clk`` with the old stage, and
+-4.8 and -4.7 ns with this one; repair put in 1,553 hold buffers then and 878 now. ``clk``'s hold WNS after repair is
+lower (0.155 against 0.195 ns) but above the repair's margin of 0.1 ns. With ``make clock-report`` on the stage's
+database (placement parasitics), the core clock's insertion is at most 3.174 ns at the slow corner (3.317 before,
+limit 3.5) and 1.551 ns at the fast corner, and the banks' lead 0.739 to 0.880 ns slow and 0.261 to 0.431 ns fast (0.452
+to 0.792 and 0.198 to 0.371 before, when ports A of all nine banks fell below the window). The worst read path keeps 1.05
+ns of setup at the slow corner (``u_bank_w1``; the others 1.35 to 1.93). The slew at registers' clock pins at the typical
+corner is below 0.10 ns at 99% of them; the worst, 0.48 ns at the transmit line registers beside their pads, is a
+placement estimate that the old tree showed too (0.55 ns) and that run 10's sign-off, routed, put at 0.106 ns.
+
 
 Floorplan
 ---------

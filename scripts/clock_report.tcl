@@ -247,15 +247,36 @@ lassign [statistics [dict values $arrival]] count least mean most skew
 puts $table [format "%-8s %-26s %9d %8.3f %8.3f %8.3f %8.3f" sinks - $count $least $mean $most $skew]
 figure clk_${corner}_skew_ns $skew
 
+# The banks' lead (how early a bank pin is against the mean of its branch's registers) is held by the tree stage
+# within a window for each corner (flow/settings/cts.tcl), which the read path's setup relies on.
+lassign $bank_lead_window($corner) lead_low lead_high
 puts $table ""
-puts $table "bank clock pins against the mean of the registers of their branch (ns)"
+puts $table "bank clock pins against the mean of the registers of their branch, lead window $lead_low to $lead_high ns (ns)"
 puts $table [format "%-30s %-8s %8s %9s %8s" pin branch arrival registers early]
+set lead_outside {}
+set leads {}
 foreach pin $bank_pins {
     set name [dict get $branch $pin]
     set early [expr {[dict get $branch_mean $name] - [dict get $arrival $pin]}]
     puts $table [format "%-30s %-8s %8.3f %9.3f %8.3f" $pin $name [dict get $arrival $pin] [dict get $branch_mean $name] $early]
     regexp {u_bank_([a-z0-9]+)/u_sram/([AB])_CLK} $pin -> bank port
     figure clk_${corner}_bank_${bank}_port_[string tolower $port]_insertion_ns [dict get $arrival $pin]
+    lappend leads $early
+    if {$early < $lead_low || $early > $lead_high} {
+        lappend lead_outside [list $pin $early]
+    }
+}
+if {[llength $leads] > 0} {
+    figure clk_${corner}_bank_lead_min_ns [tcl::mathfunc::min {*}$leads]
+    figure clk_${corner}_bank_lead_max_ns [tcl::mathfunc::max {*}$leads]
+    foreach item $lead_outside {
+        lassign $item pin early
+        puts "FAIL clk: bank lead [format %.3f $early] ns at $pin, window $lead_low to $lead_high ns at the $corner corner"
+        incr failures
+    }
+    if {[llength $lead_outside] == 0} {
+        puts "PASS clk: bank lead [format %.3f [tcl::mathfunc::min {*}$leads]] to [format %.3f [tcl::mathfunc::max {*}$leads]] ns, window $lead_low to $lead_high ns at the $corner corner"
+    }
 }
 
 puts $table ""
