@@ -485,6 +485,12 @@ tool's default activity elsewhere, then ``report_power -corner typ``. Its absolu
      - 46.8
      - 101.4
      - 1,525 buf_16 (1,058 leaves), 12 buf_8, 62 buf_2
+   * - this stage, release 1.0 netlist
+     - 9.1
+     - 13.3
+     - 22.4
+     - 100.6
+     - 106 buf_16, 326 buf_8, 158 buf_4, 1,088 buf_2 (1,009 leaves), 28 buf_1
    * - 33a6756 stage, gated netlist
      - 32.7
      - 18.5
@@ -526,6 +532,12 @@ tool's default activity elsewhere, then ``report_power -corner typ``. Its absolu
      - 0.385
      - 0.398
      - 0.371
+
+On the release 1.0 netlist (``r16_build/flow/place.odb``) this stage leaves, against release 1.0's ``reports/cts.txt``,
+``clk`` at 1.709 and 0.246 ns (1.808 and 0.314), ``ref_clk`` at 5.676 and 0.170 (6.561 and 0.152), ``spi_sclk`` at 0.461
+and 0.327 (0.439 and 0.351) and the receive clocks within 0.02 ns, with 515 hold buffers (630) and the banks' lead at
+0.718 to 0.890 ns slow. Several worst slacks are thus a little lower than before though all are positive with no TNS;
+the largest loss, ``ref_clk`` setup, has 5.7 ns left in a 12.86 ns period.
 
 Before repair the gated netlist's hold TNS was -164.0 ns on ``clk`` and -49.2 ns on ``ref_clk`` with the old stage, and
 -4.8 and -4.7 ns with this one; repair put in 1,553 hold buffers then and 878 now. ``clk``'s hold WNS after repair is
