@@ -308,3 +308,101 @@ violation (the worst rewired net at 29% of its limit), and no cell, fill or base
        rewire stage stops when the settings' value differs from the patched RTL's (seen to stop with 3 against 2). A
        stage that moves only the tie pins is left to the release that needs it.
      - floorplan document, rewire stage
+
+Release 2.0
+-----------
+
+Release 2.0 was reviewed by a reviewer who had no part in it, with the requirements, the plan and the changes: the
+``REVISION`` layout, the clock gates below the root gates, the standard-cell Liberty revision, the fixed outline, and
+the work then in progress on the clock tree stage, the spare cells and the shared antenna procedure. The reviewer ran
+the bench on the RTL (20 of 20 items), the sign-off's own timing scripts of run 16 on release 1.0's routed database with
+each Liberty revision, clock arrival queries on the first release 2.0 tree and the spare stage on the release 2.0
+netlist, and read the rest. Each gate enable was found equal to the load enable that it replaces, the gates cannot
+glitch, and scan shift and capture through two gates in series work. The identification sequence tells the four
+releases apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The floorplan stage's ``repair_tie_fanout`` replaced the four kept ``REVISION`` ties by ties named after their
+       loads and not held, so no tie of the register could be found by name, and every bit was low with no high tie
+       near it.
+     - major
+     - Each bit has a kept tie of either value (``adm_revision_tie``), held dont_touch through the tie repair and
+       freed for the power grid's global_connect, the unloaded one placed beside the loaded one, so a metal change
+       flips a bit with one connection. ``make revision-ties`` lists both cells of each bit and stops unless exactly
+       one of the two drives.
+     - ``make revision-ties`` on run 18's placed database
+   * - N2
+     - The clock tree's root balancing counted only each transmit branch's direct sinks, so registers behind the
+       entry gates and the transmit ports' ``ref_clk`` gates arrived up to 0.55 ns (entries) and 1.9 ns
+       (``u_cg_ref``) after their free-running neighbours. Before repair hold TNS was -164 ns on ``clk`` and -49 ns on
+       ``ref_clk``, repair added 1,553 hold buffers against 630 in release 1.0, and insertion reached 3.317 ns of the
+       3.5 ns limit.
+     - major
+     - The clock tree stage brings each unit gate's registers within 0.06 ns of the free-running registers of its
+       parent tree, by moving a late gate up the tree, delaying the free-running subtree where the gate is already at
+       the top, or delaying an early gate. Hold TNS before repair fell to -4.8 ns on ``clk``, 878 hold buffers, and
+       insertion to 3.174 ns (placement estimates).
+     - the stage's gate table, ``make clock-report``, sign-off ``slack`` (run 18)
+   * - N3
+     - The spare stage gave a cluster's flops the clock of most of the nearest registers, which in a transmit port
+       could be a FIFO entry's gated clock or the B2 bytes' clock, opened once in 80 cycles or once a frame. Two
+       transmit ports then had no spare flop on their core-side clock.
+     - moderate
+     - A spare flop's clock is followed up through every gate that opens only on its registers' load (entry, B2 and
+       parity gates) to that gate's input.
+     - ``make spare-check`` lists the spare flops by clock driver
+   * - N4
+     - The spare cells (about 1,900 cells, 30,000 um2) come after global placement, so neither the floorplan nor the
+       die rule counts them. Counted in the starting utilization they would ask for a die of about 2,601 um, over the
+       2,594 um outline.
+     - moderate
+     - The plan states that spares do not count in the starting utilization (section Sizing) and gives the real
+       starting figure with them.
+     - plan, ``make die-rule``
+   * - N5
+     - The bank clock lead was to be measured against the branch's mean, and one window was to serve both ports,
+       though only port B's read path needs the lead. Port A's data input hold at the fast corner, the chip's worst hold
+       endpoint in release 1.0 (+0.037 ns with revision 0.1.4), had come with a lead of only 0.22 to 0.27 ns there.
+     - moderate
+     - The stage holds every bank pin to 0.60 to 1.00 ns at the slow corner and 0.20 to 0.55 ns at the fast one, and
+       hold at the banks' pins is judged by the sign-off at every corner. Separate windows for the two ports are not
+       set.
+     - stage bank table, ``make clock-report``, sign-off ``slack`` (run 18)
+   * - N6
+     - The Liberty change to revision 0.1.4 costs release 1.0's database 0.111 ns of setup at the slow corner, 0.017 ns
+       of hold at the fast corner and 0.025 ns at the slow one, and about 0.6 mW, so the locked power goal, release
+       1.0's 117.42 mW measured with revision 0.1.3 on release 1.0's own bench, compares unlike figures: release 1.0
+       itself reads 117.97 mW with revision 0.1.4.
+     - moderate
+     - Release 2.0 is judged against the goal as locked. The run record gives release 1.0's figures with both
+       revisions and with both benches.
+     - run 18 record
+   * - N7
+     - The field [7:4] named a base-layer revision, which codes the second base layers as 2, so it is a major release
+       number with 0 read as 1. A driver written for release 1.2 reads 0x0020 as a minor number of 32.
+     - minor
+     - The fields are named major and minor release number, and the integration notes say that such a driver treats
+       release 2.0 as a later release with release 1.2's host rules, which is correct. The locked bench checks the
+       value and not the fields.
+     - interface specification, section Release identification
+   * - N8
+     - The outline's 2,594 um was typed in the flow settings and in the die rule check.
+     - minor
+     - The check takes the outline from the specification's die area goal, so a wrong setting fails it.
+     - ``make die-rule``
+   * - N9
+     - The shared rerouting procedure adds guides to new nets that global routing left without one, which the base
+       flow's repair round did not do before.
+     - minor
+     - Kept, because no such net occurs on run 16's databases (the base flow's repair round and ECO chain rebuilt
+       those databases equal to the byte). Run 18 shows whether it guides any.
+     - run 18 route logs

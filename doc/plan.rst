@@ -670,3 +670,19 @@ nearest to the planned 31,000 cells, and if 4 pages already exceed that, the pla
 choice and the counts are recorded with the first synthesis in the run records. Four pages gave 40,543 logic cells, so
 ``N_PAGES`` is 4 and the planned size is corrected to about 41,000 logic cells. The specification's limit of 62,000
 cells is a ceiling, twice the first estimate, since synthesis settings alone move the count by half.
+
+Release 2.0 carries release 1.2's function at its RTL freeze (commit ``677ef46``): 39,427 standard cells with scan
+flops (783,155 um2) and the nine banks give the rule a side of 2,586 um, inside the 2,594 um outline that the package
+fixed at release 1.0, so the die stays at 2,594 um and the core at 48% is centred in it. The spare cells do not count
+in the starting utilization. They are placed after global placement in the free part of the rows, as a reserve for
+later metal-only changes, like the clock tree and the repair buffers that also come after the floorplan, and the rule
+sizes the core for the netlist's own logic. The 80 clusters of the spare stage (1,920 cells with their ties, about
+30,000 um2) raise the starting figure to about 48.9%; counted in, they would ask for a die of about 2,601 um.
+
+Standard-cell views
+~~~~~~~~~~~~~~~~~~~
+
+The flow and the sign-off time the standard cells with the kit's Liberty, revision 0.1.4, at every corner. The flow
+platform's copy is revision 0.1.3, which release 1.0 was signed off with. Release 1.0's routed database loses 0.111 ns
+of setup at the slow corner and 0.017 ns of hold at the fast corner with the newer revision, and reads about 0.6 mW
+more, but the newer revision is the kit's own characterisation, which the flow's reports and the sign-off now share.
