@@ -152,6 +152,7 @@ picture: $(BUILD)/place.odb
 -include flow/bonding.mk
 -include checks.mk
 -include flow/reports.mk
+-include flow/metal.mk
 
 # continuous integration: sign-off of the sources, the flow through global placement, spares and scan stitching, the
 # floorplan, scan and spare rules, and the sign-off's early checks on that database

@@ -195,7 +195,27 @@ foreach net $tie_nets {
 result "spare dont_touch" [expr {[llength $faults] == 0}] \
     "gates, ties and tie nets held, [llength $flops] flops free[findings $faults]"
 
-# once the tree is built, every spare flop sits on a leaf, a net driven by a clock buffer or inverter
+# the first clock gate above a net, through buffers and inverters
+proc gate_above {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            return [string map {\\ ""} [$driver getName]]
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# once the tree is built, every spare flop sits on a leaf, a net driven by a clock buffer or inverter, and no spare
+# flop is behind a gate that opens only on its registers' load
 set tree [expr {[$block findNet clk_tap_free] ne "NULL"}]
 set drivers [dict create]
 set faults {}
@@ -206,6 +226,12 @@ foreach inst $flops {
     dict incr drivers $kind
     if {$tree && ![string match sg13g2_buf_* $kind] && ![string match sg13g2_inv_* $kind]} {
         lappend faults "[$inst getName] clocked by $kind"
+    }
+    set gate [gate_above $net]
+    foreach pattern $spare_load_gates {
+        if {$gate ne "" && [string match $pattern $gate]} {
+            lappend faults "[$inst getName] clocked behind $gate"
+        }
     }
 }
 set by_driver [join [lmap {kind count} $drivers {string cat $kind " " $count}] {, }]

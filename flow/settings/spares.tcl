@@ -49,4 +49,4 @@ set spare_rows 3
 set spare_keepout 5.0
 
 # clock gates that open only on their registers' load, whose clock the spare flops take from the gate's input
-set spare_load_gates {*/u_cg_entry/u_cell */u_cg_b2/u_cell */u_cg_parity/u_cell}
+set spare_load_gates {*u_cg_entry/u_cell */u_cg_b2/u_cell */u_cg_parity/u_cell}
