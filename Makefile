@@ -182,6 +182,8 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) checks POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
+	$(MAKE) spare-check SPARE_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) revision-ties TIES_DB=$(BUILD)/final.odb || status=1; \
 	wait $$run || status=1; \
 	tail -n 3 build/signoff/signoff.log; \
 	exit $$status

@@ -195,11 +195,10 @@ Test
 ----
 
 In test mode (``test_mode`` high) every reset is driven straight from ``rst_n``, the 24 receive data pins are scan
-inputs and the 24 transmit data pins scan outputs, and every root clock gate is opened by ``scan_en``. The tester holds
+inputs and the 24 transmit data pins scan outputs, and every clock gate is opened by ``scan_en``. The tester holds
 ``rst_n`` high while it shifts, and shifts at 25 MHz on every clock. Each chain lies within one clock domain and
-starts and ends on pins of its own. The chains below are those of run 12 (run 14 gives the same), from the scan stage's report of release 1.0
-(``build/flow/reports/scan_chains.txt``, the same as run 10) and the ECO place stage's of release 1.1
-(``build/eco/reports/scan_chains.txt``), which joins each of the 151 new flops to the nearest chain of its clock domain.
+starts and ends on pins of its own. The chains below are those of run 18, from the scan stage's report
+(``build/flow/reports/scan_chains.txt``). The 240 spare flops are on the chains of their clocks.
 
 .. list-table::
    :header-rows: 1
@@ -208,152 +207,127 @@ starts and ends on pins of its own. The chains below are those of run 12 (run 14
      - Clock
      - Scan input
      - Scan output
-     - Flops, release 1.0
-     - Flops, release 1.1
+     - Flops
    * - 0
      - ``clk``
-     - ``rxw_data[3]``
-     - ``txd_data[2]``
-     - 366
-     - 366
+     - ``rxw_data[4]``
+     - ``txd_data[3]``
+     - 382
    * - 1
      - ``clk``
      - ``rxw_data[6]``
-     - ``txd_data[3]``
-     - 366
-     - 366
+     - ``txd_data[5]``
+     - 382
    * - 2
      - ``clk``
      - ``rxw_data[5]``
      - ``txw_data[0]``
-     - 366
-     - 366
+     - 382
    * - 3
      - ``clk``
-     - ``rxw_data[2]``
-     - ``txw_data[2]``
-     - 366
-     - 366
+     - ``rxa_data[6]``
+     - ``txw_data[1]``
+     - 382
    * - 4
      - ``clk``
-     - ``rxw_data[4]``
-     - ``txw_data[7]``
-     - 366
-     - 366
+     - ``rxw_data[3]``
+     - ``txw_data[4]``
+     - 382
    * - 5
      - ``clk``
-     - ``rxa_data[5]``
-     - ``txw_data[6]``
-     - 366
-     - 372
+     - ``rxw_data[2]``
+     - ``txw_data[3]``
+     - 382
    * - 6
      - ``clk``
-     - ``rxa_data[3]``
-     - ``txw_data[4]``
-     - 366
-     - 366
+     - ``rxa_data[2]``
+     - ``txw_data[7]``
+     - 382
    * - 7
      - ``clk``
      - ``rxa_data[1]``
      - ``txw_data[5]``
-     - 366
-     - 366
+     - 382
    * - 8
      - ``clk``
-     - ``rxa_data[7]``
+     - ``rxa_data[5]``
      - ``txd_data[0]``
-     - 366
-     - 366
+     - 382
    * - 9
      - ``clk``
      - ``rxa_data[4]``
-     - ``txd_data[5]``
-     - 365
-     - 365
+     - ``txd_data[2]``
+     - 382
    * - 10
      - ``clk``
-     - ``rxe_data[4]``
+     - ``rxe_data[5]``
      - ``txd_data[4]``
-     - 365
-     - 387
+     - 382
    * - 11
      - ``clk``
      - ``rxe_data[7]``
-     - ``txd_data[7]``
-     - 365
-     - 370
+     - ``txd_data[6]``
+     - 382
    * - 12
      - ``clk``
      - ``rxw_data[1]``
-     - ``txe_data[6]``
-     - 365
-     - 385
+     - ``txe_data[0]``
+     - 382
    * - 13
      - ``clk``
      - ``rxw_data[0]``
-     - ``txe_data[7]``
-     - 365
-     - 365
+     - ``txe_data[3]``
+     - 382
    * - 14
      - ``clk``
-     - ``rxe_data[6]``
-     - ``txe_data[0]``
-     - 365
-     - 384
+     - ``rxe_data[4]``
+     - ``txe_data[2]``
+     - 382
    * - 15
      - ``clk``
-     - ``rxe_data[0]``
-     - ``txe_data[5]``
-     - 365
-     - 388
+     - ``rxe_data[2]``
+     - ``txe_data[7]``
+     - 381
    * - 16
      - ``clk``
-     - ``rxe_data[2]``
-     - ``txe_data[2]``
-     - 365
-     - 365
+     - ``rxe_data[0]``
+     - ``txe_data[6]``
+     - 381
    * - 17
      - ``ref_clk``
      - ``rxa_data[0]``
-     - ``txe_data[3]``
-     - 339
-     - 363
+     - ``txe_data[5]``
+     - 369
    * - 18
      - ``ref_clk``
      - ``rxe_data[3]``
      - ``txe_data[1]``
-     - 338
-     - 370
+     - 369
    * - 19
      - ``ref_clk``
      - ``rxe_data[1]``
      - ``txe_data[4]``
-     - 338
-     - 338
+     - 369
    * - 20
      - ``rxa_clk``
-     - ``rxa_data[6]``
+     - ``rxa_data[7]``
      - ``txd_data[1]``
-     - 98
-     - 98
+     - 101
    * - 21
      - ``rxe_clk``
-     - ``rxe_data[5]``
-     - ``txd_data[6]``
-     - 98
-     - 98
+     - ``rxe_data[6]``
+     - ``txd_data[7]``
+     - 104
    * - 22
      - ``rxw_clk``
      - ``rxw_data[7]``
-     - ``txw_data[1]``
-     - 98
-     - 98
+     - ``txw_data[6]``
+     - 101
    * - 23
      - ``spi_sclk``
-     - ``rxa_data[2]``
-     - ``txw_data[3]``
-     - 74
-     - 74
+     - ``rxa_data[3]``
+     - ``txw_data[2]``
+     - 83
 
 Chain 23 starts with the 16 flops that work on the falling edge of ``spi_sclk``. Each hands its bit to a rising-edge
 flop half a cycle later, so the chain needs no lockup latch and the tester shifts it like the others.
