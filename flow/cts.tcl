@@ -32,6 +32,9 @@ proc pin_center {iterm} {
 # net of its own name. Instance and net names must differ, since a parasitics file maps both kinds of
 # name through one table.
 proc clock_buffer {master name x y net_name loads} {
+    if {$name eq $net_name} {
+        error "clock buffer $name would drive a net of its own name"
+    }
     set block [ord::get_db_block]
     set input [[lindex $loads 0] getNet]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -224,7 +227,7 @@ foreach pattern $bank_clock_pins {
         set buffer [clock_buffer $bank_buffer clk_bank_buffer_${bank}_[string tolower $port] $x $y \
             clk_bank_${bank}_[string tolower $port] [list $iterm]]
         set feed [clock_buffer $bank_feed_buffer clk_bank_feed_${bank}_[string tolower $port] $x $y \
-            clk_bank_feed_${bank}_[string tolower $port] [list [$buffer findITerm A]]]
+            clk_feed_${bank}_[string tolower $port] [list [$buffer findITerm A]]]
         [$feed findITerm A] disconnect
         dict set bank_buffers $name [$feed getName]
         dict set bank_tap $name $tap

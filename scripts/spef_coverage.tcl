@@ -1,6 +1,6 @@
 # Standard-cell outputs whose nets the SPEF lacks, which happens when cells were added or renamed
 # after extraction. Ports, pads and unused bank outputs have no extracted net and are expected, and so
-# has an output on no net at all (the spare cells of release 1.1, whose outputs are left open).
+# has an output on no net at all (the spare cells, whose outputs are left open) or on a net without a load.
 proc spef_missing_drivers {} {
     utl::redirectStringBegin
     report_parasitic_annotation -report_unannotated
@@ -18,6 +18,10 @@ proc spef_missing_drivers {} {
             continue
         }
         if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+            continue
+        }
+        # the unloaded tie of each REVISION bit drives a net with no load, which extraction leaves out
+        if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 0} {
             continue
         }
         set master [get_property [get_cells -of_objects $pin] ref_name]
