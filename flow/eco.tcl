@@ -19,7 +19,15 @@ set timing_corners [list $corner]
 read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/corners.tcl
-read_spef $build_dir/$::env(ECO_SPEF).spef
+# The sign-off times its slow and fast corners with the nominal extraction's RC scaled by 1.12 and 0.88, so each
+# round extracts the routed database and scales it the same way (run 18 missed setup by 0.28 ns at the sign-off
+# on a path that the nominal parasitics showed at +0.17 ns).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set scale $eco_rc_scale($corner)
+adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+write_spef $build_dir/$output.spef
+read_spef $build_dir/$output.spef
 set block [ord::get_db_block]
 set report [open $build_dir/reports/$output.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -114,6 +114,8 @@ x1, y1, x2, y2 = (float(value) for value in core_box.split())
 die = top_cell.bbox()
 corners = pya.Region(die) - pya.Region(pya.Box(int(x1 * um), die.bottom, int(x2 * um), die.top)) \
     - pya.Region(pya.Box(die.left, int(y1 * um), die.right, int(y2 * um)))
+# the band west of the core also takes gate poly alone, since the cells alone leave gate poly at its global minimum
+corners += pya.Region(pya.Box(die.left, int(y1 * um), int(x1 * um), int(y2 * um)))
 
 result = pya.Layout()
 result.dbu = layout.dbu
@@ -155,6 +157,9 @@ for column, x in enumerate(range(die.left, die.right, tile)):
                 free -= squares.sized(spacing)
                 small = int(2.0 * um)
                 squares += place(free, small, small, small + spacing, small + spacing)
+                free -= squares.sized(spacing)
+                least = int(1.0 * um)
+                squares += place(free, least, least, least + spacing, least + spacing)
             else:
                 half = int(0.5 * um)
                 pitch = int(cell_pitch[number] * um)
@@ -174,8 +179,9 @@ for column, x in enumerate(range(die.left, die.right, tile)):
             keep(number, place(area - keep_out, int(5.0 * um), int(10.0 * um), int(8.05 * um), int(13.05 * um)))
             drawn[number] += (metal & area).area()
 
-        # Gate poly alone in the die's corners, beyond the core's rows and columns, because the cells
-        # leave it no other room; elsewhere Activ first with gate poly clear of it; both off every cell.
+        # Gate poly alone in the die's corners, beyond the core's rows and columns, and in the band west of
+        # the core, because the cells leave it no other room; elsewhere Activ first with gate poly clear of it;
+        # both off every cell.
         activ = shapes(1, 0, box)
         poly = shapes(5, 0, box)
         contact = shapes(6, 0, box)

@@ -74,6 +74,22 @@ scheme = "qualified"
 from = ["*u_frame/request_position_q", "*u_frame/request_enable_q", "*u_regs/tx_offset"]
 reason = "column position and enables, and the transmit offset, held from before their toggle until the next one"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_tx_*/missed_report_q", "*u_tx_*/missed_ack_q"]
+to = ["*meta_q"]
+reason = "report of a missed column from each transmit port's ref_clk side to its core side, and its acknowledge back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_tx_*/tag_q"]
+reason = "request numbers beside the transmit FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_frame/request_sequence_q"]
+reason = "request number, held with the column position from before its toggle until the next one"
+
 # resets
 [[crossing]]
 scheme = "reset"

@@ -8,6 +8,9 @@ set clock_slew_margin 0.1
 set clock_split_buffer sg13g2_buf_8
 set eco_hold_margin 0.05
 set eco_setup_margin 0.0
+
+# RC scale of each corner's extraction, as the sign-off's corners take it
+array set eco_rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_slew_margin 10
 set eco_cap_margin 10
 
