@@ -417,44 +417,45 @@ still take the reach to the driver of every net that it rewires.
 ``REVISION`` tie cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 answers bits 3 to 0 of register ``REVISION`` from four tie cells kept through synthesis, one a bit, named
-``u_core/u_spi/u_metal_revision/g_bit[N].g_low.u_tie`` (``g_high`` for a bit that is 1), so that a release that changes
-only metal and vias can give the bits another value (Lena-ADM interface specification, section Release identification).
-The floorplan stage's ``repair_tie_fanout`` would replace these cells with ties named after their loads, so the stage
-holds them out of that repair. ``make revision-ties`` lists them from a database (``TIES_DB``, the placed one by
-default), and stops unless it finds all four.
+Release 2.0 answers the minor release number, bits 3 to 0 of register ``REVISION``, from a pair of tie cells a bit,
+kept through synthesis (``adm_revision_tie``): ``u_core/u_spi/u_metal_revision/g_bit[N].u_high`` (``sg13g2_tiehi``)
+and ``.u_low`` (``sg13g2_tielo``). One of the two drives the bit's gate and the other drives nothing, so a release that
+changes only metal and vias flips a bit by moving that gate's pin to the other cell (Lena-ADM interface specification,
+section Release identification). The floorplan stage holds the eight cells out of ``repair_tie_fanout``, which would
+replace them by ties named after their loads, and frees them again for the power grid's global_connect. The place
+stage puts each unloaded cell beside its partner, which global placement cannot, since it has no load to pull it.
+``make revision-ties`` lists both cells of every bit from a database (``TIES_DB``, the placed one by default) and stops
+unless each bit has its pair with exactly one cell driving. ``make metal-revision METAL_MINOR=N`` makes the change on a
+routed database.
 
-.. list-table:: Tie cells of ``REVISION``
+.. list-table:: ``REVISION`` tie pairs in run 18's routed database (``make revision-ties``)
    :header-rows: 1
 
    * - Bit
-     - Tie instance
-     - Value
+     - Driving tie (value 0)
      - Pin driven
-     - Location (um, lower-left corner)
+     - Unloaded tie (value 1)
+     - Apart
    * - 3
-     - ``u_core/u_spi/u_metal_revision/g_bit[3].g_low.u_tie``
-     - 0 (``sg13g2_tielo``)
-     - ``_35909_/A_N`` (``sg13g2_nand2b_1``)
-     - (912.48, 1602.72)
+     - ``u_core/u_spi/u_metal_revision/g_bit[3].u_low``
+     - ``_35909_/A_N``
+     - ``u_core/u_spi/u_metal_revision/g_bit[3].u_high``
+     - 4.32 um
    * - 2
-     - ``u_core/u_spi/u_metal_revision/g_bit[2].g_low.u_tie``
-     - 0 (``sg13g2_tielo``)
-     - ``_35897_/B`` (``sg13g2_nand2_1``)
-     - (919.68, 1602.72)
+     - ``u_core/u_spi/u_metal_revision/g_bit[2].u_low``
+     - ``_35897_/B``
+     - ``u_core/u_spi/u_metal_revision/g_bit[2].u_high``
+     - 6.66 um
    * - 1
-     - ``u_core/u_spi/u_metal_revision/g_bit[1].g_low.u_tie``
-     - 0 (``sg13g2_tielo``)
-     - ``_36016_/B`` (``sg13g2_nand2_1``)
-     - (914.88, 1602.72)
+     - ``u_core/u_spi/u_metal_revision/g_bit[1].u_low``
+     - ``_36016_/B``
+     - ``u_core/u_spi/u_metal_revision/g_bit[1].u_high``
+     - 8.64 um
    * - 0
-     - ``u_core/u_spi/u_metal_revision/g_bit[0].g_low.u_tie``
-     - 0 (``sg13g2_tielo``)
-     - ``_36020_/A1`` (``sg13g2_a21oi_1``)
-     - (931.20, 1610.28)
+     - ``u_core/u_spi/u_metal_revision/g_bit[0].u_low``
+     - ``_36020_/A1``
+     - ``u_core/u_spi/u_metal_revision/g_bit[0].u_high``
+     - 8.10 um
 
-The table is ``make revision-ties`` on ``build/flow/place.odb`` of a run of ``make place`` on release 2.0's RTL (the
-commits of the flow described here merged with the release 2.0 RTL and the fixed die outline). Every bit reads 0, as
-``REVISION`` 0x0020 has it. The driven gates carry synthesis names, and the places move with every placement, so a
-metal release takes both from its own base database. A placed database built without the hold has none of the four
-cells, and ``make revision-ties`` then stops.
+Every bit reads 0, as ``REVISION`` 0x0020 has it. The driven gates carry synthesis names, so a metal release takes
+them from its own base database.

@@ -22,6 +22,11 @@ takes about four hours, with at most two sign-offs side by side. Each sign-off c
 bench and limits of its time, so against the locks of release 2.0 (release 1.2's bench and the power goal) the
 configurations of commit ``b5f2f5f`` fail the lock item.
 
+Run 17 (``runs/017_release_1v2_rebuild.rst``) is the last such rebuild. Its three final databases came out equal to
+the byte to run 16's, and release 1.0's sign-off gave run 10's figures with every group passing but the lock item and
+the ``tool:`` row. Release 1.1's sign-off was stopped by hand to leave memory for release 2.0's, so its last complete
+sign-off is the one run again alone after run 16.
+
 Release 1.0
 -----------
 

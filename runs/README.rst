@@ -169,3 +169,22 @@ release 1.2's (``lena_adm-1v2``).
      - 0 on both
      - 1.2: 1,023,338 (sign-off), release 1.1's cells
      - Release 1.2 (1.0 and 1.2 SIGNOFF OPEN, only the ``tool:`` row)
+   * - 17
+     - ``make signoff`` of commit ``b5f2f5f`` from a new checkout, three releases, two sign-offs at a time; release
+       1.1's sign-off stopped by hand for memory
+     - 1.0 +0.366, 1.2 +0.194 (sign-off, func, slow)
+     - 0
+     - 1.0 +0.054, 1.2 +0.059 (fast)
+     - 0
+     - 0 on both
+     - databases equal to run 16's
+     - Releases 1.0 to 1.2 rebuilt (SIGNOFF FAIL on the lock alone, and the ``tool:`` row)
+   * - 18
+     - ``make signoff`` of commit ``a2f06fe`` from a new checkout, release 2.0 (third start)
+     - -0.278 (sign-off, func, slow)
+     - -0.278
+     - +0.056 (fast)
+     - 0
+     - 2 rules (gate poly, Metal1 window)
+     - 943,864 (sign-off)
+     - Release 2.0 (SIGNOFF FAIL: crossings, slack, DRC; power 106.30 mW)
