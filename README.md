@@ -13,7 +13,9 @@ This is release 2.0, a base-layer respin that carries release 1.2's function in 
 package, with clock gates on the registers that load rarely, a clock tree sized for power, spare cells from the base
 flow and a `REVISION` register (0x0020) whose minor number a metal-only release can step. The figures below come from
 run 18 (`runs/018_release_2v0.rst`), one `make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of commit
-«COMMIT» in a new checkout with an empty `build/`. The chip is **not signed off**: «VERDICT».
+`a2f06fe` in a new checkout with an empty `build/`. The chip is **not signed off**: run 18 gave SIGNOFF FAIL (crossings,
+slack and DRC failed, routing open on its `tool:` row). The fixes of those three are committed after it and have not
+been run through the flow, so release 2.0 has no passing database yet.
 
 ## Targets and results
 
