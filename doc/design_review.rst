@@ -373,9 +373,9 @@ releases apart.
        though only port B's read path needs the lead. Port A's data input hold at the fast corner, the chip's worst hold
        endpoint in release 1.0 (+0.037 ns with revision 0.1.4), had come with a lead of only 0.22 to 0.27 ns there.
      - moderate
-     - The stage holds every bank pin to 0.60 to 1.00 ns at the slow corner and 0.20 to 0.55 ns at the fast one, and
-       hold at the banks' pins is judged by the sign-off at every corner. Separate windows for the two ports are not
-       set.
+     - The stage holds every bank pin to 0.60 to 1.00 ns at the slow corner (1.25 ns from run 19, after run 18's
+       routed lead of 1.00 to 1.11 ns; clock plan) and 0.20 to 0.55 ns at the fast one, and hold at the banks' pins
+       is judged by the sign-off at every corner. Separate windows for the two ports are not set.
      - stage bank table, ``make clock-report``, sign-off ``slack`` (run 18)
    * - N6
      - The Liberty change to revision 0.1.4 costs release 1.0's database 0.111 ns of setup at the slow corner, 0.017 ns

@@ -50,7 +50,7 @@ set bank_buffer sg13g2_buf_2
 set bank_feed_buffer sg13g2_buf_8
 set bank_lead_target 0.80
 set bank_lead_tolerance 0.10
-set bank_lead_window(slow) {0.60 1.00}
+set bank_lead_window(slow) {0.60 1.25}
 set bank_lead_window(fast) {0.20 0.55}
 
 # Clock gates below the root gates and the units' own gates (FIFO entries, registers loaded once a frame, the
