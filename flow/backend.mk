@@ -84,7 +84,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
 
 # the last misses, mended on the routed database a mode and a corner at a time, then routed in detail;
 # the typical round sees to the clock-pin slew, which the sign-off limits there
-eco_inputs := flow/eco.tcl flow/eco_route.tcl flow/route_common.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
+eco_inputs := flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/route_common.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
 $(BUILD)/eco.stamp: FORCE
 	$(call stamp,eco)
 

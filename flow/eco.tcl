@@ -21,12 +21,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/corners.tcl
 # The sign-off times its slow and fast corners with the nominal extraction's RC scaled by 1.12 and 0.88, so each
 # round extracts the routed database and scales it the same way (run 18 missed setup by 0.28 ns at the sign-off
-# on a path that the nominal parasitics showed at +0.17 ns).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-set scale $eco_rc_scale($corner)
-adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-write_spef $build_dir/$output.spef
+# on a path that the nominal parasitics showed at +0.17 ns). Extraction reorders the wires that it measures and
+# drops the router's patches (DRT-1010 on non-orthogonal wires in the first run 19), so it runs in a session of
+# its own on the round's input and this session keeps the routing as read.
+exec openroad -no_init -threads $threads -exit $::env(FLOW_ROOT)/flow/eco_extract.tcl > $build_dir/${output}_extract.log 2>@1
 read_spef $build_dir/$output.spef
 set block [ord::get_db_block]
 set report [open $build_dir/reports/$output.txt w]
