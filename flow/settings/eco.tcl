@@ -7,7 +7,9 @@ set clock_pin_slew 0.150
 set clock_slew_margin 0.1
 set clock_split_buffer sg13g2_buf_8
 set eco_hold_margin 0.05
-set eco_setup_margin 0.0
+# Setup is repaired to 0.30 ns in the slow round, since release 1.0 kept +0.255 ns at the sign-off with this Liberty
+# and run 19 left +0.088 ns (a root gate's enable behind a sg13g2_nand3_1 on 123 fF) with no margin here.
+set eco_setup_margin 0.30
 
 # RC scale of each corner's extraction, as the sign-off's corners take it
 array set eco_rc_scale {slow 1.12 typ 1.0 fast 0.88}
