@@ -94,7 +94,20 @@ if {[lsearch $eco_clock_rounds $mode/$corner] >= 0} {
     }
 }
 
+# The pad's input is large, so a register that drives it directly reaches the board late (spi_miso kept 0.10 ns
+# of its budget at the slow corner in run 19, 0.40 ns in release 1.0 behind a repair buffer). The repair no longer
+# buffers that net, so the buffer is put in here and held against the repair's unbuffering.
 if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
+    foreach port $eco_pad_buffers {
+        set load [get_pins u_pad_$port/c2p]
+        set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+        insert_buffer -buffer_cell $eco_pad_buffer_cell -load_pins $load \
+            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+            -buffer_name eco_pad_buffer_$port -net_name eco_pad_$port
+        set_dont_touch [get_cells eco_pad_buffer_$port]
+        puts $report "$port: $eco_pad_buffer_cell between [get_full_name $driver] and its pad"
+    }
     repair_design_everywhere -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
 }

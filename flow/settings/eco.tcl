@@ -11,6 +11,10 @@ set eco_hold_margin 0.05
 # and run 19 left +0.088 ns (a root gate's enable behind a sg13g2_nand3_1 on 123 fF) with no margin here.
 set eco_setup_margin 0.30
 
+# output pads driven through a buffer of their own
+set eco_pad_buffers {spi_miso}
+set eco_pad_buffer_cell sg13g2_buf_16
+
 # RC scale of each corner's extraction, as the sign-off's corners take it
 array set eco_rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_slew_margin 10
