@@ -1,13 +1,15 @@
 source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/eco_netlist.tcl
 
-read_db $eco_base_db
+# ECO_CHECK_DB names a finished ECO database to check against the patched synthesis in place of a patch
+set checking [info exists ::env(ECO_CHECK_DB)]
+read_db [expr {$checking ? $::env(ECO_CHECK_DB) : $eco_base_db}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "netlist"}]
 
 # netlist of the routed database for the patch script
-set dump $build_dir/${output}_base.txt
+set dump $build_dir/[expr {$checking ? "check_database" : "${output}_base"}].txt
 set channel [open $dump w]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -35,12 +37,20 @@ foreach inst [$block getInsts] {
 }
 close $channel
 
+set liberty_files [lrange $liberty(slow) 0 end]
+if {$checking} {
+    exec $::env(PYTHON_EXE) $::env(FLOW_ROOT)/scripts/eco_netlist.py --old $eco_base_synth --new $build_dir/synth.v \
+        --database $dump --check $build_dir/${output}_base.txt --liberty {*}$liberty_files \
+        --report $build_dir/reports/check.txt --tree-buffers $eco_tree_buffers --delay-cells $eco_delay_cells \
+        >@ stdout 2>@ stderr
+    exit
+}
+
 # the patch, unless one is given
 if {[info exists ::env(ECO_PATCH)]} {
     set patch $::env(ECO_PATCH)
 } else {
     set patch $build_dir/$output.patch
-    set liberty_files [lrange $liberty(slow) 0 end]
     exec $::env(PYTHON_EXE) $::env(FLOW_ROOT)/scripts/eco_netlist.py --old $eco_base_synth --new $build_dir/synth.v \
         --database $dump --liberty {*}$liberty_files --patch $patch --report $build_dir/reports/${output}_patch.txt \
         --flop-map {*}$eco_flop_map --scan-enable-pin $eco_scan_enable_pin --prefix $eco_prefix \
@@ -158,10 +168,15 @@ dict for {name master_name} $added {
 }
 
 # sweep of cells that drive nothing
+# The revision ties stay even when the patch leaves them without a load, since a later metal-only release moves
+# a bit's load from one tie of its pair to the other.
 proc kept {inst} {
-    global eco_keep_masters
+    global eco_keep_masters revision_tie_pattern
     set master [$inst getMaster]
-    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst isDoNotTouch]} {
+        return 1
+    }
+    if {[string match $revision_tie_pattern [string map {\\ ""} [$inst getName]]]} {
         return 1
     }
     foreach pattern $eco_keep_masters {

@@ -203,14 +203,25 @@ for {set pass 0} {$pass < $eco_centre_passes} {incr pass} {
     }
 }
 
-# spare cells in free sites beside each unit
-set spares {}
-foreach name [place_spares] {
-    set inst [$block findInst $name]
-    $inst setPlacementStatus LOCKED
-    lappend spares $inst
+# Spare cells in free sites beside each unit, unless the base flow placed them already; its clusters then stay
+# as they are, locked with the other cells of the routed database.
+set base_spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [dict exists $base [$inst getName]]} {
+        incr base_spares
+    }
 }
-note "[llength $spares] spare cells and ties placed"
+if {$base_spares > 0} {
+    note "$base_spares spare cells and ties of the routed database kept"
+} else {
+    set spares {}
+    foreach name [place_spares] {
+        set inst [$block findInst $name]
+        $inst setPlacementStatus LOCKED
+        lappend spares $inst
+    }
+    note "[llength $spares] spare cells and ties placed"
+}
 
 detailed_placement
 check_placement -verbose
@@ -336,6 +347,22 @@ set by_plain [dict create]
 foreach inst [$block getInsts] {
     dict set by_plain [plain [$inst getName]] $inst
 }
+
+# registers that the netlist stage removed leave their chains, which it closed over them
+set unchained 0
+foreach index [array names chain] {
+    set kept_members {}
+    foreach member $members($index) {
+        if {[dict exists $by_plain [lindex $member 0]]} {
+            lappend kept_members $member
+        } else {
+            dict unset member_chain [lindex $member 0]
+            incr unchained
+        }
+    }
+    set members($index) $kept_members
+}
+note "$unchained removed registers taken off their chains"
 set stitched 0
 set enables_moved 0
 foreach inst $added {
@@ -384,7 +411,7 @@ foreach inst $added {
     $scan_input connect $link
     set output [[$inst findITerm Q] getNet]
     if {$output eq "NULL"} {
-        set output [odb::dbNet_create $block "[plain [$inst getName]]_scan"]
+        set output [odb::dbNet_create $block "[$inst getName]_scan"]
         [$inst findITerm Q] connect $output
     }
     [$next findITerm SCD] connect $output
@@ -562,11 +589,19 @@ foreach round {1 2} {
 }
 
 # Paths that still miss pass through 1.0 cells that could not grow in place; the new cells on them are sized up
-# alone, with every other cell held.
-set held [get_cells -filter "name !~ patch_* && name !~ eco_* && name !~ spare_*" *]
-set_dont_touch $held
+# alone, with every other cell held. A cell that is dont_touch already (a spare, a tie) keeps its flag.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $added_set $inst] || [$inst isDoNotTouch]} {
+        continue
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
 repair_timing -setup -setup_margin $eco_patch_setup_margin -sequence sizeup
-unset_dont_touch $held
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
+source $::env(FLOW_ROOT)/flow/settings/eco.tcl
 source $::env(FLOW_ROOT)/flow/settings/eco_timing.tcl
 source $::env(FLOW_ROOT)/flow/route_common.tcl
 
@@ -10,11 +11,27 @@ source $::env(FLOW_ROOT)/flow/route_common.tcl
 # that corner alone loaded as the sign-off loads it, since with both corners in one session the clocks' latencies
 # mix them. (The slack table of the earlier rounds read +5.06 ns where the sign-off read -0.45 ns: with no failing
 # path it showed the first path group's slack, a recovery check, in place of the worst.) ECO_ROUND names the round:
-#   setup  functional mode, slow corner, setup repair; reads the routed database
-#   hold   shift mode, fast corner, hold repair (the new chain links); reads the setup round's database
+#   extract  parasitics of the routed database at the slow and fast corners, scaled as the sign-off scales them
+#   setup    functional mode, slow corner, setup repair; reads the routed database
+#   hold     shift mode, fast corner, hold repair (the new chain links); reads the setup round's database
 # As in the place stage, every release 1.0 cell stays where it is, and one that the resizer sizes up keeps its new
 # master only where it overlaps no other cell.
 set round $::env(ECO_ROUND)
+
+# The extraction rewrites the wires that it measures (odb's orderWires), and the detailed route of a database
+# written after it stops on them (DRT-1010, non-orthogonal wire), so it runs in a session that writes no database.
+if {$round eq "extract"} {
+    read_db $build_dir/final.odb
+    foreach corner {slow fast} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rcx_rules
+        adjust_rc -res_factor $eco_rc_scale($corner) -cc_factor $eco_rc_scale($corner) \
+            -gndc_factor $eco_rc_scale($corner)
+        write_spef $build_dir/timing_$corner.spef
+    }
+    exit
+}
+
 switch $round {
     setup {
         set mode func
@@ -39,7 +56,7 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set timing_corners [list $corner]
 source $::env(FLOW_ROOT)/flow/corners.tcl
-read_spef $build_dir/final.spef
+read_spef $build_dir/timing_$corner.spef
 set block [ord::get_db_block]
 set report [open $build_dir/reports/timing.txt [expr {$round eq "setup" ? "w" : "a"}]]
 set_routing_layers -signal $signal_layers -clock $clock_layers

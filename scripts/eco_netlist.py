@@ -472,6 +472,19 @@ def patched(netlist, lines, library, diode):
                 touched.add(pins[fields[2]])
             pins[fields[2]] = fields[3]
             touched.add(fields[3])
+        elif fields[0] == 'remove_register':
+            # as the database step does it: the chain closes over the register
+            cell = result.cells.pop(fields[1])
+            chain, out = cell.pins.get('SCD'), cell.pins.get('Q')
+            touched.update(cell.pins.values())
+            if chain and out:
+                for other in result.cells.values():
+                    kind = library.kind(other.master)
+                    for pin, net in list(other.pins.items()):
+                        if net != out or pin in kind['outputs']:
+                            continue
+                        if pin == 'SCD' or kind.get('tree_buffer') or kind.get('delay'):
+                            other.pins[pin] = chain
         else:
             raise SystemExit(f'eco_netlist: the patch check cannot model "{line}"')
     result.index(library)
@@ -503,6 +516,8 @@ def main():
     parser.add_argument('--inverter', default='sg13g2_inv_1')
     parser.add_argument('--tries', type=int, default=8, help='proofs tried for one signal')
     parser.add_argument('--bucket-limit', type=int, default=64, help='largest set of equal signatures searched')
+    parser.add_argument('--check', metavar='BASE_DUMP',
+                        help='check the database, a finished ECO on the one dumped in BASE_DUMP, against the new netlist')
     arguments = parser.parse_args()
 
     logic_cells = read_liberty(arguments.liberty[:1])
@@ -529,6 +544,9 @@ def main():
         new_ends[('port', port)] = new_signal[port]
     for port in old.outputs:
         old_ends[('port', port)] = old_signal[port]
+    if arguments.check:
+        check(arguments, library, hasher, old_ends, new_ends, database_ends, note)
+        return
     database_names = {plain(name): name for name in database.cells}
     new_cells = sorted({cell for cell, _ in new_ends if cell != 'port' and cell not in database_names})
     new_names = {cell for cell, _ in new_ends}
@@ -956,7 +974,7 @@ def main():
         if entry.get('register'):
             entry['instance'] = escape(name)
             wanted = escape(entry['q_net']) if entry.get('q_net') else ''
-            entry['net'] = wanted if wanted and wanted not in used_nets else f'{arguments.prefix}net_{name}'
+            entry['net'] = wanted if wanted and wanted not in used_nets else f'{arguments.prefix}net_{escape(name)}'
         else:
             entry['instance'] = name
             entry['net'] = f'{arguments.prefix}net_{name[len(arguments.prefix):]}'
@@ -1029,6 +1047,37 @@ def main():
     note(f'patched database checked at {sum(1 for end in new_ends if end[0] != "port")} endpoints')
     note('proofs: ' + ', '.join(f'{count} {outcome}' for outcome, count in sorted(prover.calls.items())))
     report.close()
+
+
+def check(arguments, library, hasher, old_ends, new_ends, database_ends, note):
+    # An endpoint whose cone the patch changed must equal the new netlist's; any other must equal the new netlist's
+    # or the base database's, since the base database differs from its synthesis at the scan multiplexers.
+    base = read_dump(arguments.check, library)
+    base_signal = hasher.signals(base, lambda net: base.port_names.get(net, plain(net)))
+    base_ends = endpoints(base, library, base_signal, hasher)
+    prover = Prover(hasher)
+    changed = unchanged = 0
+    wrong = []
+    for end, value in sorted(new_ends.items()):
+        if end[0] == 'port':
+            continue
+        if end not in database_ends:
+            wrong.append(end)
+        elif old_ends.get(end) != value:
+            changed += 1
+            if not prover.equal(value, database_ends[end]):
+                wrong.append(end)
+        else:
+            unchanged += 1
+            if not prover.equal(value, database_ends[end]) and not (
+                    end in base_ends and prover.equal(base_ends[end], database_ends[end])):
+                wrong.append(end)
+    note(f'endpoints checked: {changed} with a changed cone equal to the new netlist, {unchanged} others equal to the '
+         f'new netlist or the base database, {len(wrong)} differ')
+    note('proofs: ' + ', '.join(f'{count} {outcome}' for outcome, count in sorted(prover.calls.items())))
+    if wrong:
+        raise SystemExit(f'eco_netlist: the database differs from the new netlist at {len(wrong)} endpoints: '
+                         + ' '.join(f'{cell}/{pin}' for cell, pin in wrong[:8]))
 
 
 def guarded(outcome):

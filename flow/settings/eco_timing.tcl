@@ -1,7 +1,7 @@
-# timing round of the release 1.1 patch on the routed database
-# the sign-off reads the slow corner with 1.12 times the nominal extraction's capacitance, and read -0.368 ns where
-# the round, on the nominal extraction, had reached +0.186 ns (run 13)
-set eco_timing_setup_margin 0.6
+# timing round of a functional patch on the routed database
+# The round reads its own extraction, scaled to the corner as the sign-off scales it, so the margin is the place
+# stage's. Release 1.1's rounds read the nominal extraction and needed 0.6 ns to meet the sign-off (run 13).
+set eco_timing_setup_margin 0.1
 set eco_timing_hold_margin 0.05
 # one repair pass a session: a second stops with RSZ-0074 on a stale global route
 set eco_timing_passes 1
