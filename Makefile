@@ -153,6 +153,7 @@ picture: $(BUILD)/place.odb
 -include checks.mk
 -include flow/reports.mk
 -include flow/metal.mk
+-include flow/eco_patch.mk
 
 # continuous integration: sign-off of the sources, the flow through global placement, spares and scan stitching, the
 # floorplan, scan and spare rules, and the sign-off's early checks on that database
