@@ -502,7 +502,7 @@ def main():
     parser.add_argument('--new', required=True, help='synthesis netlist of the patched RTL')
     parser.add_argument('--database', required=True, help='netlist dump of the routed database')
     parser.add_argument('--liberty', nargs='+', required=True, help='standard cells first, then macros and pads')
-    parser.add_argument('--patch', required=True)
+    parser.add_argument('--patch')
     parser.add_argument('--report', required=True)
     parser.add_argument('--flop-map', nargs=2, default=['sg13g2_dfrbpq_1', 'sg13g2_sdfrbpq_1'])
     parser.add_argument('--scan-enable-pin', default='SCE')
@@ -519,6 +519,8 @@ def main():
     parser.add_argument('--check', metavar='BASE_DUMP',
                         help='check the database, a finished ECO on the one dumped in BASE_DUMP, against the new netlist')
     arguments = parser.parse_args()
+    if not arguments.check and not arguments.patch:
+        parser.error('--patch is required unless --check is given')
 
     logic_cells = read_liberty(arguments.liberty[:1])
     cells = read_liberty(arguments.liberty)
