@@ -3,6 +3,7 @@ source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/metal.tcl
 source $::env(FLOW_ROOT)/flow/route_common.tcl
+source $::env(FLOW_ROOT)/flow/spare_use.tcl
 
 # Release 1.2 is made from release 1.1's spare cells alone: the cells that the change needs are found by query, the
 # nearest free spares of each kind take their places, and their inputs are moved from the tie nets to the logic. No
@@ -77,14 +78,7 @@ proc output_net {inst} {
     }
 }
 
-# free spares: spare cells other than ties whose output is still open
-set free [dict create]
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *_tie_* [$inst getName]]
-            && [output_net $inst] eq "NULL"} {
-        dict lappend free [[$inst getMaster] getName] $inst
-    }
-}
+set free [free_spares $block]
 
 # Free spares of a kind within reach of every cell given, nearest first, at most six.
 proc candidates {master near {taken {}}} {
