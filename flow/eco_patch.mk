@@ -126,13 +126,16 @@ $(PATCH_RELEASE)/final.odb: $(PATCH_BUILD)/final.stamp $(PATCH_BUILD)/timed.odb
 	$(call patch_end,final)
 	@cat $(PATCH_RELEASE)/reports/final.txt
 
-# parasitics of the ECO database at the slow and fast corners, as the flow's views, for make reports-timing-*
-patch-views: $(foreach corner,slow fast,$(PATCH_RELEASE)/views/$(TOP)_$(corner).spef)
-
-$(PATCH_RELEASE)/views/$(TOP)_%.spef: $(PATCH_RELEASE)/final.odb flow/views.tcl flow/settings/views.tcl
+# parasitics of the ECO database at the slow and fast corners, as the flow's views, for make reports-timing-*; the
+# database is read where it lies and never rebuilt here
+patch-views:
+	@test -f $(PATCH_RELEASE)/final.odb || { echo "FAIL patch-views: no database $(PATCH_RELEASE)/final.odb"; exit 1; }
 	@mkdir -p $(PATCH_RELEASE)/views
-	FLOW_BUILD=$(PATCH_RELEASE) VIEW=timing VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(PATCH_RELEASE)/views_$*.log \
-		2>&1 || { tail -20 $(PATCH_RELEASE)/views_$*.log; exit 1; }
+	@for corner in slow fast; do \
+		FLOW_BUILD=$(PATCH_RELEASE) VIEW=timing VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+			> $(PATCH_RELEASE)/views_$$corner.log 2>&1 || { tail -20 $(PATCH_RELEASE)/views_$$corner.log; exit 1; }; \
+		echo "$(PATCH_RELEASE)/views/$(TOP)_$$corner.spef"; \
+	done
 
 # every endpoint of a database proved against the patched synthesis: those of changed cones equal to it, the others
 # equal to it or to the base database. The database is read where it lies and never rebuilt here.
