@@ -254,6 +254,188 @@ as release 1.0's in ``build/flow/views/``.
 The picture shows a 240 um square over the SPI unit's cluster and the APS unit's cluster 1 (``make metal-picture``):
 the eight rewired spares red, other spares blue, release 1.1 cells grey, fill light grey.
 
+Functional ECO on release 2.0
+-----------------------------
+
+Release 1.1's procedure runs on release 2.0's routed database as ``make patch-*``. The patches of a folder are applied
+to a copy of ``rtl/`` and ``design.json`` in ``build/patch/src``, the copy is synthesized with the flow's own script,
+the changed cones are copied into the routed database, and the patch is placed, routed and timed in the stages of
+release 1.1 (table in section Release 1.1). Each stage keeps a record of its inputs in ``build/patch/``, and the
+result is ``build/patch/release/final.odb``. The targets are not part of ``make signoff`` or ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``PATCH_DIR``
+     - ``tests/eco_demo``
+     - folder whose ``*.patch`` files are applied in name order with ``patch -p1 -F 0``
+   * - ``PATCH_BASE``
+     - ``build/flow``
+     - folder with the routed database: ``final.odb``, ``synth.v``, ``adm_bondpad.lef`` and ``.gds``,
+       ``reports/scan_chains.txt``
+
+With the default ``PATCH_BASE`` make first brings the flow's own stages up to date. A database built elsewhere is
+copied into a folder of its own and named, so that it is not rebuilt:
+
+.. code-block:: text
+
+   make patch-final PATCH_BASE=build/base THREADS=4 ROUTE_THREADS=4
+   make patch-check PATCH_BASE=build/base
+   make patch-views
+   make reports-timing-func-slow REPORTS_DB=build/patch/release/final.odb \
+        REPORTS_SPEF_DIR=build/patch/release/views REPORTS_OUT=build/timing_patch REPORTS_CORNERS="slow fast"
+
+``make patch-check`` proves every endpoint of the result against the patched synthesis with python-sat. An endpoint
+whose cone the patches changed must equal the patched synthesis, and any other must equal it or the base database,
+which differs from its synthesis at the scan output multiplexers. ``PATCH_CHECK_DB`` names another database.
+
+Release 2.0's database differs from release 1.0's in three ways that the stages now take into account. The base flow
+has placed the spare clusters already, so the place stage keeps them and places none. The revision ties of
+``REVISION`` are kept by the netlist stage's sweep even when a patch leaves one without a load, and cells that are
+``dont_touch`` keep the flag through the place stage's sizing. A register whose reset value changes is a new cell
+in the synthesis (its name carries the flop type), so the netlist stage removes the old one, closes its scan chain
+over it and takes it off the chain list. The timing rounds read the routed database's parasitics scaled by 1.12 at
+the slow corner and 0.88 at the fast one, as the sign-off scales them. The extraction runs in a session that writes
+no database, because the extraction rewrites the routed wires and the detailed route then stops with DRT-1010
+(non-orthogonal wire).
+
+Demonstration
+~~~~~~~~~~~~~
+
+The demonstration patches in ``tests/eco_demo/`` change ``rtl/adm_regs.sv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``b2_saturated.patch``
+     - ``STATUS`` (0x10) bits [14:12]: set when the B2 count of the east, west or add port saturates, cleared with
+       the count
+   * - ``window_reset.patch``
+     - the SD and SF window (``WINDOW``, 0x07) resets to 16 frames in place of 8
+
+They demonstrate the procedure and are not a release. Neither the locked bench nor the sign-off was run on them.
+
+The run below is ``make patch-final`` on run 18's routed database (commit ``a2f06fe``, copied into ``build/base``)
+with ``THREADS=4 ROUTE_THREADS=4``, by stages whose inputs are those of commit ``8201cc0``. ``make patch-check`` ran
+with ``scripts/eco_netlist.py`` of commit ``37c14ad``, which changes only the check's arguments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 37,134 logic cells and 7,751 flops (release 2.0: 7,748)
+   * - netlist
+     - 3,226 of 26,224 endpoints with another cone, 23 not proved equal; 5 registers added, 2 removed; 185 cells
+       added (68 on freed cells of the old cones), 155 removed; 3,297 proofs
+   * - place
+     - 1,920 spare cells and ties of the base flow kept; 5 new flops on existing clock leaves and stitched into
+       their chains, 2 removed flops taken off theirs; 457 buffers on the 505 nets with a new cell (at most 100 um
+       a wire); no release 2.0 cell resized; 1,122 nets routed again globally
+   * - route
+     - 0 violations, 0 antenna nets after 2 repair rounds, no net left open; 54,112 standard cells (release 2.0:
+       53,613); 1,416 s, 4.1 GB
+   * - timing
+     - setup round (``func``, slow): one cell sized; hold round (``shift``, fast): worst +0.051 ns on the new chain
+       link into ``b2_saturated[0]``, nothing added
+   * - final
+     - 0 violations, 0 antenna nets, no net left open; 437 s, 3.4 GB
+   * - check
+     - 3,241 endpoints of changed cones and 22,951 others proved, 0 differ; the unpatched release 2.0 database fails
+       with 38
+
+The timing below comes from ``make reports-timing-*`` on each database with its own parasitics at the slow and fast
+corners (``make patch-views`` for the ECO database, run 18's views for release 2.0), one mode and corner a session.
+
+.. list-table:: Worst slack (ns), release 2.0 and the demonstration ECO
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0 (run 18)
+     - ECO
+   * - ``func`` setup, slow, ``clk``
+     - -0.278
+     - -0.271
+   * - ``func`` hold, slow, ``clk``
+     - +0.238
+     - +0.292
+   * - ``func`` setup, fast, ``clk``
+     - +4.593
+     - +4.572
+   * - ``func`` hold, fast, ``clk``
+     - +0.083
+     - +0.087
+   * - ``func`` setup, slow, ``spi_sclk``
+     - +0.100
+     - +0.079
+   * - bounded crossing ``spi_sclk`` to ``clk``, slow
+     - +0.757
+     - +0.132
+   * - ``shift`` hold, slow and fast, ``clk``
+     - +0.056, +0.062
+     - +0.056, +0.056
+
+The worst setup path of both is release 2.0's crossbar path (``u_xbar/source_q[274]`` to ``column_q[274]``), whose
+fix is committed after run 18. The patch takes 0.625 ns from the SPI command's crossing into the core. The worst
+path of that crossing runs from the held address bit 5, which gained loads of the patch, through six buffers that the
+place stage added, to ``spi_response_data[9]``.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+``flow/metal_rewire.tcl`` takes a spare as free unless one of its outputs reaches an input other than a scan input
+(SCD) or a chain's scan output multiplexer, through buffers and hold delays at most (``flow/spare_use.tcl``), as
+``make spare-check`` judges it. An open output alone does not tell, because every spare flop of release 2.0 drives
+the next scan input of its chain. ``make free-spares FREE_DB=...`` lists the spares by kind on a database.
+
+.. list-table:: Spares on run 18's routed database (``make free-spares``)
+   :header-rows: 1
+
+   * - Kind
+     - Spares
+     - Output open
+     - Free
+   * - ``sg13g2_sdfrbpq_1``
+     - 240
+     - 0
+     - 240
+   * - ``sg13g2_nor2_1``
+     - 240
+     - 240
+     - 240
+   * - ``sg13g2_a21oi_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``, ``sg13g2_nand2_1``, ``sg13g2_xor2_1`` (each)
+     - 160
+     - 160
+     - 160
+   * - ``sg13g2_buf_2``, ``sg13g2_o21ai_1`` (each)
+     - 80
+     - 80
+     - 80
+   * - all
+     - 1,440
+     - 1,200
+     - 1,440
+
+The demonstration's ECO database gives the same counts. With ``FREE_CASE=tests/cases/spare_flop_used.tcl``, in which
+a spare flop drives a spare nand2 that drives a spare inverter, 239 flops and 159 nand2 are free. The rest of
+``flow/metal_rewire.tcl`` builds release 1.2's ``REVISION`` register, which release 2.0 has in its base layers, so it
+was not run. ``make metal-revision`` is release 2.0's metal-only change.
+
+Not covered
+~~~~~~~~~~~
+
+The demonstration did not run the locked bench, the gate-level simulation, ``make scan-shift`` on the new chains,
+the GDS, fill or DRC, or the sign-off. The ECO stages do not use the base flow's spare cells for a functional patch.
+The place stage buffers every net that gains a new cell, so a small change in a register file that taps widely
+spread nets gets far more buffers than gates (457 for 185). The slack tables of the route and final stages use the
+nominal extraction with both corners in one session.
+
 Patches
 -------
 
