@@ -349,6 +349,9 @@ with ``scripts/eco_netlist.py`` of commit ``37c14ad``, which changes only the ch
    * - check
      - 3,241 endpoints of changed cones and 22,951 others proved, 0 differ; the unpatched release 2.0 database fails
        with 38
+   * - scan
+     - ``make scan-shift`` with the stage's chain list (``build/patch/reports/scan_chains.txt``): all 24 chains
+       shifted, 7,991 flops (release 2.0: 7,988)
 
 The timing below comes from ``make reports-timing-*`` on each database with its own parasitics at the slow and fast
 corners (``make patch-views`` for the ECO database, run 18's views for release 2.0), one mode and corner a session.
@@ -430,8 +433,8 @@ was not run. ``make metal-revision`` is release 2.0's metal-only change.
 Not covered
 ~~~~~~~~~~~
 
-The demonstration did not run the locked bench, the gate-level simulation, ``make scan-shift`` on the new chains,
-the GDS, fill or DRC, or the sign-off. The ECO stages do not use the base flow's spare cells for a functional patch.
+The demonstration did not run the locked bench, the gate-level simulation, the GDS, fill or DRC, or the
+sign-off. The ECO stages do not use the base flow's spare cells for a functional patch.
 The place stage buffers every net that gains a new cell, so a small change in a register file that taps widely
 spread nets gets far more buffers than gates (457 for 185). The slack tables of the route and final stages use the
 nominal extraction with both corners in one session.
