@@ -404,5 +404,6 @@ releases apart.
        flow's repair round did not do before.
      - minor
      - Kept, because no such net occurs on run 16's databases (the base flow's repair round and ECO chain rebuilt
-       those databases equal to the byte). Run 18 shows whether it guides any.
-     - run 18 route logs
+       those databases equal to the byte). In runs 18, 19 and 22 it guided none (the repair round's and the ECO
+       rounds' route logs hold no such line).
+     - route logs of runs 18, 19 and 22

@@ -466,7 +466,7 @@ the lead's excess one for one.
 The routed layout has a longer lead than the stage builds: in run 18 the stage left 0.74 to 0.88 ns on placement
 parasitics, and the sign-off's slow extraction gave 1.00 to 1.11 ns, since the registers' leaf nets gain more delay from
 routing than the short net from a bank's own buffer to its pin. The upper end was 1.00 ns until then, and ``make
-clock-report`` failed run 18 on eight pins for it. It is 1.25 ns from release 2.0's second run on, from run 18's routed
+clock-report`` failed run 18 on eight pins for it. It is 1.25 ns from run 19 on, from run 18's routed
 paths at the slow corner with the sign-off's parasitics (an own STA run, not the sign-off): at leads of 1.00 to 1.11 ns,
 setup into port B (``u_bank_a0`` ``B_MEN``) kept 1.48 ns, the read path 1.29 ns (``u_bank_e1``), hold into port A at the
 fast corner 0.08 ns and hold out of the banks 1.33 ns there. At 1.25 ns setup into port B would keep about 1.3 ns; the

@@ -27,6 +27,12 @@ the byte to run 16's, and release 1.0's sign-off gave run 10's figures with ever
 the ``tool:`` row. Release 1.1's sign-off was stopped by hand to leave memory for release 2.0's, so its last complete
 sign-off is the one run again alone after run 16.
 
+Run 20 built the three databases again in a new clone of ``b5f2f5f`` with an empty ``build/`` (the prerequisites of
+``make signoff`` with ``THREADS=4 ROUTE_THREADS=8``), beside release 2.0's run 19. The three ``final.odb`` files are
+equal to the byte to run 16's. The GDS files differ in their bytes and were not compared by shape. The sign-off part of
+that ``make signoff``, with its two sign-offs side by side, was not started, because release 2.0's closure runs needed
+the memory, so the order of two sign-offs at a time has still not run to its end on this commit.
+
 Release 1.0
 -----------
 
