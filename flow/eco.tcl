@@ -110,6 +110,29 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
     }
     repair_design_everywhere -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
+
+    # The repair stops at the first endpoint that it cannot mend, which left the crossbar's fan-out chains of
+    # sg13g2_buf_1 (0.9 ns each on 150 fF) at +0.22 ns in run 22, so slow buffers on the paths under the margin
+    # are sized up here.
+    set upsized [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $eco_upsize_paths -endpoint_path_count 1 \
+            -slack_max $eco_setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] != 1 || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            if {[get_property $cell ref_name] in $eco_upsize_masters && ![[sta::sta_to_db_inst $cell] isDoNotTouch]
+                    && [get_property $pin slew_max] > $eco_upsize_slew} {
+                dict set upsized [get_full_name $cell] $cell
+            }
+        }
+    }
+    dict for {name cell} $upsized {
+        replace_cell $name $eco_upsize_cell
+    }
+    puts $report "[dict size $upsized] buffers on paths under [format %.2f $eco_setup_margin] ns sized up to $eco_upsize_cell"
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 

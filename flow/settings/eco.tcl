@@ -11,6 +11,12 @@ set eco_hold_margin 0.05
 # and run 19 left +0.088 ns (a root gate's enable behind a sg13g2_nand3_1 on 123 fF) with no margin here.
 set eco_setup_margin 0.30
 
+# slow buffers on the worst paths, sized up after the repair
+set eco_upsize_paths 200
+set eco_upsize_masters {sg13g2_buf_1 sg13g2_buf_2}
+set eco_upsize_slew 0.30
+set eco_upsize_cell sg13g2_buf_4
+
 # output pads driven through a buffer of their own
 set eco_pad_buffers {spi_miso}
 set eco_pad_buffer_cell sg13g2_buf_16
