@@ -45,9 +45,10 @@ Interface timing
 Every budget below is given at the pins, against the clock at its own pin, and holds from the slow corner (1.08 V, 125
 C) to the fast corner (1.32 V, -40 C). Timing constraints (sections Receive capture, Transmit forwarded clock and Host
 interface) derive them. The chip's margin is the worst slack over the three corners in ``func`` that ``make reports``
-gives on the routed chip of run 10, with 5% derate, the board loads and 0.25 ns setup and 0.05 ns hold uncertainty.
-Those reports read the kit's standard-cell Liberty of revision 0.1.4, and the sign-off an earlier revision, 0.1.3, so
-they lie a little below the sign-off's figures (worst core setup +0.255 ns against +0.366 ns).
+gives on release 2.0's routed chip of run 23, with 5% derate, the board loads and 0.25 ns setup and 0.05 ns hold
+uncertainty. The reports and the sign-off read the same standard-cell Liberty (revision 0.1.4) and an extraction whose
+capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, and their worst figures agree (``spi_miso``
++0.320 ns in both).
 
 .. list-table::
    :header-rows: 1
@@ -58,27 +59,27 @@ they lie a little below the sign-off's figures (worst core setup +0.255 ns again
      - Chip's margin, hold
    * - ``rx?_data``, ``rx?_fp``
      - change between 1.0 ns and 5.8 ns after the rising edge of their ``rx?_clk``
-     - +5.922 (``rxe_data``)
-     - +0.478 (``rxw_fp``, slow corner)
+     - +5.295 (``rxw_data``)
+     - +0.477 (``rxa_fp``, slow corner)
    * - ``tx?_data``, ``tx?_fp``
      - sample on the rising edge of ``tx?_clk`` with 5.1 ns setup and 1.0 ns hold, 8 pF at most
-     - +1.073 (``txe_data``, fast corner)
-     - +1.544 (``txd_fp``)
+     - +0.568 (``txe_data``, slow corner)
+     - +1.821 (``txd_fp``)
    * - ``spi_mosi``, ``spi_cs_n``
      - change at most 22 ns after the falling edge of ``spi_sclk``
-     - +0.542 (``spi_cs_n``, recovery)
-     - +0.294 (``spi_cs_n``)
+     - +0.788 (``spi_cs_n``, recovery)
+     - +0.216 (``spi_cs_n``, fast corner)
    * - ``spi_miso``
      - sample it on the rising edge of ``spi_sclk`` with at most 18 ns of setup, 10 pF at most
-     - +0.387
+     - +0.320
      - more than 20
    * - ``fsync``, ``rst_n``
      - no budget. Each passes a synchronizer, bounded to 7.518 ns
-     - +3.336
+     - +1.293
      - not timed
    * - ``irq_n``
      - read it as a level, 10 pF at most. Bounded to 7.518 ns from its register
-     - +1.974
+     - +1.831
      - not timed
 
 Power-up and resets
@@ -379,10 +380,10 @@ signoff`` rebuilds it and runs the whole sign-off with the project's own checks.
 Not signed off
 --------------
 
-The chip is not signed off, because the sign-off's verdict on run 10 is SIGNOFF OPEN and not SIGNOFF PASS. Every
-group passes except one item of the routing check, which counts the 71 ports as nets above Metal5. The ports are pins
-on TopMetal2 over the bond pads, where the package is bonded, and no signal or clock wire or via lies above Metal5,
-which ``make signal-layers`` checks in its place. The item stays open as a limitation of the check.
+The chip is not signed off, because the sign-off's verdict on release 2.0 (runs 19 and 23) is SIGNOFF OPEN and not
+SIGNOFF PASS. Every group passes except one item of the routing check, which counts the 71 ports as nets above Metal5.
+The ports are pins on TopMetal2 over the bond pads, where the package is bonded, and no signal or clock wire or via
+lies above Metal5, which ``make signal-layers`` checks in its place. The item stays open as a limitation of the check.
 
 With release 1.0, a stop of ``clk`` longer than 135 ns while a transmit port runs is outside what the chip supports
 (section Host rules). Release 1.1 realigns by itself.

@@ -401,3 +401,9 @@ early. The west FIFO's write-pointer bit is caught by 24 clock stops of 3 ``ref_
 run, which bring a write just after the strobe that empties the FIFO, so that the mutant's false full refuses it and
 four columns go out as 0x00. ``head_tag_q[4]`` is caught by the E1 restarts of ``test=commit_switch``, where the mutant
 starts ports a frame late in 11 of the 26 phases.
+
+Release 2.0 is judged by release 1.2's bench unchanged. In runs 19 and 23 of the sign-off (commits ``9f4d835`` and
+``9d00301``, the same RTL) coverage reaches 99.77% of lines (873 of 875) and 99.15% of branches (468 of 472), and the
+mutant check catches 28 of 30 over all modules and 20 of 20 in control logic. The two survivors are release 1.0's
+redundant terms above. The lines not reached are two of ``adm_regs`` (lines 382 and 383), and the branches those two and
+two ``else`` arms of ``adm_aps_squelch``. No extra bench was added for release 2.0.
