@@ -1,6 +1,6 @@
 # A spare is in use once an output reaches an input other than a scan input (SCD) or a chain's scan output
 # multiplexer, through buffers and hold delays at most. An open output alone does not tell, because a spare flop's
-# output drives the next scan input of its chain. scripts/check_spares.tcl applies the same rule.
+# output drives the next scan input of its chain.
 proc spare_in_use {inst} {
     set queue {}
     foreach iterm [$inst getITerms] {

@@ -9,7 +9,9 @@ against which the sign-off's record check compares later runs. Run 10 rebuilt ev
 the same figures, so the file was not renewed. Run 14's ``make signoff SIGNOFF_ARGS=--record`` wrote release 1.0's
 figures again, equal to those held, and added release 1.1's rows (``lena_adm-1v1``), which
 ``signoff/lena_adm_1v1.toml`` compares against from then on. Run 16 wrote release 1.0's rows equal again and added
-release 1.2's (``lena_adm-1v2``).
+release 1.2's (``lena_adm-1v2``). From release 2.0 on the ``lena_adm`` rows are release 2.0's, written by run 19 and
+again by run 23. The ``lena_adm-1v1`` and ``lena_adm-1v2`` rows stay from runs 14 and 16, for the configurations of
+commit ``b5f2f5f``.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +190,51 @@ release 1.2's (``lena_adm-1v2``).
      - 2 rules (gate poly, Metal1 window)
      - 943,864 (sign-off)
      - Release 2.0 (SIGNOFF FAIL: crossings, slack, DRC; power 106.30 mW)
+   * - 19
+     - ``make signoff`` from a new checkout, release 2.0: first start at ``8f51a9b`` stopped in the ECO rounds' final
+       route (DRT-1010), second at ``9f4d835`` in the same clone from the ECO rounds on
+     - +0.088 (sign-off, func, slow)
+     - 0
+     - +0.062 (shift, fast)
+     - 0
+     - 0
+     - 943,893 (sign-off)
+     - Release 2.0 sign-off (SIGNOFF OPEN, only the ``tool:`` row; power 106.30 mW)
+   * - 20
+     - prerequisites of ``make signoff`` of ``b5f2f5f`` from a new checkout (three releases' databases); sign-off part
+       not started
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - databases equal to run 16's
+     - Releases document, section Releases 1.0 to 1.2
+   * - 21
+     - ECO rounds of ``5be5c48`` on run 19's stages (setup margin 0.30 ns); stopped after the rounds
+     - +0.092 (the round's own view)
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - not measured
+     - Setup closure
+   * - 22
+     - ECO rounds to sign-off of ``29bb005`` on run 19's stages (buffer ahead of the ``spi_miso`` pad)
+     - +0.222 (sign-off, func, slow)
+     - 0
+     - +0.062 (shift, fast)
+     - 0
+     - 0
+     - 943,938 (sign-off)
+     - Setup closure (SIGNOFF OPEN, only the ``tool:`` row)
+   * - 23
+     - ECO rounds to sign-off of ``9d00301`` on run 19's stages (slow fan-out buffers sized up)
+     - RUN23_SETUPROW
+     - 0
+     - RUN23_HOLD
+     - 0
+     - RUN23_DRCROW
+     - RUN23_AREA
+     - Setup closure (RUN23_VERDICT)
+

@@ -1,6 +1,7 @@
 source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/spares.tcl
 source $::env(FLOW_ROOT)/flow/spare_reach.tcl
+source $::env(FLOW_ROOT)/flow/spare_use.tcl
 
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
@@ -92,30 +93,6 @@ foreach inst $spares {
         incr stitched
     }
 }
-proc in_use {inst} {
-    set queue {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend queue [$iterm getNet]
-        }
-    }
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue net]
-        foreach load [loads_of $net] {
-            set master [[[$load getInst] getMaster] getName]
-            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-                foreach iterm [[$load getInst] getITerms] {
-                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                        lappend queue [$iterm getNet]
-                    }
-                }
-            } elseif {[[$load getMTerm] getName] ne "SCD" && ![string match u_scan_out_* [[$load getInst] getName]]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
 
 # ties: reset high, every other input low, clock and scan pins on their nets, at most the fan-out a tie
 set faults {}
@@ -125,7 +102,7 @@ foreach inst $spares {
     if {[$inst findITerm CLK] ne "NULL"} {
         lappend flops $inst
     }
-    if {[in_use $inst]} {
+    if {[spare_in_use $inst]} {
         incr used
         continue
     }
@@ -183,7 +160,7 @@ foreach inst [concat $spares $ties] {
     set flop [expr {[$inst findITerm CLK] ne "NULL"}]
     if {$flop && [$inst isDoNotTouch]} {
         lappend faults "flop [$inst getName] is dont_touch"
-    } elseif {!$flop && ![$inst isDoNotTouch] && ![in_use $inst]} {
+    } elseif {!$flop && ![$inst isDoNotTouch] && ![spare_in_use $inst]} {
         lappend faults "[$inst getName] is not dont_touch"
     }
 }

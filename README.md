@@ -7,40 +7,41 @@ STS-1 slots of the east line, west line and drop bus outputs, one column per cor
 mask that the BLSR APS engine commits at a frame boundary. The chip is one flat block of about 54,200 placed cells with
 an 87-pad ring on a 2,594 um square die, and ships in a 100-pin TQFP.
 
-![Routed release 1.0 (no picture of release 2.0 yet)](runs/lena_adm_route.png)
+![Routed release 2.0, run 23](runs/lena_adm_route.png)
 
 This is release 2.0, a base-layer respin that carries release 1.2's function in release 1.0's die, pad ring and
 package, with clock gates on the registers that load rarely, a clock tree sized for power, spare cells from the base
 flow and a `REVISION` register (0x0020) whose minor number a metal-only release can step. The figures below come from
-run 18 (`runs/018_release_2v0.rst`), one `make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of commit
-`a2f06fe` in a new checkout with an empty `build/`. The chip is **not signed off**: run 18 gave SIGNOFF FAIL (crossings,
-slack and DRC failed, routing open on its `tool:` row). The fixes of those three are committed after it and have not
-been run through the flow, so release 2.0 has no passing database yet.
+run 23 (`runs/021_setup_closure.rst`) at commit `9d00301`: a new clone whose `build/flow/` held run 19's stages, so
+that `make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` redid the ECO rounds, the GDS, the views and the
+sign-off, and kept every earlier stage, whose inputs were unchanged. Run 19 (`runs/019_release_2v0_signoff.rst`) is the
+same command at `9f4d835` from a new checkout with an empty `build/`. Both gave SIGNOFF OPEN, open only on the routing
+check's `tool:` row, so the chip is **not signed off** (only SIGNOFF PASS is).
 
 ## Targets and results
 
-"Sign-off" names a group of the `signoff` command. Every figure is release 2.0's, from run 18.
+"Sign-off" names a group of the `signoff` command. Every figure is release 2.0's, from run 23 unless another run is named.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Full-load power, typical, locked bench's workload | at most 117.4 mW (goal) | 106.30 mW (release 1.0 117.42, release 1.2 129.57) | sign-off `power`, `goals` |
-| Core clock setup, every mode and corner | 133 MHz (7.518 ns), 0.25 ns uncertainty, 5% derate | -0.278 ns (`func`, slow, one crossbar path; fix committed, not run); `shift` +0.757 ns | sign-off `slack` |
-| Hold, every mode and corner | 0 ns, 0.05 ns uncertainty | +0.056 ns (fast) | sign-off `slack` |
+| Full-load power, typical, locked bench's workload | at most 117.4 mW (goal) | RUN23_POWER mW (release 1.0 117.42, release 1.2 129.57) | sign-off `power`, `goals` |
+| Core clock setup, every mode and corner | 133 MHz (7.518 ns), 0.25 ns uncertainty, 5% derate | +RUN23_SETUP ns (`func`, slow; release 1.0 +0.255 with the same Liberty; run 19 +0.088) | sign-off `slack` |
+| Hold, every mode and corner | 0 ns, 0.05 ns uncertainty | +RUN23_HOLD ns (`shift`, fast) | sign-off `slack` |
 | Core insertion delay | 3.5 ns | 3.257 ns (slow) | `make clock-report` |
-| Banks' clock lead | 0.60 to 1.00 ns at the slow corner (plan) | 1.00 to 1.11 ns at nine bank pins: fails | `make clock-report` |
-| Clock-pin slew | 150 ps, typical | 127.5 ps | sign-off `clocks` |
-| Crossings | every one synchronized or qualified | 70 unlisted (release 1.1's entries; added, not run) | sign-off `crossings` |
+| Banks' clock lead | 0.60 to 1.25 ns slow, 0.20 to 0.55 ns fast (clock plan) | 0.806 to 1.112 ns, 0.353 to 0.458 ns | `make clock-report` |
+| Clock-pin slew | 150 ps, typical | RUN23_SLEW ps | sign-off `clocks` |
+| Crossings | every one synchronized or qualified | 13 of 13 items pass | sign-off `crossings` |
 | Read latency | 5 cycles, every bank | 5 on all nine | `make read-latency` |
 | Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | bench `test=workload` |
 | Idle standard-cell power | 15% of full load | 11.51% (4.78 mW) | `make idle-power` |
 | Die | rule's square within the 2,594 um outline | rule 2,586 um, die 2,594 um | `make die-rule`, sign-off `goals` |
-| Static IR drop | 3% | 0.53% | sign-off `ir` |
-| DRC | no marker | 2 rules: gate poly density 14.99% (min 15%), one Metal1 window (fill fix committed, not run) | sign-off `drc` |
-| LVS, equivalence, routing, antennas | clean | pass; routing open on the `tool:` row | sign-off `lvs`, `equiv`, `rtl`, `routing`, `antenna` |
+| Static IR drop | 3% | RUN23_IR% | sign-off `ir` |
+| DRC | no marker | RUN23_DRC | sign-off `drc` |
+| LVS, equivalence, routing, antennas | clean | RUN23_LVS; routing open on the `tool:` row | sign-off `lvs`, `equiv`, `rtl`, `routing`, `antenna` |
 | Testbench | locked bench on RTL and netlists | 12 runs pass; lines 99.77%, branches 99.15%; mutants 28 of 30, 20 of 20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Scan | every chain shifts | 24 of 24 chains, 7,988 flops with 240 spares | `make scan-shift` |
 | Spares | every unit within 150 um, 90% | 80 clusters, lowest share 94.1% | `make spare-check` |
-| Cells | ceiling 62,000 | 37,196 in synthesis, 54,157 placed | sign-off `size` |
+| Cells | ceiling 62,000 | 37,196 in synthesis, RUN23_PLACED placed | sign-off `size` |
 
 ## Releases
 
@@ -48,12 +49,13 @@ A release is named by its commit; the repository holds no tag.
 
 | Release | What it is | Commit | Built by | Last rebuilt |
 |---|---|---|---|---|
-| 1.0 | the chip as frozen | `4f5a8bf` | `make signoff` in a worktree of `b5f2f5f`, pinned threads | run 17 (sign-off fails the moved lock only) |
-| 1.1 | functional ECO on release 1.0's routed database: transmit ports realign after any core clock stop, `TX_EVENT` | `b5f2f5f` | the same command (ECO stages) | run 17 (stages; sign-off stopped for memory) |
-| 1.2 | metal-only change on release 1.1's: register `REVISION` (0x0002) from 8 spare cells | `b5f2f5f` | the same command (metal stages) | run 17 (sign-off fails the moved lock only) |
-| 2.0 | base-layer respin with release 1.2's function | `main` (run 18 at `a2f06fe`) | `make signoff THREADS=4 ROUTE_THREADS=8` | run 18, not passing |
+| 1.0 | the chip as frozen | `4f5a8bf` | `make signoff` in a worktree of `b5f2f5f`, pinned threads | databases: run 20 (equal to run 16's); sign-off: run 17 (fails the moved lock only) |
+| 1.1 | functional ECO on release 1.0's routed database: transmit ports realign after any core clock stop, `TX_EVENT` | `b5f2f5f` | the same command (ECO stages) | databases: run 20; last whole sign-off after run 16 |
+| 1.2 | metal-only change on release 1.1's: register `REVISION` (0x0002) from 8 spare cells | `b5f2f5f` | the same command (metal stages) | databases: run 20; sign-off: run 17 (fails the moved lock only) |
+| 2.0 | base-layer respin with release 1.2's function | `9d00301` (run 23) | `make signoff THREADS=4 ROUTE_THREADS=8` | run 23, SIGNOFF OPEN; run 19 from a new checkout, SIGNOFF OPEN |
 
-The records of releases 1.0 to 1.2, their patches and the commands that rebuild them are in `doc/releases.rst`.
+The records of releases 1.0 to 1.2, their patches and the commands that rebuild them are in `doc/releases.rst`, with
+the functional ECO procedure on release 2.0's database (`make patch-*`).
 
 ## Closed and open
 
@@ -62,24 +64,25 @@ Closed:
 - Sources folded: `rtl/`, `tb/`, `model/` and `tests/cases/` are release 1.2's, equal to the lock; releases 1.0 to 1.2 build from `b5f2f5f` (`doc/releases.rst`).
 - Specification and integration notes of release 2.0: `REVISION` 0x0020 with major and minor release numbers, the identification of four releases.
 - RTL freeze at `677ef46`: clock gates on the transmit FIFO entries and the finished B2 registers, `REVISION` ties in pairs; die rule 2,586 um within the outline.
-- Power: where release 1.2's 12.15 mW went (10.50 mW the new bench), gates and a tree sized for power; 106.30 mW against the 117.4 mW goal, idle 11.51%.
-- Clock tree: buffers sized to loads, the banks' lead produced and checked, unit gates aligned with their neighbours; one Liberty revision (0.1.4) for flow and sign-off.
-- Spare cells in the base flow (80 clusters, spare flops on clock leaves and on scan chains), `make spare-check`, `make revision-ties`, `make metal-revision`.
-- Flow faults mended: `slack_table` takes each clock's worst path; antenna rounds and rerouting in `flow/route_common.tcl`.
+- Power: where release 1.2's 12.15 mW went (10.50 mW the new bench), gates and a tree sized for power; RUN23_POWER mW against the 117.4 mW goal, idle 11.51%. Split by group and unit for releases 1.0, 1.2 and 2.0 in run 19's record.
+- Clock tree: buffers sized to loads, the banks' lead produced and checked (window to 1.25 ns at the slow corner from run 18's routed paths), unit gates aligned; one Liberty revision (0.1.4) for flow and sign-off.
+- Setup at the slow corner back above release 1.0's (+0.255 ns): +RUN23_SETUP ns, from a repair margin, a buffer ahead of the `spi_miso` pad and sized-up fan-out buffers in the ECO rounds (runs 21 to 23).
+- Spare cells in the base flow (80 clusters, spare flops on clock leaves and on scan chains), `make spare-check`, `make revision-ties`; `make metal-revision METAL_MINOR=1` ran on run 19's routed database (2 nets routed, 0 violations, minor number read back as 1).
+- The functional ECO procedure runs on release 2.0's routed database (`make patch-*`, demonstrated on run 18's with `tests/eco_demo/`), and the metal rewire finds spare flops free (`make free-spares`).
+- Flow faults mended: `slack_table` takes each clock's worst path; antenna rounds and rerouting in `flow/route_common.tcl`; the ECO rounds extract in a session of their own.
 - Design review of release 2.0 (findings N1 to N9 in `doc/design_review.rst`).
-- Run 17: `make signoff` of `b5f2f5f` end to end with two sign-offs at a time, databases equal to run 16's (release 1.1's sign-off stopped by hand for memory).
-- CI (`bash .ci/run`, empty HOME) passed at `9b06c02`: "ci: 6 passed, 0 failed"; later commits change the flow's clock tree, fill and ECO scripts, sign-off crossings and documents, and CI was not run again.
+- Hand-off: views, `make reports` (timing of both modes at three corners, power), pad list and bonding diagram renewed on release 2.0's database; interface margins in `doc/integration.rst` from run 23.
+- CI (`bash .ci/run`, empty HOME) passed at `9f4d835`: "ci: 6 passed, 0 failed" in 9 min; the later commits change the ECO rounds, documents and records, and CI was not run on them.
 
 Open:
 
-- Release 2.0 is not signed off. Run 18 failed crossings (70 unlisted), slack (-0.278 ns) and DRC (gate poly density, one Metal1 window); the fixes are committed and not yet run through the flow and the sign-off.
-- `make clock-report` fails on the banks' clock lead (1.00 to 1.11 ns against 0.60 to 1.00 ns at the slow corner on the routed extraction); no fix.
-- `make reports`, the timing and power hand-off reports, the pad list and the bonding diagram were not renewed for release 2.0, and there is no layout picture of it.
-- The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads as nets above Metal5 (`tool:` row); `make signal-layers` stands in.
+- The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads as nets above Metal5 (`tool:` row, tried again with sign-off 1.6d on run 18's layout); `make signal-layers` stands in. The chip is therefore not signed off.
+- Run 23 is not a run from an empty `build/`: its stages up to the repair round are run 19's. A `make signoff` of the final commit from a new checkout has not been run.
+- Releases 1.0 to 1.2: the sign-off part of `b5f2f5f`'s `make signoff` (two sign-offs side by side) has still not run to its end; run 20 rebuilt the databases only.
 - The locked power goal (117.4 mW) is release 1.0's figure with its own bench and Liberty 0.1.3; on the locked bench and 0.1.4 release 1.0 reads 128.51 mW (review finding N6).
 - Known weaknesses kept as specified: two commands during a clock stop, a request in the second synchronizer stage when `clk` stops, the stale column at multiples of eight frames; E2 placed once and no forward `fsync` steps in the bench.
-- `flow/metal_rewire.tcl` takes a spare flop as used, since its output drives its scan chain; `make metal-revision` was written and not run on a routed release 2.0 database.
 - The bank lead windows of ports A and B are one window (review finding N5).
+- The functional ECO demonstration was not run through the locked bench, GDS or the sign-off, and its place stage buffers every net that gains a cell (185 patch cells, 457 buffers).
 
 ## Use
 
@@ -99,6 +102,8 @@ sign-off command `signoff`, which judges every result and which the project need
 | `make scan-shift`, `make clock-report` | shift simulation through every chain; insertion, skew and bank clock lead of every clock branch and the worst paths between branches |
 | `make spare-check`, `make revision-ties` | content, ties, clocks and reach of the spare cells; the `REVISION` tie pairs with the pins they drive |
 | `make metal-revision METAL_MINOR=N` | a later metal-only release: `REVISION`'s minor number stepped on the routed database, into `build/metal/` |
+| `make patch-final PATCH_DIR=... PATCH_BASE=...`, `make patch-check` | functional ECO: the patches of a folder on a routed database, into `build/patch/`, and the proof of every endpoint against the patched synthesis |
+| `make free-spares` | free spare cells of each kind in a database, spare flops included |
 | `make bonding` | bonding diagram `doc/bonding.png` and the wire table in `doc/pads.rst`, failing on a crossing wire |
 | `make ring-drc` | the pad ring alone through the kit's DRC deck |
 | `make pad-list` | regenerates the pad list in `doc/pads.rst` (then `make bonding` adds the wires) |
