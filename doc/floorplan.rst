@@ -428,7 +428,7 @@ stage puts each unloaded cell beside its partner, which global placement cannot,
 unless each bit has its pair with exactly one cell driving. ``make metal-revision METAL_MINOR=N`` makes the change on a
 routed database.
 
-.. list-table:: ``REVISION`` tie pairs in run 18's routed database (``make revision-ties``)
+.. list-table:: ``REVISION`` tie pairs in the routed databases of runs 18, 19 and 23 (``make revision-ties``)
    :header-rows: 1
 
    * - Bit

@@ -230,11 +230,11 @@ commit ``b5f2f5f``.
      - Setup closure (SIGNOFF OPEN, only the ``tool:`` row)
    * - 23
      - ECO rounds to sign-off of ``9d00301`` on run 19's stages (slow fan-out buffers sized up)
-     - RUN23_SETUPROW
+     - +0.320 (sign-off, func, slow, ``spi_miso``; core clock +0.360)
      - 0
-     - RUN23_HOLD
+     - +0.062 (shift, fast)
      - 0
-     - RUN23_DRCROW
-     - RUN23_AREA
-     - Setup closure (RUN23_VERDICT)
+     - 0
+     - 943,976 (sign-off)
+     - Setup closure (SIGNOFF OPEN, only the ``tool:`` row)
 

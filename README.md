@@ -16,7 +16,9 @@ run 23 (`runs/021_setup_closure.rst`) at commit `9d00301`: a new clone whose `bu
 that `make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` redid the ECO rounds, the GDS, the views and the
 sign-off, and kept every earlier stage, whose inputs were unchanged. Run 19 (`runs/019_release_2v0_signoff.rst`) is the
 same command at `9f4d835` from a new checkout with an empty `build/`. Both gave SIGNOFF OPEN, open only on the routing
-check's `tool:` row, so the chip is **not signed off** (only SIGNOFF PASS is).
+check's `tool:` row, so the chip is **not signed off** (only SIGNOFF PASS is). The commits after `9d00301` change
+no stage input and no sign-off configuration; they change documents, records and the spare check's script
+(`67284b3`), which passes on run 23's database.
 
 ## Targets and results
 
@@ -24,24 +26,24 @@ check's `tool:` row, so the chip is **not signed off** (only SIGNOFF PASS is).
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Full-load power, typical, locked bench's workload | at most 117.4 mW (goal) | RUN23_POWER mW (release 1.0 117.42, release 1.2 129.57) | sign-off `power`, `goals` |
-| Core clock setup, every mode and corner | 133 MHz (7.518 ns), 0.25 ns uncertainty, 5% derate | +RUN23_SETUP ns (`func`, slow; release 1.0 +0.255 with the same Liberty; run 19 +0.088) | sign-off `slack` |
-| Hold, every mode and corner | 0 ns, 0.05 ns uncertainty | +RUN23_HOLD ns (`shift`, fast) | sign-off `slack` |
+| Full-load power, typical, locked bench's workload | at most 117.4 mW (goal) | 106.30 mW (release 1.0 117.42, release 1.2 129.57) | sign-off `power`, `goals` |
+| Core clock setup, every mode and corner | 133 MHz (7.518 ns), 0.25 ns uncertainty, 5% derate | +0.320 ns (`func`, slow, `spi_miso`; core clock +0.360; release 1.0 +0.255 with the same Liberty; run 19 +0.088) | sign-off `slack` |
+| Hold, every mode and corner | 0 ns, 0.05 ns uncertainty | +0.062 ns (`shift`, fast) | sign-off `slack` |
 | Core insertion delay | 3.5 ns | 3.257 ns (slow) | `make clock-report` |
 | Banks' clock lead | 0.60 to 1.25 ns slow, 0.20 to 0.55 ns fast (clock plan) | 0.806 to 1.112 ns, 0.353 to 0.458 ns | `make clock-report` |
-| Clock-pin slew | 150 ps, typical | RUN23_SLEW ps | sign-off `clocks` |
+| Clock-pin slew | 150 ps, typical | 127.2 ps | sign-off `clocks` |
 | Crossings | every one synchronized or qualified | 13 of 13 items pass | sign-off `crossings` |
 | Read latency | 5 cycles, every bank | 5 on all nine | `make read-latency` |
 | Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | bench `test=workload` |
 | Idle standard-cell power | 15% of full load | 11.51% (4.78 mW) | `make idle-power` |
 | Die | rule's square within the 2,594 um outline | rule 2,586 um, die 2,594 um | `make die-rule`, sign-off `goals` |
-| Static IR drop | 3% | RUN23_IR% | sign-off `ir` |
-| DRC | no marker | RUN23_DRC | sign-off `drc` |
-| LVS, equivalence, routing, antennas | clean | RUN23_LVS; routing open on the `tool:` row | sign-off `lvs`, `equiv`, `rtl`, `routing`, `antenna` |
+| Static IR drop | 3% | 0.53% | sign-off `ir` |
+| DRC | no marker | 0 markers (863 rules) | sign-off `drc` |
+| LVS, equivalence, routing, antennas | clean | LVS clean, equivalence passes; routing open on the `tool:` row | sign-off `lvs`, `equiv`, `rtl`, `routing`, `antenna` |
 | Testbench | locked bench on RTL and netlists | 12 runs pass; lines 99.77%, branches 99.15%; mutants 28 of 30, 20 of 20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Scan | every chain shifts | 24 of 24 chains, 7,988 flops with 240 spares | `make scan-shift` |
 | Spares | every unit within 150 um, 90% | 80 clusters, lowest share 94.1% | `make spare-check` |
-| Cells | ceiling 62,000 | 37,196 in synthesis, RUN23_PLACED placed | sign-off `size` |
+| Cells | ceiling 62,000 | 37,196 in synthesis, 54,161 placed | sign-off `size` |
 
 ## Releases
 
@@ -64,15 +66,15 @@ Closed:
 - Sources folded: `rtl/`, `tb/`, `model/` and `tests/cases/` are release 1.2's, equal to the lock; releases 1.0 to 1.2 build from `b5f2f5f` (`doc/releases.rst`).
 - Specification and integration notes of release 2.0: `REVISION` 0x0020 with major and minor release numbers, the identification of four releases.
 - RTL freeze at `677ef46`: clock gates on the transmit FIFO entries and the finished B2 registers, `REVISION` ties in pairs; die rule 2,586 um within the outline.
-- Power: where release 1.2's 12.15 mW went (10.50 mW the new bench), gates and a tree sized for power; RUN23_POWER mW against the 117.4 mW goal, idle 11.51%. Split by group and unit for releases 1.0, 1.2 and 2.0 in run 19's record.
+- Power: where release 1.2's 12.15 mW went (10.50 mW the new bench), gates and a tree sized for power; 106.30 mW against the 117.4 mW goal, idle 11.51%. Split by group and unit for releases 1.0, 1.2 and 2.0 in run 19's record.
 - Clock tree: buffers sized to loads, the banks' lead produced and checked (window to 1.25 ns at the slow corner from run 18's routed paths), unit gates aligned; one Liberty revision (0.1.4) for flow and sign-off.
-- Setup at the slow corner back above release 1.0's (+0.255 ns): +RUN23_SETUP ns, from a repair margin, a buffer ahead of the `spi_miso` pad and sized-up fan-out buffers in the ECO rounds (runs 21 to 23).
+- Setup at the slow corner back above release 1.0's (+0.255 ns): +0.320 ns (core clock +0.360), from a repair margin, a buffer ahead of the `spi_miso` pad and sized-up fan-out buffers in the ECO rounds (runs 21 to 23).
 - Spare cells in the base flow (80 clusters, spare flops on clock leaves and on scan chains), `make spare-check`, `make revision-ties`; `make metal-revision METAL_MINOR=1` ran on run 19's routed database (2 nets routed, 0 violations, minor number read back as 1).
 - The functional ECO procedure runs on release 2.0's routed database (`make patch-*`, demonstrated on run 18's with `tests/eco_demo/`), and the metal rewire finds spare flops free (`make free-spares`).
 - Flow faults mended: `slack_table` takes each clock's worst path; antenna rounds and rerouting in `flow/route_common.tcl`; the ECO rounds extract in a session of their own.
 - Design review of release 2.0 (findings N1 to N9 in `doc/design_review.rst`).
 - Hand-off: views, `make reports` (timing of both modes at three corners, power), pad list and bonding diagram renewed on release 2.0's database; interface margins in `doc/integration.rst` from run 23.
-- CI (`bash .ci/run`, empty HOME) passed at `9f4d835`: "ci: 6 passed, 0 failed" in 9 min; the later commits change the ECO rounds, documents and records, and CI was not run on them.
+- CI (`bash .ci/run`, empty HOME, new clone) passed at `67284b3`: "ci: 6 passed, 0 failed" in 7 min 46 s; the commits after it change documents and records only.
 
 Open:
 
@@ -82,6 +84,7 @@ Open:
 - The locked power goal (117.4 mW) is release 1.0's figure with its own bench and Liberty 0.1.3; on the locked bench and 0.1.4 release 1.0 reads 128.51 mW (review finding N6).
 - Known weaknesses kept as specified: two commands during a clock stop, a request in the second synchronizer stage when `clk` stops, the stale column at multiples of eight frames; E2 placed once and no forward `fsync` steps in the bench.
 - The bank lead windows of ports A and B are one window (review finding N5).
+- The ECO rounds scale the extraction's resistance by the corner factor as well as its capacitance, which the sign-off does not, so their view of the slow corner is a little pessimistic.
 - The functional ECO demonstration was not run through the locked bench, GDS or the sign-off, and its place stage buffers every net that gains a cell (185 patch cells, 457 buffers).
 
 ## Use
