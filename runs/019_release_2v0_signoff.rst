@@ -68,7 +68,7 @@ same 71 ports. ``runs/signoff.csv`` was renewed from this run.
 
 Setup at the slow corner is below release 1.0's +0.255 ns with the same Liberty revision. Its two worst paths are a
 root gate's enable behind a ``sg13g2_nand3_1`` on 123 fF and ``spi_miso``, whose register drives its pad directly
-where release 1.0 had a repair buffer. Runs 21 and 22 (``runs/021_setup_margin.rst``) take both up.
+where release 1.0 had a repair buffer. Runs 21 to 23 (``runs/021_setup_closure.rst``) take both up.
 
 Figures
 -------
