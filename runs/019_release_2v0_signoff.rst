@@ -179,4 +179,7 @@ pairs, each 4.3 to 8.6 um apart). After the sign-off, ``make reports``, ``make b
 METAL_MINOR=1`` ran on the same database. The last moved bit 0's load to its high tie, routed 2 nets with 0
 violations, and ``make revision-ties`` read 0x1 in the minor field of the result. That database had no sign-off.
 
+The picture is run 23's routed layout (``make picture-routed``), which differs from this run's only in the cells and
+wires of the ECO rounds. This run's own picture was replaced by it.
+
 .. image:: lena_adm_route.png
