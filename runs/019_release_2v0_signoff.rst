@@ -1,5 +1,5 @@
 Run 19: release 2.0 from a new checkout, SIGNOFF OPEN on the routing tool row alone
-=================================================================================
+===================================================================================
 
 Run 19 is ``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`` in a new clone with an empty ``build/``.
 It started at commit ``8f51a9b`` and stopped in the final detailed route of the ECO rounds:
