@@ -24,6 +24,9 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+# the core clock's period in a design description, which names the grade
+core_period = $(shell jq -r '.clocks[] | select(.port == "clk") | .period_ns' $(1))
 COMMON := flow/settings/common.tcl
 
 # Each stage reruns when the content of its inputs changes (flow/stage.sh). NAME.stamp is rewritten, and so dated
@@ -155,15 +158,17 @@ picture: $(BUILD)/place.odb
 -include flow/metal.mk
 -include flow/eco_patch.mk
 
-# continuous integration: sign-off of the sources, the flow through global placement, spares and scan stitching, the
-# floorplan, scan and spare rules, and the sign-off's early checks on that database
+# continuous integration: sign-off of the sources at both grades, the flow through global placement, spares and scan
+# stitching, the floorplan, scan and spare rules, and the sign-off's early checks on that database at both grades
 CI_STEPS := \
 	"signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/function" \
+	"signoff run signoff/$(TOP)_155.toml --only lock,design,bench --out build/ci/function_155" \
 	"$(MAKE) ci-flow" \
 	"$(MAKE) check-floorplan-selftest" \
 	"$(MAKE) spare-check SPARE_DB=$(BUILD)/scan.odb" \
 	"$(MAKE) spare-check-selftest SPARE_DB=$(BUILD)/scan.odb" \
-	"signoff run signoff/$(TOP).toml --early $(BUILD)/scan.odb --out build/ci/early"
+	"signoff run signoff/$(TOP).toml --early $(BUILD)/scan.odb --out build/ci/early" \
+	"signoff run signoff/$(TOP)_155.toml --early $(BUILD)/scan.odb --out build/ci/early_155"
 
 ci:
 	@passed=0; failed=0; \
@@ -174,19 +179,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command and the
-# project's own checks on the final database; every part runs even when one fails. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# the whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command at both
+# grades and the project's own checks on the final database, those that depend on the core clock at both grades.
+# every part runs even when one fails. the fast grade's sign-off starts once the checks are done, because two
+# sign-offs and the checks side by side would not fit in memory. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(BUILD)/final.gds views
 	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > build/signoff/signoff.log 2>&1 & run=$$!; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > build/signoff/signoff.log 2>&1 & standard=$$!; \
 	$(MAKE) checks POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef || status=1; \
+	$(MAKE) read-latency idle-power GRADE=155 POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef \
+		|| status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
 	$(MAKE) spare-check SPARE_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) revision-ties TIES_DB=$(BUILD)/final.odb || status=1; \
-	wait $$run || status=1; \
-	tail -n 3 build/signoff/signoff.log; \
+	signoff run signoff/$(TOP)_155.toml $(SIGNOFF_ARGS) > build/signoff/signoff_155.log 2>&1 || status=1; \
+	wait $$standard || status=1; \
+	tail -n 3 build/signoff/signoff.log build/signoff/signoff_155.log; \
 	exit $$status
 
 clean:

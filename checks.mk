@@ -13,6 +13,13 @@ DIE_REPORT ?= build/flow/reports/floorplan.txt
 LAYERS_DB ?= build/flow/final.odb
 FILL_GDS ?= build/flow/final.gds
 
+# a check at a grade runs the core clock at the period of that grade's design description, and writes its results
+# apart (GRADE=155 for the fast grade)
+GRADE ?=
+GRADE_DESIGN := $(if $(GRADE),design_$(GRADE).json,design.json)
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_PERIOD := $(call core_period,$(GRADE_DESIGN))
+
 .PHONY: checks reset-x reset-x-selftest read-latency read-latency-selftest idle-power idle-power-selftest \
 	die-rule die-rule-selftest signal-layers signal-layers-selftest fill-rules fill-rules-selftest
 
@@ -20,7 +27,7 @@ checks: reset-x read-latency die-rule idle-power signal-layers fill-rules
 
 # no control output unknown after reset, four-state RTL with the kit's models
 reset-x:
-	@scripts/rtl_check.sh reset-x tests/reset_x_tb.sv $(CHECKS)/reset_x
+	@CORE_PERIOD=$(GRADE_PERIOD) scripts/rtl_check.sh reset-x tests/reset_x_tb.sv $(CHECKS)/reset_x
 
 reset-x-selftest:
 	@if scripts/rtl_check.sh reset-x tests/reset_x_tb.sv $(CHECKS)/reset_x_bad tests/cases/reset_x_unreset_fp.patch \
@@ -34,7 +41,7 @@ reset-x-selftest:
 
 # five clk cycles from the column address register to the transmit FIFO write, for each of the nine banks
 read-latency:
-	@scripts/rtl_check.sh read-latency tests/read_latency_tb.sv $(CHECKS)/read_latency
+	@CORE_PERIOD=$(GRADE_PERIOD) scripts/rtl_check.sh read-latency tests/read_latency_tb.sv $(CHECKS)/read_latency$(GRADE_SUFFIX)
 
 read-latency-selftest:
 	@if scripts/rtl_check.sh read-latency tests/read_latency_tb.sv $(CHECKS)/read_latency_bad \
@@ -49,13 +56,13 @@ read-latency-selftest:
 
 # idle standard-cell power against full load, gate-level activity on the placed database, or on a routed one with
 # its extracted parasitics when POWER_SPEF is given
-POWER_OUT ?= $(CHECKS)/idle_power
+POWER_OUT ?= $(CHECKS)/idle_power$(GRADE_SUFFIX)
 idle-power:
-	@POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) scripts/idle_power.sh
+	@CORE_PERIOD=$(GRADE_PERIOD) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT) scripts/idle_power.sh
 
 idle-power-selftest:
 	@mkdir -p $(dir $(POWER_OUT))
-	@if POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT)_bad \
+	@if CORE_PERIOD=$(GRADE_PERIOD) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_OUT)_bad \
 			POWER_CASE=tests/cases/idle_power_gates_open.v scripts/idle_power.sh > $(POWER_OUT)_selftest.log 2>&1; then \
 		cat $(POWER_OUT)_selftest.log; echo "FAIL idle-power-selftest: open clock gates passed"; exit 1; \
 	fi

@@ -4,6 +4,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# the core clock's period is the grade's: each sign-off configuration gives it in its modes, the flow from its
+# own setting
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set"
+}
+set core_period $::env(CORE_PERIOD)
+
 set line_ports {rxe rxw rxa}
 set transmit_ports {txe txw txd}
 set pad_clocks {clk ref_clk rxe_clk rxw_clk rxa_clk spi_sclk}
@@ -17,7 +24,7 @@ if {$mode eq "shift"} {
     # the tester's strobe for the scan data pins, in phase with every pad clock
     create_clock -name scan_clk -period 40.0
 } else {
-    create_clock -name clk -period 7.518 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name ref_clk -period 12.86 [get_ports ref_clk]
     foreach port $line_ports {
         create_clock -name ${port}_clk -period 12.86 [get_ports ${port}_clk]
@@ -140,11 +147,11 @@ if {$mode eq "shift"} {
 }
 
 # irq_n is a level that the host reads at any time, so it is bounded to one core cycle from its register
-set_max_delay 7.518 -ignore_clock_latency -to [get_ports irq_n]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports irq_n]
 
 # frame sync and chip reset
 # both pins are asynchronous and enter through synchronizers, so only their wires are bounded, to one core cycle
-set_max_delay 7.518 -ignore_clock_latency -from [get_ports {fsync rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {fsync rst_n}]
 
 if {$mode eq "flow"} {
     # the flow's own check of unconstrained endpoints needs an arrival on fsync and a required time on the
@@ -165,25 +172,25 @@ if {$mode eq "flow"} {
 set receive_clocks [get_clocks {rxe_clk rxw_clk rxa_clk}]
 
 # receive FIFO write pointers and words into the core
-set_max_delay 7.518 -ignore_clock_latency -from $receive_clocks -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $receive_clocks -to [get_clocks clk]
 set_false_path -hold -from $receive_clocks -to [get_clocks clk]
 
 # receive FIFO read pointers and port soft resets back to the line clocks
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk] -to $receive_clocks
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $receive_clocks
 set_false_path -hold -from [get_clocks clk] -to $receive_clocks
 
 # transmit FIFO words and pointers, offset update and port soft resets to the reference clock
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ref_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ref_clk]
 
 # transmit FIFO read pointers and column requests with their held position into the core
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
 
 # spi request toggle with its held address and data into the core
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 
 # spi response toggle with its held read data back to the host clock
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]

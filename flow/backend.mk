@@ -151,22 +151,31 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp $(BUILD)/final.odb
 	@grep "^layer" $(BUILD)/gds.log
 
 # hand-off views; every timing view in a session with one corner loaded
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP)_func.sdc \
-	$(VIEWS)/$(TOP)_shift.sdc \
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
+	$(foreach grade,_ _155_,$(VIEWS)/$(TOP)$(grade)func.sdc $(VIEWS)/$(TOP)$(grade)shift.sdc) \
 	$(foreach corner,slow typ fast,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP)_func.sdc &: $(BUILD)/final.odb \
-		flow/views.tcl flow/settings/views.tcl
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v &: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=netlist $(OPENROAD) flow/views.tcl > $(BUILD)/views_netlist.log 2>&1 || { tail -20 $(BUILD)/views_netlist.log; exit 1; }
 
-$(VIEWS)/$(TOP)_shift.sdc: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl
-	@mkdir -p $(VIEWS)
-	VIEW=shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_shift.log 2>&1 || { tail -20 $(BUILD)/views_shift.log; exit 1; }
+# constraints for each grade and mode, at the core period of the grade's design description
+view_sdc = @mkdir -p $(VIEWS); for mode in func shift; do \
+	CORE_PERIOD=$(call core_period,$(1)) VIEW=sdc VIEW_MODE=$$mode VIEW_GRADE=$(2) \
+		$(OPENROAD) flow/views.tcl > $(BUILD)/views$(2)_$$mode.log 2>&1 || { tail -20 $(BUILD)/views$(2)_$$mode.log; exit 1; }; \
+	done
+
+$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc &: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl \
+		$(SDC) design.json
+	$(call view_sdc,design.json,)
+
+$(VIEWS)/$(TOP)_155_func.sdc $(VIEWS)/$(TOP)_155_shift.sdc &: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl \
+		$(SDC) design_155.json
+	$(call view_sdc,design_155.json,_155)
 
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef &: $(BUILD)/final.odb flow/views.tcl flow/settings/views.tcl
 	@mkdir -p $(VIEWS)

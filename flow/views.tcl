@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/views.tcl
 
-# views are written in the functional mode, with the tree built; the shift mode's constraints in a session of their own
+# views are written in the functional mode, with the tree built; each mode's constraints in a session of their own
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 set views $build_dir/views
@@ -15,12 +15,12 @@ if {$::env(VIEW) eq "netlist"} {
     write_verilog -remove_cells [concat $fill_cells $antenna_diode] $views/$top.v
     write_verilog -include_pwr_gnd $views/${top}_pg.v
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
-    write_sdc -no_timestamp $views/${top}_func.sdc
-} elseif {$::env(VIEW) eq "shift"} {
-    set ::env(SIGNOFF_MODE) shift
+} elseif {$::env(VIEW) eq "sdc"} {
+    # each grade's constraints: CORE_PERIOD is that grade's
+    set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
     set timing_corners {slow}
     source $::env(FLOW_ROOT)/flow/corners.tcl
-    write_sdc -no_timestamp $views/${top}_shift.sdc
+    write_sdc -no_timestamp $views/${top}$::env(VIEW_GRADE)_$::env(VIEW_MODE).sdc
 } else {
     # one corner loaded, so that clock-to-output and latency are that corner's alone
     set corner $::env(VIEW_CORNER)

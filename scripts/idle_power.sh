@@ -13,6 +13,7 @@ for model in $KIT_MODELS; do
     [ -f "$model" ] || fail "kit model $model does not exist"
 done
 [ -f "$POWER_DB" ] || fail "$POWER_DB does not exist"
+[ -n "${CORE_PERIOD:-}" ] || fail "CORE_PERIOD is not set"
 if [ build/flow/synth.v -nt "$POWER_DB" ]; then
     fail "$POWER_DB is older than build/flow/synth.v"
 fi
@@ -36,6 +37,7 @@ declare -A simulation
 trap 'kill $(jobs -p) 2> /dev/null' EXIT
 for state in load idle; do
     timeout 1800 vvp -n "$out/bench.vvp" +state=$state +vcd="$out/$state.raw.vcd" +cycles=$cycles \
+        +period_ns=$CORE_PERIOD \
         > "$out/$state.log" 2>&1 &
     simulation[$state]=$!
 done

@@ -116,7 +116,7 @@ if {$estimate} {
 } else {
     puts "extracted parasitics [file tail $::env(POWER_SPEF)] on [file tail $::env(POWER_DB)], typical corner, $tree"
 }
-puts [format "idle %.3f mW over full load %.3f mW, limit %.0f%%" $idle $load $limit_pct]
+puts [format "core clock %s ns: idle %.3f mW over full load %.3f mW, limit %.0f%%" $::env(CORE_PERIOD) $idle $load $limit_pct]
 puts [format "FIGURE idle_power_pct %.2f" $ratio]
 if {$ratio > $limit_pct} {
     set channel [open $out/idle_instances.txt]

@@ -1,4 +1,4 @@
-# what both releases share: corners, banks, modes, scan, pad loads and crossings
+# what both grades share: corners, banks, scan, pad loads and crossings
 
 # Standard cells are timed from the kit's own Liberty (revision 0.1.4), as the flow times them, so that the flow's
 # reports and the sign-off agree; pads from the kit's I/O Liberty at each corner.
@@ -19,15 +19,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-# modes: one SDC, which reads SIGNOFF_MODE; func first, as the main mode
-[[mode]]
-name = "func"
-sdc = ["constraints/lena_adm.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lena_adm.sdc"]
-
 # scan chains and the transmit pins' test multiplexers come with the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

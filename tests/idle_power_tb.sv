@@ -2,7 +2,6 @@
 
 module idle_power_tb;
 
-    localparam real CLK_HALF = 3.759;
     localparam real REF_HALF = 6.43;
     localparam int FRAME_BYTES = 9720;
 
@@ -59,7 +58,18 @@ module idle_power_tb;
     // clocks
     int ref_count = -1;
 
-    always #(CLK_HALF) clk = ~clk;
+    // core clock at the grade's period
+    real clk_half = 0.0;
+
+    initial begin
+        real period;
+        if (!$value$plusargs("period_ns=%f", period)) begin
+            $display("RESULT FAIL usage: +period_ns=CORE_PERIOD");
+            $finish;
+        end
+        clk_half = period / 2.0;
+        forever #(clk_half) clk = ~clk;
+    end
 
     initial begin
         #(REF_HALF);

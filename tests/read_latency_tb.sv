@@ -2,7 +2,6 @@
 
 module read_latency_tb;
 
-    localparam real CLK_HALF = 3.759;
     localparam real REF_HALF = 6.43;
     localparam int FRAME_BYTES = 9720;
     localparam int WRITES_PER_PORT = 24;
@@ -70,7 +69,18 @@ module read_latency_tb;
     int cycle = 0;
     int ref_count = -1;
 
-    always #(CLK_HALF) clk = ~clk;
+    // core clock at the grade's period
+    real clk_half = 0.0;
+
+    initial begin
+        real period;
+        if (!$value$plusargs("period_ns=%f", period)) begin
+            $display("RESULT FAIL usage: +period_ns=CORE_PERIOD");
+            $finish;
+        end
+        clk_half = period / 2.0;
+        forever #(clk_half) clk = ~clk;
+    end
 
     always @(posedge clk) cycle++;
 

@@ -24,6 +24,13 @@ set liberty(typ) [list \
     $pdk_dir/libs.ref/sg13g2_sram/lib/${sram_name}_typ_1p20V_25C.lib \
     $pdk_dir/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 
+# the core clock's period that the flow closes at; the SDC reads it from CORE_PERIOD, which a check at the
+# other grade sets itself
+set core_period_ns 7.518
+if {[info exists ::env(FLOW_STAGE)] || ![info exists ::env(CORE_PERIOD)]} {
+    set ::env(CORE_PERIOD) $core_period_ns
+}
+
 # cells the tools never pick
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}

@@ -1,4 +1,4 @@
-set clock_period_ps 7518
+set clock_period_ps [expr {round($core_period_ns * 1000)}]
 
 # abc drives every input from a buf_4 and loads every output with 6 fF
 set abc_driver sg13g2_buf_4
