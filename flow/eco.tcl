@@ -109,7 +109,8 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
         puts $report "$port: $eco_pad_buffer_cell between [get_full_name $driver] and its pad"
     }
     repair_design_everywhere -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
+    # no buffer removal, for the reason given in flow/route_repair.tcl
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
     # The repair stops at the first endpoint that it cannot mend, which left the crossbar's fan-out chains of
     # sg13g2_buf_1 (0.9 ns each on 150 fF) at +0.22 ns in run 22, so slow buffers on the paths under the margin

@@ -37,7 +37,9 @@ slack_table $report
 flush $report
 set placed [cell_snapshot $block]
 repair_design_everywhere -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# buffer removal is left out here: merging the routes of a removed buffer's two nets stopped the incremental global
+# route with GRT-0013 (net not present in FastRouteCore) on release 2.0's database in run 24
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 puts $report "after the repair round, same estimates"
 slack_table $report
