@@ -86,7 +86,7 @@
     ],
     "timescale": "1ns/1ps",
     "defines": [
-      "EXPECT_REVISION=16'h0020"
+      "EXPECT_REVISION=16'h0030"
     ]
   },
   "spec": "doc/interface.rst",

@@ -162,12 +162,15 @@ runs these accesses once, after reset and before it enables ``irq_n``:
      - Release 1.1
      - Release 1.2
      - Release 2.0
+     - Release 3.0
    * - read 0x70 (``REVISION``)
      - 0x0000
      - 0x0000
      - 0x0002
      - 0x0020
+     - 0x0030
    * - read 0x1F (``TX_IRQ_MASK``, 0x0000 after reset)
+     - 0x0000
      - 0x0000
      - 0x0000
      - 0x0000
@@ -177,13 +180,14 @@ runs these accesses once, after reset and before it enables ``irq_n``:
      - reads 0x0004
      - reads 0x0004
      - reads 0x0004
+     - reads 0x0004
 
 The driver reads ``ID`` (0xAD12) before and after these accesses, with ``clk`` running, because a read that the core
 does not answer also returns 0x0000, and it reads ``TX_IRQ_MASK`` as 0x0000 at the end. A nonzero ``REVISION`` ends
 the sequence. Bits [7:4] are the major release number (0 in release 1.2, read as 1) and bits [3:0] the minor number,
 whose bits come from pairs of tie cells of the layout, so a later release that changes only metal and vias can give
-another value. Releases 1.2 and 2.0 have the same host rules, so a release 1.2 driver that takes any nonzero value as
-release 1.2 or later treats release 2.0 correctly. The interface specification (section Release identification)
+another value. Releases 1.2, 2.0 and 3.0 have the same host rules, so a release 1.2 driver that takes any nonzero value as
+release 1.2 or later treats releases 2.0 and 3.0 correctly. The interface specification (section Release identification)
 states the rule.
 
 Receive frame alignment
