@@ -180,12 +180,19 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command at both
-# grades and the project's own checks on the final database, those that depend on the core clock at both grades.
-# every part runs even when one fails. the fast grade's sign-off starts once the checks are done, because two
-# sign-offs and the checks side by side would not fit in memory. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# grades side by side, then the project's own checks on the final database, those that depend on the core clock at
+# both grades. every part runs even when one fails. the checks wait for the sign-offs, because two sign-offs and the
+# checks side by side would not fit in memory. SIGNOFF_ARGS=--record renews runs/signoff.csv, to which the two
+# sign-offs write in turn: the second starts five minutes later, and both rows are looked for at the end.
 signoff: $(BUILD)/final.gds views
 	@mkdir -p build/signoff; status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > build/signoff/signoff.log 2>&1 & standard=$$!; \
+	sleep 300; signoff run signoff/$(TOP)_155.toml $(SIGNOFF_ARGS) > build/signoff/signoff_155.log 2>&1 & fast=$$!; \
+	wait $$standard || status=1; \
+	wait $$fast || status=1; \
+	case "$(SIGNOFF_ARGS)" in *--record*) for name in $(TOP) $(TOP)_155; do \
+		grep -q "^$$name," runs/signoff.csv || { echo "FAIL signoff: runs/signoff.csv has no row for $$name"; status=1; }; \
+	done;; esac; \
 	$(MAKE) checks POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef || status=1; \
 	$(MAKE) read-latency idle-power GRADE=155 POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef \
 		|| status=1; \
@@ -193,8 +200,6 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
 	$(MAKE) spare-check SPARE_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) revision-ties TIES_DB=$(BUILD)/final.odb || status=1; \
-	signoff run signoff/$(TOP)_155.toml $(SIGNOFF_ARGS) > build/signoff/signoff_155.log 2>&1 || status=1; \
-	wait $$standard || status=1; \
 	tail -n 3 build/signoff/signoff.log build/signoff/signoff_155.log; \
 	exit $$status
 

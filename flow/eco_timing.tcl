@@ -25,8 +25,7 @@ if {$round eq "extract"} {
     foreach corner {slow fast} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rcx_rules
-        adjust_rc -res_factor $eco_rc_scale($corner) -cc_factor $eco_rc_scale($corner) \
-            -gndc_factor $eco_rc_scale($corner)
+        adjust_rc -cc_factor $eco_rc_scale($corner) -gndc_factor $eco_rc_scale($corner)
         write_spef $build_dir/timing_$corner.spef
     }
     exit

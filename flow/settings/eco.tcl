@@ -21,7 +21,7 @@ set eco_upsize_cell sg13g2_buf_4
 set eco_pad_buffers {spi_miso}
 set eco_pad_buffer_cell sg13g2_buf_16
 
-# RC scale of each corner's extraction, as the sign-off's corners take it
+# capacitance scale of each corner's extraction, as the sign-off's corners take it; resistance stays nominal
 array set eco_rc_scale {slow 1.12 typ 1.0 fast 0.88}
 set eco_slew_margin 10
 set eco_cap_margin 10
