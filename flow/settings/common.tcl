@@ -26,7 +26,7 @@ set liberty(typ) [list \
 
 # the core clock's period that the flow closes at; the SDC reads it from CORE_PERIOD, which a check at the
 # other grade sets itself
-set core_period_ns 7.518
+set core_period_ns 6.430
 if {[info exists ::env(FLOW_STAGE)] || ![info exists ::env(CORE_PERIOD)]} {
     set ::env(CORE_PERIOD) $core_period_ns
 }

@@ -40,15 +40,16 @@ set balance_steps 12
 # its own beside the pin, fed by a larger one hung on its branch's tree, and is clocked bank_lead_target ns before
 # the mean of its branch's registers at the slow corner, within bank_lead_tolerance as built (a sg13g2_buf_1 step is
 # about 0.1 to 0.25 ns there). The read path relies on it: B_CLK to B_DOUT takes 5.62 ns at the slow corner with the
-# derate, the flight to the capture register up to 1.0 ns and its setup 0.33 ns, 6.95 of the 7.27 ns that the
-# period leaves after uncertainty, so that with the pin on time the worst read path keeps about 0.26 ns. The lower
-# end of the window keeps about 0.86 ns there after the tree; the upper end bounds the cost on the paths into the
-# banks and on hold out of them (see the clock plan in doc/plan.rst). The stage stops when a pin's lead after
-# repair lies outside the slow corner's window, and make clock-report fails outside the window of either corner.
+# derate, the flight to the capture register up to 1.0 ns and its setup 0.33 ns, 6.95 ns against the 6.18 ns that the
+# fast grade's period leaves after uncertainty, so the pin must lead by about 0.8 ns. The routed lead comes out about
+# 0.25 ns longer than the stage builds it, and the target of 0.85 ns lies near the longest lead that the feed reaches
+# below the root gate on the far banks. The window's upper end bounds the cost on the paths into the banks and on hold
+# out of them (see the clock plan in doc/plan.rst). The stage stops when a pin's lead after repair lies outside the
+# slow corner's window, and make clock-report fails outside the window of either corner.
 set bank_clock_pins {u_core/u_bank_*/u_sram/A_CLK u_core/u_bank_*/u_sram/B_CLK}
 set bank_buffer sg13g2_buf_2
 set bank_feed_buffer sg13g2_buf_8
-set bank_lead_target 0.80
+set bank_lead_target 0.85
 set bank_lead_tolerance 0.10
 set bank_lead_window(slow) {0.60 1.25}
 set bank_lead_window(fast) {0.20 0.55}
