@@ -5,10 +5,10 @@ Lena-ADM switches the 36 STS-1 paths of three STS-12 streams (east line, west li
 outputs (east line, west line, drop bus) through a switch memory, and runs the BLSR K1/K2 protocol of a two-fiber ring
 node. This chapter gives everything that can be seen at the pins and in the registers, with the exact rules needed to
 predict every transmitted byte from the received bytes and the host's accesses. The reference model implements it.
-It describes release 2.0, whose function is that of release 1.2 with the wider ``REVISION`` register below. Release
-1.2 differs only in the value of that register, release 1.1 lacks it, and release 1.0 differs from release 1.1 only
-where section Core clock stops says so and lacks the registers ``TX_EVENT`` and ``TX_IRQ_MASK``. Section Release
-identification gives the reads that tell the four apart.
+It describes release 3.0, whose function is that of release 1.2 with the wider ``REVISION`` register below, in two
+grades of core clock. Releases 2.0 and 1.2 differ only in the value of that register, release 1.1 lacks it, and
+release 1.0 differs from release 1.1 only where section Core clock stops says so and lacks the registers ``TX_EVENT``
+and ``TX_IRQ_MASK``. Section Release identification gives the reads that tell the five apart.
 
 Terms and numbering
 -------------------
@@ -56,7 +56,7 @@ Every pin has its own pad. Outputs are push-pull and never float.
    * - ``clk``
      - in
      - north
-     - core clock, 133 MHz
+     - core clock, 133 MHz (standard grade) or 155.52 MHz (fast grade), asynchronous to every other clock
    * - ``ref_clk``
      - in
      - north
@@ -111,6 +111,18 @@ of a frame (A1 of STS-1 #1). Transmit data and frame pulse change on the rising 
 clock ``tx?_clk`` is ``ref_clk`` inverted, so the receiver samples on its rising edge in the middle of the data window.
 In test mode the 24 receive data pins are scan inputs and the 24 transmit data pins scan outputs.
 
+Core clock
+----------
+
+Every die carries the function at both grades. The standard grade runs ``clk`` at 133 MHz (7.518 ns) and the fast grade
+at 155.52 MHz (6.430 ns), twice the 77.76 MHz reference. ``clk`` has no phase or frequency relation to the line clocks or
+``ref_clk``, and the function holds for any period from 6.430 ns to 7.600 ns at any phase against them. Each receive
+port reads at most one byte from its FIFO in a ``clk`` cycle, so the three streams are carried at any period shorter
+than the line clock's, 12.86 ns less the largest frequency offset of ``clk`` above the line clocks (12.858 ns at
+100 ppm). Between 7.600 ns and that limit the streams are carried, but the tolerances under Core clock stops are not
+given there. Rules stated in ``clk`` cycles hold at every period, and the times in ns beside them are those of the
+standard grade unless the fast grade's are given too.
+
 Receive port
 ------------
 
@@ -145,7 +157,7 @@ cleared after two good events in a row. LOF and the last event are kept through 
 and after a reset the last event counts as good.
 
 Loss of clock (LOC) is declared at the end of the 48th consecutive ``clk`` cycle in which the receive FIFO is empty,
-which is more than two column-times with no byte, and a pause of 47 cycles or fewer has no effect. It clears with the
+361 ns at the standard grade and 309 ns at the fast grade, and a pause of 47 cycles or fewer has no effect. It clears with the
 first byte that arrives afterwards, and the port is then unaligned, so that byte aligns it if it carries the pulse.
 
 B2 and K-bytes
@@ -756,10 +768,10 @@ the last rising edge of ``clk`` before it to the first rising edge after it.
    * - Gap
      - Receive ports
      - Read side and transmit ports
-   * - up to 8 ``clk`` cycles (60.1 ns)
+   * - up to 8 ``clk`` cycles (60.1 ns, 51.4 ns at the fast grade)
      - no effect
      - no effect
-   * - 60.1 ns to 135 ns
+   * - 8 ``clk`` cycles to 135 ns
      - bytes can be lost
      - no effect
    * - over 135 ns

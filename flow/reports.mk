@@ -7,7 +7,7 @@ REPORTS_MODES := func shift
 REPORTS_CORNERS := slow typ fast
 REPORTS_TIMING := $(foreach mode,$(REPORTS_MODES),$(foreach corner,$(REPORTS_CORNERS),reports-timing-$(mode)-$(corner)))
 
-.PHONY: reports reports-inputs reports-timing reports-activity reports-power $(REPORTS_TIMING)
+.PHONY: path-classes reports reports-inputs reports-timing reports-activity reports-power $(REPORTS_TIMING)
 
 # the power side goes first, so that its simulation runs beside the timing sessions under make -j2
 reports: reports-power reports-timing
@@ -69,3 +69,14 @@ reports-power: reports-activity
 		echo "FAIL power_typ: the session stopped (status $$status), see $(REPORTS_OUT)/power_typ.log"; exit 1; \
 	fi; \
 	echo "power_typ: $(REPORTS_OUT)/power_typ.txt"
+
+# setup paths at a grade's period under a margin, classed by edge of the read pipeline and by unit
+CLASSES_MARGIN ?= 0.0
+path-classes:
+	@mkdir -p $(REPORTS_OUT)/classes$(GRADE_SUFFIX)
+	@CORE_PERIOD=$(GRADE_PERIOD) CLASSES_DB=$(REPORTS_DB) CLASSES_SPEF=$(REPORTS_SPEF_DIR)/$(TOP)_slow.spef \
+		CLASSES_OUT=$(REPORTS_OUT)/classes$(GRADE_SUFFIX) CLASSES_MARGIN=$(CLASSES_MARGIN) \
+		$(OPENROAD) scripts/path_classes.tcl > $(REPORTS_OUT)/classes$(GRADE_SUFFIX).log 2>&1; \
+	status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components\|^\[" $(REPORTS_OUT)/classes$(GRADE_SUFFIX).log; \
+	[ $$status -eq 0 ] && grep -q "^PASS path-classes" $(REPORTS_OUT)/classes$(GRADE_SUFFIX).log \
+		|| { grep -q "^FAIL" $(REPORTS_OUT)/classes$(GRADE_SUFFIX).log || echo "FAIL path-classes: the session stopped"; exit 1; }
