@@ -183,9 +183,11 @@ ci:
 # grades side by side, then the project's own checks on the final database, those that depend on the core clock at
 # both grades. every part runs even when one fails. the checks wait for the sign-offs, because two sign-offs and the
 # checks side by side would not fit in memory. SIGNOFF_ARGS=--record renews runs/signoff.csv, to which the two
-# sign-offs write in turn: the second starts five minutes later, and both rows are looked for at the end.
+# sign-offs write in turn: the file is emptied first, the second starts five minutes later, and the rows of both are
+# looked for at the end.
 signoff: $(BUILD)/final.gds views
 	@mkdir -p build/signoff; status=0; \
+	case "$(SIGNOFF_ARGS)" in *--record*) rm -f runs/signoff.csv;; esac; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > build/signoff/signoff.log 2>&1 & standard=$$!; \
 	sleep 300; signoff run signoff/$(TOP)_155.toml $(SIGNOFF_ARGS) > build/signoff/signoff_155.log 2>&1 & fast=$$!; \
 	wait $$standard || status=1; \

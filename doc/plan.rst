@@ -588,6 +588,74 @@ corner is below 0.10 ns at 99% of them; the worst, 0.48 ns at the transmit line 
 placement estimate that the old tree showed too (0.55 ns) and that run 10's sign-off, routed, put at 0.106 ns.
 
 
+Fast grade
+~~~~~~~~~~
+
+Release 3.0 is release 2.0's function and die sold in two grades: every die is signed off at the standard grade
+(7.518 ns) and the same layout at the fast grade (6.430 ns, the 155.52 MHz of a timing module, twice the reference).
+The flow closes at the fast grade (``core_period_ns`` in ``flow/settings/common.tcl``, which placement, every repair and
+the ECO rounds read through the SDC), with the standard grade's 0.25 ns setup and 0.05 ns hold uncertainty, 5% derate
+and corners, so every core path keeps 1.088 ns more at the standard grade. The bounds on the crossings between ``clk``
+and the other clocks are one period of the grade's core clock. Each sign-off configuration gives its own period to the
+SDC (``CORE_PERIOD``), and the own checks that depend on it run at both periods.
+
+*Core clock range.* A receive port reads at most one byte from its FIFO in each ``clk`` cycle, and every other unit
+needs fewer core cycles in a column-time than the 12 that a port needs for its column, so the slowest period that still
+carries the three streams is the line clock's 12.86 ns divided by 1 plus the largest frequency offset of ``clk`` above
+the line clocks: 12.858 ns for an oscillator within 100 ppm. No rule of the function depends on the ratio of the core
+and line periods or on their phase. The locked cases are computed for 7.518 ns, and three of them fail at other periods
+because their stimulus or expected bytes hold only at that ratio (run 24's record gives each cause). The range from
+6.430 ns to 7.600 ns, both grades with margin, is therefore checked by cases computed for each period (verification,
+section Core clock range).
+
+*Budgets at 6.430 ns.* After 0.25 ns of uncertainty 6.18 ns remain, against 7.27 ns at the standard grade.
+
+.. list-table:: Read pipeline at the fast grade
+   :header-rows: 1
+
+   * - Edge
+     - Path
+     - Budget
+   * - 0 to 1
+     - column address and enables from the centre to port B, up to 1.6 mm
+     - 6.18 ns less the bank's lead, for the flight and the SRAM's setup
+   * - 1 to 2
+     - SRAM read to the capture register, within 150 um
+     - 6.18 ns plus the lead, less 5.59 ns of clock-to-output with the derate: 0.59 ns plus the lead for wire and setup
+   * - 2 to 3
+     - capture register to the crossbar input at the centre, up to 1.6 mm
+     - 6.18 ns, a plain transfer
+   * - 3 to 4
+     - crossbar select, 38:1 with a fan-out of 36 a source bit
+     - 6.18 ns
+   * - 4 to 5
+     - crossbar output to the transmit FIFO entry
+     - 6.18 ns, a plain transfer
+   * - elsewhere
+     - root gate enables (the register file's from the read side's position), clocked at the root gate about 1.3 ns
+       before the registers
+     - 6.18 ns less the gate's early clock, about 4.9 ns
+
+Edge 1 to 2 needs 0.33 ns of setup and up to 1.0 ns of wire after the SRAM, so the bank's clock pin must lead by about
+0.8 ns. The lead that the tree stage builds comes out about 0.25 ns longer when routed (runs 18 and 19), and the
+feed of a far bank reaches about 0.9 ns as built below its root gate, so the stage's target rises from 0.80 to 0.85 ns
+and the routed lead lies near 1.05 to 1.15 ns. Edge 0 to 1 pays for the lead: release 2.0 kept 1.48 ns there at 7.518
+ns with routed leads of 1.00 to 1.11 ns, which leaves about 0.3 ns at 6.430 ns with the higher lead, and port A's
+paths keep more than 2.5 ns. One window serves ports A and B. The stage's window (0.60 to 1.25 ns slow, 0.20 to
+0.55 ns fast) stays as it is, because it also judges the lead as built, which is shorter than routed; at 6.430 ns a
+routed lead below about 0.85 ns would cost the read path its slack, which the sign-off's timing judges.
+
+On release 2.0's own layout (the repair round of a reference build of its commit, timed at 6.430 ns with ``make
+path-classes``) the read pipeline's SRAM edges met 6.430 ns, and what failed was the crossbar select (13 endpoints,
+-0.561 ns), the register file's root gate enable from the read side's position (-0.661 ns), 39 register-file endpoints
+(-0.148 ns) and one receive register (-0.071 ns). Each was built for 7.518 ns: the select's fan-out trees and the
+enables' logic were buffered and sized by repairs that stopped at 7.518 ns. Synthesis maps for area (its ABC script
+takes no delay target), so its netlist is release 2.0's at either period, and the fix is the target of placement, the
+tree stage's repair, the global-route repair, the repair round and the ECO rounds, and not the RTL: a second copy of the crossbar input register would add 288 scan flops (about 18,400 um2),
+and the die rule leaves about 14,300 um2 of cells below the 2,594 um outline. The root gate enables keep their one
+cycle. The floorplan is unchanged. Run 24's record gives the failing paths of release 2.0's routed
+layout at 6.430 ns by class, and the closure runs' record each class before and after.
+
 Floorplan
 ---------
 

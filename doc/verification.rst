@@ -8,15 +8,15 @@ writes them, and ``--check`` compares them with the files in the repository). Th
 every transmit byte, frame pulse and SPI answer, and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take
 about 40 s.
 
-The bench in ``tb/`` is that of release 1.2, and it judges release 2.0 unchanged. The testbench, the model, the case
+The bench in ``tb/`` is that of release 1.2, and it judges release 3.0 unchanged. The testbench, the model, the case
 generator and the twelve case files are held equal to a locked copy, which the sign-off's lock check compares. The
-design description sets the define ``EXPECT_REVISION`` to 16'h0020, the value that release 2.0 answers at
+design descriptions set the define ``EXPECT_REVISION`` to 16'h0030, the value that release 3.0 answers at
 ``REVISION``, in place of release 1.2's 16'h0002. The bench takes a nonzero ``REVISION`` read as the release and
-compares it with the define, so it checks the value alone and prints release 2.0 as "release identified as 1.32"; the
-two fields of the register are not decoded by any run. A test that release 2.0 needs beyond the locked runs would go
-into an extra bench of the sign-off configuration (``extra_bench``), and none was needed: the mutant check's two
-survivors are the redundant terms below, the same as in release 1.2. The benches of releases 1.0 and 1.1, and how the
-release 1.2 bench came about, are described with those releases (commit ``b5f2f5f``).
+compares it with the define, so it checks the value alone; the two fields of the register are not decoded by any run.
+The runs are made at the period of the configuration's core clock: 7.518 ns in ``signoff/lena_adm.toml`` and 6.430 ns
+in ``signoff/lena_adm_155.toml``. The standard grade's configuration has an extra bench that repeats the runs across
+the core clock range (section Core clock range). The benches of releases 1.0 and 1.1, and how the release 1.2 bench came about, are described with those
+releases (commit ``b5f2f5f``).
 
 Runs
 ----
@@ -63,6 +63,77 @@ Every run other than ``test=clock_stop_long`` ends with a read of ``TX_EVENT``, 
 port that misses a column without a clock stop fails the run. The sign-off's design check allows twelve runs, so the
 page checks that had a run of their own follow the workload in ``test=workload``, with the same writes, reads and
 line errors five frames later.
+
+Core clock range
+----------------
+
+The locked cases are computed for ``clk`` at 7.518 ns. A case that stops ``clk``, or places an SPI frame or a receive
+line stop against the cycles of ``clk``, holds at that period and at the one phase that it gives at each ``ref_clk``
+edge. At 6.430 ns the locked runs ``test=ais_loc``, ``test=commit_switch`` and ``test=idle`` fail, and other periods
+fail ``test=idle`` and ``test=clock_stop_long``, each because of its case and not of the chip (run 24's record gives
+the causes). They stay listed as open items of the fast grade's configuration, with its gate-level, coverage and mutant
+checks, which need every run to pass. The extra bench is therefore part of the standard grade's configuration, whose
+coverage and mutant checks run it.
+
+The standard grade's configuration has an extra bench that runs the locked bench again with cases that
+``tests/make_range_cases.py`` computes from the same model and run descriptions, with the model's ``clk`` period set
+to that of the run (``tests/cases/range/RUN_PERIOD.hex``, selected by ``+test=range/RUN_PERIOD`` and run with
+``+period_ns``). At 7.518 ns the generator's files equal eleven of the locked ones word for word, and are not run
+again. It writes none for ``test=commit_switch`` there, since that case holds at 7.518 ns only at the phase of the
+locked run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period (ns)
+     - Why
+   * - 6.430
+     - fast grade, 155.52 MHz; every ``ref_clk`` edge meets a falling edge of ``clk``, so one phase is seen
+   * - 6.432
+     - fast grade 311 ppm slow, whose phase against ``ref_clk`` turns once in 21 us
+   * - 6.500, 7.300
+     - other phases of ``clk`` at every stop and SPI frame
+   * - 6.800, 7.000, 7.450, 7.600
+     - periods at which locked cases fail
+   * - 7.518
+     - standard grade
+   * - 12.800
+     - near the slowest period that carries the three streams (12.858 ns with 100 ppm)
+
+Beside the model's four corners, which move every chip latency together, the generator tries loss of clock early
+against the other latencies late and the reverse, because loss of clock counts ``clk`` cycles while the reads around
+it follow ``ref_clk``. Where a stimulus falls within 0.1 ns of a ``clk`` edge, or the corners disagree, it moves that
+stop, SPI frame or line stop by one ``ref_clk`` edge (a line stop by 3 to 18 edges) and computes the case again, and
+the file names each move. Of the 120 pairs of run and period, 95 at periods other than 7.518 ns are in the bench and
+pass on the RTL, and 11 at 7.518 ns are the locked runs. The other 14 have no case, because the model gives no single
+expected result there, and they are not verified:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Periods (ns)
+     - Reason
+   * - ``test=idle``
+     - 6.430, 6.432
+     - its stops meet ``clk`` edges at or near a 2:1 ratio, and one-edge moves do not clear 0.1 ns
+   * - ``test=port_reset``
+     - 6.430
+     - the model took more than 300 s
+   * - ``test=commit_switch``
+     - 7.0, 7.518, 7.6
+     - loss of clock and the reads around it still overlap after 12 moves
+   * - ``test=clock_stop_long``
+     - 6.8
+     - the model's own corners differ at its first stop
+   * - every run but ``workload``, ``kbytes``, ``sfsd``, ``slip_window`` and ``spi``
+     - 12.8
+     - stops lose bytes that the model does not follow, or its corners differ
+
+The bench is built without assertions, so the RTL's own assertions (``a_read_latency`` among them) are not evaluated in
+these runs, and the five-cycle read is checked through the transmitted bytes. The streams were also carried at 12.85
+and 12.86 ns (a sweep of the locked runs outside the sign-off), and not at 12.9 ns, where the workload carried 7.34
+Mbit/s.
 
 Resets
 ------

@@ -1,8 +1,9 @@
-# the database and its parasitics are read where the flow left them and never rebuilt from here
-REPORTS_OUT ?= build/reports
+# the database and its parasitics are read where the flow left them and never rebuilt from here; GRADE=155 reports
+# the fast grade
+REPORTS_OUT ?= build/reports$(GRADE_SUFFIX)
 REPORTS_DB ?= build/flow/final.odb
 REPORTS_SPEF_DIR ?= build/flow/views
-REPORTS_CONFIG ?= signoff/$(TOP).toml
+REPORTS_CONFIG ?= signoff/$(TOP)$(GRADE_SUFFIX).toml
 REPORTS_MODES := func shift
 REPORTS_CORNERS := slow typ fast
 REPORTS_TIMING := $(foreach mode,$(REPORTS_MODES),$(foreach corner,$(REPORTS_CORNERS),reports-timing-$(mode)-$(corner)))
@@ -20,6 +21,7 @@ reports: reports-power reports-timing
 	{ echo "database   $(abspath $(REPORTS_DB))"; \
 	  echo "parasitics $(foreach corner,$(REPORTS_CORNERS),$(abspath $(REPORTS_SPEF_DIR))/$(TOP)_$(corner).spef)"; \
 	  echo "modes      $(REPORTS_MODES), one corner loaded in each session; power in func at the typical corner"; \
+	  echo "core clock $(GRADE_PERIOD) ns ($(GRADE_DESIGN))"; \
 	  echo; \
 	  for part in $$parts; do echo "timing $$(head -1 $$part)"; tail -n +2 $$part; echo; done; \
 	  cat $$out/power_typ.summary; \
@@ -37,7 +39,7 @@ reports-timing: $(REPORTS_TIMING)
 $(REPORTS_TIMING): reports-timing-%: reports-inputs
 	@mkdir -p $(REPORTS_OUT)
 	@name=timing_$(subst -,_,$*); rm -f $(REPORTS_OUT)/$$name.* $(REPORTS_OUT)/$${name}_paths.txt; \
-	REPORTS_MODE=$(word 1,$(subst -, ,$*)) REPORTS_CORNER=$(word 2,$(subst -, ,$*)) REPORTS_DB=$(REPORTS_DB) \
+	CORE_PERIOD=$(GRADE_PERIOD) REPORTS_MODE=$(word 1,$(subst -, ,$*)) REPORTS_CORNER=$(word 2,$(subst -, ,$*)) REPORTS_DB=$(REPORTS_DB) \
 	REPORTS_SPEF=$(REPORTS_SPEF_DIR)/$(TOP)_$(word 2,$(subst -, ,$*)).spef REPORTS_OUT=$(REPORTS_OUT) \
 	REPORTS_CONFIG=$(REPORTS_CONFIG) $(OPENROAD) scripts/report_timing.tcl > $(REPORTS_OUT)/$$name.log 2>&1; \
 	status=$$?; grep "^FAIL\|^Error\|^\[ERROR\|^Signal" $(REPORTS_OUT)/$$name.log; \
@@ -50,7 +52,7 @@ $(REPORTS_TIMING): reports-timing-%: reports-inputs
 # idle share is shown and does not stop the reports, but a simulation that did not reach its state does
 reports-activity: reports-inputs
 	@mkdir -p $(REPORTS_OUT)
-	@POWER_DB=$(REPORTS_DB) POWER_SPEF=$(REPORTS_SPEF_DIR)/$(TOP)_typ.spef POWER_OUT=$(REPORTS_OUT)/activity \
+	@CORE_PERIOD=$(GRADE_PERIOD) POWER_DB=$(REPORTS_DB) POWER_SPEF=$(REPORTS_SPEF_DIR)/$(TOP)_typ.spef POWER_OUT=$(REPORTS_OUT)/activity \
 		scripts/idle_power.sh > $(REPORTS_OUT)/activity.log 2>&1; \
 	grep "^load: window\|^idle: window\|^FIGURE\|^PASS\|^FAIL" $(REPORTS_OUT)/activity.log; \
 	for state in load idle; do \
@@ -62,7 +64,7 @@ reports-activity: reports-inputs
 
 reports-power: reports-activity
 	@rm -f $(REPORTS_OUT)/power_typ.*
-	@REPORTS_DB=$(REPORTS_DB) REPORTS_SPEF=$(REPORTS_SPEF_DIR)/$(TOP)_typ.spef REPORTS_ACTIVITY=$(REPORTS_OUT)/activity \
+	@CORE_PERIOD=$(GRADE_PERIOD) REPORTS_DB=$(REPORTS_DB) REPORTS_SPEF=$(REPORTS_SPEF_DIR)/$(TOP)_typ.spef REPORTS_ACTIVITY=$(REPORTS_OUT)/activity \
 		REPORTS_OUT=$(REPORTS_OUT) $(OPENROAD) scripts/report_power.tcl > $(REPORTS_OUT)/power_typ.log 2>&1; \
 	status=$$?; grep "^FAIL\|^Error\|^\[ERROR\|^Signal" $(REPORTS_OUT)/power_typ.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^power_typ: " $(REPORTS_OUT)/power_typ.log; then \
