@@ -15,8 +15,8 @@ Board connections
      - Source or load
      - Requirement
    * - ``clk``
-     - local 133 MHz oscillator
-     - asynchronous to every other clock
+     - local 133 MHz oscillator (standard grade), or the timing module's 155.52 MHz (fast grade)
+     - any period from 6.430 ns to 7.600 ns, no phase or frequency relation to the other clocks needed
    * - ``ref_clk``
      - timing module, 77.76 MHz
      - frequency-locked to the line clocks in normal operation
@@ -74,11 +74,11 @@ capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, and t
      - +0.320
      - more than 20
    * - ``fsync``, ``rst_n``
-     - no budget. Each passes a synchronizer, bounded to 7.518 ns
+     - no budget. Each passes a synchronizer, bounded to one core period (7.518 ns or 6.430 ns)
      - +1.293
      - not timed
    * - ``irq_n``
-     - read it as a level, 10 pF at most. Bounded to 7.518 ns from its register
+     - read it as a level, 10 pF at most. Bounded to one core period from its register
      - +1.831
      - not timed
 
@@ -146,6 +146,17 @@ interface specification (section Core clock stops) gives the details. Release 1.
 ``clk`` must not stop for more than 135 ns while any transmit port is out of reset, or the running transmitters stay
 one column late until they are reset. The host of a release 1.0 chip therefore puts all three transmit ports in reset
 before it stops ``clk``.
+
+Core clock grades
+-----------------
+
+Release 3.0 is one die, signed off at 133 MHz and at 155.52 MHz, so every part can take either clock and the chip
+has no register that tells the grade. A card's grade is that of the clock it feeds to ``clk``, which its driver knows
+from the card's design. The driver needs it where the specification gives times in ns: loss of clock is declared
+after 48 empty ``clk`` cycles (361 ns at 133 MHz, 309 ns at 155.52 MHz), and a core clock stop of up to 8 cycles has
+no effect (60.1 ns, 51.4 ns). A ``clk`` taken from the timing module at twice the reference holds a fixed phase
+against ``ref_clk``, which the function allows, and an oscillator's tolerance of 100 ppm lies within the timing
+uncertainty of the sign-off. Releases 1.0 to 2.0 are specified and signed off at 133 MHz alone.
 
 Release identification
 ----------------------
@@ -367,9 +378,12 @@ in a session with its one corner loaded, so that the fast view carries the fast 
    * - netlist with every cell and the supply pins
      - ``lena_adm_pg.v``
      - none
-   * - constraints
+   * - constraints, standard grade
      - ``lena_adm_func.sdc``, ``lena_adm_shift.sdc``
-     - ``func`` and ``shift``, with the built clock trees
+     - ``func`` and ``shift``, with the built clock trees, ``clk`` at 7.518 ns
+   * - constraints, fast grade
+     - ``lena_adm_155_func.sdc``, ``lena_adm_155_shift.sdc``
+     - the same, ``clk`` at 6.430 ns
    * - timing model
      - ``lena_adm_slow.lib``, ``lena_adm_typ.lib``, ``lena_adm_fast.lib``
      - one for each corner, ``func``
@@ -378,7 +392,7 @@ in a session with its one corner loaded, so that the fast view carries the fast 
      - one for each corner
 
 ``make reports`` writes the timing reports of both modes at the three corners and the power reports at the typical
-corner from the same database and parasitics. ``make gds`` rebuilds the database from the sources, and ``make
+corner from the same database and parasitics, at the standard grade, and ``make reports GRADE=155`` at the fast one. ``make gds`` rebuilds the database from the sources, and ``make
 signoff`` rebuilds it and runs the whole sign-off with the project's own checks.
 
 Not signed off
