@@ -116,11 +116,12 @@ Core clock
 
 Every die carries the function at both grades. The standard grade runs ``clk`` at 133 MHz (7.518 ns) and the fast grade
 at 155.52 MHz (6.430 ns), twice the 77.76 MHz reference. ``clk`` has no phase or frequency relation to the line clocks or
-``ref_clk``, and the function holds for any period from 6.430 ns to 7.600 ns at any phase against them. Each receive
+``ref_clk``, and the function holds for any period from 6.430 ns to 7.600 ns at any phase against them. An oscillator's
+tolerance of 100 ppm at the fast grade lies within the sign-off's timing uncertainty. Each receive
 port reads at most one byte from its FIFO in a ``clk`` cycle, so the three streams are carried at any period shorter
 than the line clock's, 12.86 ns less the largest frequency offset of ``clk`` above the line clocks (12.858 ns at
-100 ppm). Between 7.600 ns and that limit the streams are carried, but the tolerances under Core clock stops are not
-given there. Rules stated in ``clk`` cycles hold at every period, and the times in ns beside them are those of the
+100 ppm). Between 7.600 ns and that limit the streams are carried, but the tolerances under Core clock stops and the
+receive FIFO's fill under Receive FIFO are not given there. Rules stated in ``clk`` cycles hold at every period, and the times in ns beside them are those of the
 standard grade unless the fast grade's are given too.
 
 Receive port
@@ -792,7 +793,8 @@ own count, so it can be one less for the columns after the loss, and a port whos
 
 Column read requests cross from ``ref_clk`` into the core once a column-time, each with a number (its count modulo
 16), which its column carries to the transmit FIFO. In a gap of up to 135 ns each request is still taken in time and
-its column is in the transmit FIFO before it is sent, so the read side and the transmit pins do not change. A longer
+its column is in the transmit FIFO before it is sent, so the read side and the transmit pins do not change. The bound
+holds for periods up to 7.518 ns and is 8 times the excess shorter above it (134.3 ns at 7.6 ns). A longer
 gap can delay or lose requests:
 
 - The core takes a request through the two synchronizer stages of its toggle, always with the position and number
