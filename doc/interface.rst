@@ -793,8 +793,8 @@ own count, so it can be one less for the columns after the loss, and a port whos
 
 Column read requests cross from ``ref_clk`` into the core once a column-time, each with a number (its count modulo
 16), which its column carries to the transmit FIFO. In a gap of up to 135 ns each request is still taken in time and
-its column is in the transmit FIFO before it is sent, so the read side and the transmit pins do not change. The bound
-holds for periods up to 7.518 ns and is 8 times the excess shorter above it (134.3 ns at 7.6 ns). A longer
+its column is in the transmit FIFO before it is sent, so the read side and the transmit pins do not change. Above 7.518 ns
+the bound falls by 8 times the period's excess over 7.518 ns (134.3 ns at 7.6 ns). A longer
 gap can delay or lose requests:
 
 - The core takes a request through the two synchronizer stages of its toggle, always with the position and number

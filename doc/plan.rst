@@ -603,8 +603,8 @@ SDC (``CORE_PERIOD``), and the own checks that depend on it run at both periods.
 needs fewer core cycles in a column-time than the 12 that a port needs for its column, so the slowest period that still
 carries the three streams is the line clock's 12.86 ns divided by 1 plus the largest frequency offset of ``clk`` above
 the line clocks: 12.858 ns for an oscillator within 100 ppm. No rule of the function depends on the ratio of the core
-and line periods or on their phase. The locked cases are computed for 7.518 ns, and three of them fail at other periods
-because their stimulus or expected bytes hold only at that ratio (run 24's record gives each cause). The range from
+and line periods or on their phase. The locked cases are computed for 7.518 ns, and four of them fail at other periods (three at 6.430
+ns) because their stimulus or expected bytes hold only at that ratio (run 24's record gives each cause). The range from
 6.430 ns to 7.600 ns, both grades with margin, is therefore checked by cases computed for each period (verification,
 section Core clock range).
 
