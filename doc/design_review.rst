@@ -407,3 +407,121 @@ releases apart.
        those databases equal to the byte). In runs 18, 19 and 22 it guided none (the repair round's and the ECO
        rounds' route logs hold no such line).
      - route logs of runs 18, 19 and 22
+
+Release 3.0
+-----------
+
+Release 3.0 (the fast grade of 155.52 MHz on release 2.0's die, and the core clock range) was reviewed by a reviewer
+who had no part in it, with the requirements, the plan and the changes: the grade's configuration and SDC period, the
+flow's period and the banks' lead target, the repair round without buffer removal, the ECO rounds' capacitance-only
+scaling, ``REVISION`` 0x0030, the range cases and their extra bench, and the specification's and integration notes'
+new text. The reviewer read the files and compared the synthesized netlists of a 6.430 ns and a 7.518 ns build and
+the range cases at 7.518 ns with the locked ones, and ran no flow or sign-off. The capacitance-only scaling was found
+to match the sign-off's corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan said the fix was the flow's target "from synthesis on", but the ABC script takes no delay target, and
+       the netlists of a 6.430 ns and a 7.518 ns build are equal to the byte.
+     - major
+     - The plan says that synthesis maps for area and that closure comes from placement and the repairs. The netlist
+       and its area are release 2.0's, so the die rule is unchanged.
+     - plan, section Fast grade; ``make die-rule``; run 25's record
+   * - P2
+     - The specification gives the function from 6.430 to 7.600 ns, while the streams are carried up to 12.858 ns;
+       at the slow end the clock-stop table and the receive FIFO's fill do not hold as written, and the range bench
+       has 5 of 12 runs at 12.8 ns.
+     - major
+     - The specification states the function's range and the slowest period separately, and says that the clock-stop
+       tolerances and the FIFO's fill are not given above 7.6 ns. Periods between 7.6 ns and 12.858 ns stay open.
+     - interface specification, section Core clock; open list
+   * - P3
+     - 14 pairs of run and period have no case, among them ``test=idle`` at 6.430 ns and ``test=commit_switch`` at
+       7.518 ns, and they were not listed as open; the fast grade's ``idle`` row called the chip correct.
+     - major
+     - The pairs are one open row (``clock-range``), and the ``idle`` row says that its traced run follows the
+       specification and that no case at 6.430 ns exists.
+     - ``signoff/pending``
+   * - P4
+     - The range starts at exactly 6.430 ns, where every ``ref_clk`` edge meets a falling ``clk`` edge, and a fast
+       oscillator runs a little shorter; 6.432 ns turns the phase one way only, and a ``clk`` taken from the timing
+       module holds one phase.
+     - moderate
+     - The specification and integration notes say that the oscillator's tolerance lies within the timing
+       uncertainty and that a fixed phase is allowed. A case at 6.428 ns and fixed-phase cases were not made.
+     - integration notes, section Core clock grades; open list
+   * - P5
+     - The stage's lead window keeps its release 2.0 ends, so a routed lead of 0.60 ns, which would fail the read
+       path at 6.430 ns, passes ``make clock-report``; the plan gave two figures for the SRAM's clock-to-output.
+     - moderate
+     - The plan says why the window stays (it also judges the lead as built) and that the sign-off's timing judges the
+       read path; the routed leads of run 25 are in its record. A routed window of its own was not added.
+     - ``make clock-report``, sign-off ``slack`` of ``lena_adm_155``; open list
+   * - P6
+     - The budget table had no row for the root gate enables, the worst class on release 2.0's layout at 6.430 ns,
+       and the only closure figure was from nominal extraction.
+     - moderate
+     - A row for the root gate enables; the classes at 6.430 ns before and after come from the sign-off's parasitics.
+     - plan, section Fast grade; ``make path-classes GRADE=155``; runs 24 and 25
+   * - P7
+     - Loss of clock after 48 cycles is 309 ns at the fast grade, exactly two column-times, and the 135 ns stop bound
+       does not hold up to 7.6 ns.
+     - moderate
+     - The specification gives the loss-of-clock time at both grades and the stop bound as a function of the period
+       above 7.518 ns. The count of 48 cycles is unchanged, since the function is not changed.
+     - interface specification, sections Alignment and Core clock stops
+   * - P8
+     - ``make reports`` called the idle-power simulation without a period and timed the standard grade at the flow's
+       6.430 ns without saying so.
+     - moderate
+     - ``make reports`` and ``make reports GRADE=155`` pass each grade's period and write apart. Sessions outside the
+       flow stages that read no grade still take the flow's period, as the views do.
+     - ``make reports`` of both grades on run 25's database
+   * - P9
+     - Nothing said how a card or a die is graded, and both grades read the same ``ID`` and ``REVISION``.
+     - moderate
+     - Every die is signed off at both grades, so there is no binning; a card's grade is the clock it feeds, which
+       its driver knows.
+     - integration notes, section Core clock grades
+   * - P10
+     - The fast grade's gate-level, coverage and mutant checks are open as a whole, and no check evaluates the RTL's
+       assertions.
+     - moderate
+     - ``make range-assert`` runs the bench with assertions on at the locked runs and the range cases around the fast
+       grade. No netlist run is made at the fast grade.
+     - ``make range-assert``; open list
+   * - P11
+     - The extra bench's 106 runs were not timed in CI, and its 11 runs at 7.518 ns repeat the locked cases.
+     - minor
+     - The runs at 7.518 ns are left out (95 runs); the mutant check with them took 15 min with four jobs beside two
+       flows.
+     - ``make ci``
+   * - P12
+     - The two recorded sign-offs wrote one file in turn on a five-minute stagger, and the row check passed on old
+       rows.
+     - minor
+     - ``make signoff`` empties the file before a recorded run and then looks for both names.
+     - ``make signoff SIGNOFF_ARGS=--record``
+   * - P13
+     - The integration notes and README described release 2.0 and one SDC pair, and ``design_155.json`` repeats
+       ``design.json`` apart from the core clock.
+     - minor
+     - Both grades in the notes, the hand-off table and the README. The two design descriptions are kept by hand; no
+       check compares them.
+     - integration notes; README; open list
+   * - P14
+     - Records cited in the plan were missing, the repair round's workaround had no record, the plan counted three
+       locked runs failing off 7.518 ns where four do, and the range files at 7.518 ns were said to equal all twelve
+       locked cases.
+     - minor
+     - Runs 24 and 25 are recorded, the counts are corrected. What the repair round loses without buffer removal was
+       not measured, because with it the round stops.
+     - runs 24 and 25 records
