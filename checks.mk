@@ -21,7 +21,8 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_PERIOD := $(call core_period,$(GRADE_DESIGN))
 
 .PHONY: checks reset-x reset-x-selftest read-latency read-latency-selftest idle-power idle-power-selftest \
-	die-rule die-rule-selftest signal-layers signal-layers-selftest fill-rules fill-rules-selftest
+	die-rule die-rule-selftest signal-layers signal-layers-selftest fill-rules fill-rules-selftest \
+	range-assert range-assert-selftest
 
 checks: reset-x read-latency die-rule idle-power signal-layers fill-rules
 
@@ -53,6 +54,23 @@ read-latency-selftest:
 		$(CHECKS)/read_latency_selftest.log \
 		|| { echo "FAIL read-latency-selftest: the check stopped without measuring the extra station"; exit 1; }
 	@echo "PASS read-latency-selftest: tests/cases/read_latency_extra_station.patch rejected"
+
+# the RTL's own assertions through the locked runs at 7.518 ns and the range cases at 6.430, 6.432 and 6.500 ns
+range-assert:
+	@scripts/range_assert.sh $(CHECKS)/range_assert
+
+range-assert-selftest:
+	@mkdir -p $(CHECKS)
+	@if scripts/range_assert.sh $(CHECKS)/range_assert_bad tests/cases/range_assert_early_column.patch \
+			> $(CHECKS)/range_assert_selftest.log 2>&1; then \
+		cat $(CHECKS)/range_assert_selftest.log; echo "FAIL range-assert-selftest: a column one edge early passed"; exit 1; \
+	fi
+	@grep "^range-assert" $(CHECKS)/range_assert_selftest.log; \
+		grep -m3 "^FAIL range/\|^FAIL [a-z_]* " $(CHECKS)/range_assert_selftest.log; \
+		grep "^FIGURE\|^FAIL range-assert" $(CHECKS)/range_assert_selftest.log; true
+	@grep -q "^FAIL .*Assertion failed in .*u_read.a_read_latency" $(CHECKS)/range_assert_selftest.log \
+		|| { echo "FAIL range-assert-selftest: the check stopped without a_read_latency failing"; exit 1; }
+	@echo "PASS range-assert-selftest: tests/cases/range_assert_early_column.patch rejected"
 
 # idle standard-cell power against full load, gate-level activity on the placed database, or on a routed one with
 # its extracted parasitics when POWER_SPEF is given

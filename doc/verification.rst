@@ -130,10 +130,19 @@ expected result there, and they are not verified:
      - 12.8
      - stops lose bytes that the model does not follow, or its corners differ
 
-The bench is built without assertions, so the RTL's own assertions (``a_read_latency`` among them) are not evaluated in
-these runs, and the five-cycle read is checked through the transmitted bytes. The streams were also carried at 12.85
-and 12.86 ns (a sweep of the locked runs outside the sign-off), and not at 12.9 ns, where the workload carried 7.34
-Mbit/s.
+The sign-off builds the bench without assertions, so the RTL's own assertions (``a_read_latency`` among them) are not
+evaluated in its runs, and the five-cycle read is checked through the transmitted bytes. The streams were also carried
+at 12.85 and 12.86 ns (a sweep of the locked runs outside the sign-off), and not at 12.9 ns, where the workload carried
+7.34 Mbit/s.
+
+``make range-assert`` builds the locked bench as the sign-off does, with Verilator's ``--assert`` added, and runs the
+twelve locked runs at 7.518 ns and the 33 range cases at 6.430, 6.432 and 6.500 ns. A run passes when its last bench
+line is ``BENCH PASS`` and no assertion or ``$error`` has failed, and a run that takes more than 120 s fails. The
+concurrent assertions of ``adm_read``, ``adm_tx_port``, ``adm_rx_write``, ``adm_frame`` and ``adm_aps_monitor`` are
+evaluated at both grades in this check alone, because the RTL checks under Icarus cut them out. The SRAM is the kit's
+behavioural model, while the pads, the clock gate and the tie cells are functional models in
+``tests/verilator_cells.sv``, since Verilator cannot simulate the kit's models of those cells. Its selftest makes
+``column_valid`` one edge early, which ``a_read_latency`` must reject.
 
 Resets
 ------

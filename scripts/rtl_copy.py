@@ -27,10 +27,14 @@ def drop_assertions(text):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: rtl_copy.py DESIGN_JSON OUT_DIR [PATCH]")
-    design = json.loads(pathlib.Path(sys.argv[1]).read_text())
-    out = pathlib.Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    keep_assertions = "--keep-assertions" in arguments
+    if keep_assertions:
+        arguments.remove("--keep-assertions")
+    if len(arguments) not in (2, 3):
+        sys.exit("usage: rtl_copy.py [--keep-assertions] DESIGN_JSON OUT_DIR [PATCH]")
+    design = json.loads(pathlib.Path(arguments[0]).read_text())
+    out = pathlib.Path(arguments[1])
     shutil.rmtree(out, ignore_errors=True)
     (out / "rtl").mkdir(parents=True)
 
@@ -41,16 +45,17 @@ def main():
         shutil.copyfile(name, target)
         files.append(target)
 
-    if len(sys.argv) == 4:
-        patch = pathlib.Path(sys.argv[3]).resolve()
+    if len(arguments) == 3:
+        patch = pathlib.Path(arguments[2]).resolve()
         result = subprocess.run(["patch", "-p1", "-d", str(out), "-i", str(patch)], capture_output=True, text=True)
         print(result.stdout, end="")
         if result.returncode:
             print(result.stderr, end="")
             sys.exit(f"FAIL patch {patch.name} does not apply")
 
-    for target in files:
-        target.write_text(drop_assertions(target.read_text()))
+    if not keep_assertions:
+        for target in files:
+            target.write_text(drop_assertions(target.read_text()))
     (out / "files.txt").write_text("".join(f"{target}\n" for target in files))
 
 

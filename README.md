@@ -102,6 +102,7 @@ sign-off command `signoff`, which judges every result and which the project need
 | `make reports` | timing of both modes at three corners and power at the typical corner, full load and idle, in `build/reports/` |
 | `make signoff` | every stage to GDS and the views, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make checks` | the project's own checks: reset, read latency, die rule, idle power, signal layers, fill rules |
+| `make range-assert` | the locked runs at 7.518 ns and the range cases at 6.430 to 6.500 ns with the RTL's assertions on, in `build/checks/range_assert/` |
 | `make scan-shift`, `make clock-report` | shift simulation through every chain; insertion, skew and bank clock lead of every clock branch and the worst paths between branches |
 | `make spare-check`, `make revision-ties` | content, ties, clocks and reach of the spare cells; the `REVISION` tie pairs with the pins they drive |
 | `make metal-revision METAL_MINOR=N` | a later metal-only release: `REVISION`'s minor number stepped on the routed database, into `build/metal/` |
