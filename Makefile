@@ -158,11 +158,14 @@ picture: $(BUILD)/place.odb
 -include flow/metal.mk
 -include flow/eco_patch.mk
 
-# continuous integration: sign-off of the sources at both grades, the flow through global placement, spares and scan
+# continuous integration: sign-off of the sources at both grades, the RTL's assertions across the core clock range,
+# the flow through global placement, spares and scan
 # stitching, the floorplan, scan and spare rules, and the sign-off's early checks on that database at both grades
 CI_STEPS := \
 	"signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/ci/function" \
 	"signoff run signoff/$(TOP)_155.toml --only lock,design,bench --out build/ci/function_155" \
+	"$(MAKE) range-assert" \
+	"$(MAKE) range-assert-selftest" \
 	"$(MAKE) ci-flow" \
 	"$(MAKE) check-floorplan-selftest" \
 	"$(MAKE) spare-check SPARE_DB=$(BUILD)/scan.odb" \

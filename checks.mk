@@ -24,7 +24,7 @@ GRADE_PERIOD := $(call core_period,$(GRADE_DESIGN))
 	die-rule die-rule-selftest signal-layers signal-layers-selftest fill-rules fill-rules-selftest \
 	range-assert range-assert-selftest
 
-checks: reset-x read-latency die-rule idle-power signal-layers fill-rules
+checks: reset-x read-latency range-assert die-rule idle-power signal-layers fill-rules
 
 # no control output unknown after reset, four-state RTL with the kit's models
 reset-x:

@@ -434,7 +434,7 @@ to match the sign-off's corners.
      - major
      - The plan says that synthesis maps for area and that closure comes from placement and the repairs. The netlist
        and its area are release 2.0's, so the die rule is unchanged.
-     - plan, section Fast grade; ``make die-rule``; run 25's record
+     - plan, section Fast grade; ``make die-rule``; run 26's record
    * - P2
      - The specification gives the function from 6.430 to 7.600 ns, while the streams are carried up to 12.858 ns;
        at the slow end the clock-stop table and the receive FIFO's fill do not hold as written, and the range bench
@@ -463,14 +463,14 @@ to match the sign-off's corners.
        path at 6.430 ns, passes ``make clock-report``; the plan gave two figures for the SRAM's clock-to-output.
      - moderate
      - The plan says why the window stays (it also judges the lead as built) and that the sign-off's timing judges the
-       read path; the routed leads of run 25 are in its record. A routed window of its own was not added.
+       read path; the routed leads of run 26 are in its record. A routed window of its own was not added.
      - ``make clock-report``, sign-off ``slack`` of ``lena_adm_155``; open list
    * - P6
      - The budget table had no row for the root gate enables, the worst class on release 2.0's layout at 6.430 ns,
        and the only closure figure was from nominal extraction.
      - moderate
      - A row for the root gate enables; the classes at 6.430 ns before and after come from the sign-off's parasitics.
-     - plan, section Fast grade; ``make path-classes GRADE=155``; runs 24 and 25
+     - plan, section Fast grade; ``make path-classes GRADE=155``; runs 24 to 26
    * - P7
      - Loss of clock after 48 cycles is 309 ns at the fast grade, exactly two column-times, and the 135 ns stop bound
        does not hold up to 7.6 ns.
@@ -484,7 +484,7 @@ to match the sign-off's corners.
      - moderate
      - ``make reports`` and ``make reports GRADE=155`` pass each grade's period and write apart. Sessions outside the
        flow stages that read no grade still take the flow's period, as the views do.
-     - ``make reports`` of both grades on run 25's database
+     - ``make reports`` of both grades on run 26's database
    * - P9
      - Nothing said how a card or a die is graded, and both grades read the same ``ID`` and ``REVISION``.
      - moderate
@@ -522,6 +522,6 @@ to match the sign-off's corners.
        locked runs failing off 7.518 ns where four do, and the range files at 7.518 ns were said to equal all twelve
        locked cases.
      - minor
-     - Runs 24 and 25 are recorded, the counts are corrected. What the repair round loses without buffer removal was
+     - Runs 24 to 26 are recorded, the counts are corrected. What the repair round loses without buffer removal was
        not measured, because with it the round stops.
-     - runs 24 and 25 records
+     - records of runs 24 to 26
