@@ -32,7 +32,10 @@ if {[info exists ::env(FLOW_STAGE)] || ![info exists ::env(CORE_PERIOD)]} {
 }
 
 # cells the tools never pick
-set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# The repairs never pick sg13g2_buf_1: at 6.430 ns their fan-out trees on the crossbar's inputs (36 loads a bit) were
+# chains of it driving up to 240 fF with 0.8 to 1.2 ns of slew, which failed the select by up to 0.79 ns in run 25.
+# The clock stages place their own sg13g2_buf_1 cells by name, which this does not touch.
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
