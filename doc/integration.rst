@@ -386,7 +386,7 @@ in a session with its one corner loaded, so that the fast view carries the fast 
      - the same, ``clk`` at 6.430 ns
    * - timing model
      - ``lena_adm_slow.lib``, ``lena_adm_typ.lib``, ``lena_adm_fast.lib``
-     - one for each corner, ``func``
+     - one for each corner, ``func``, the same at both grades
    * - parasitics
      - ``lena_adm_slow.spef``, ``lena_adm_typ.spef``, ``lena_adm_fast.spef``
      - one for each corner

@@ -542,3 +542,24 @@ that the new bench runs also judge release 1.1
 
 Release 1.2's layout is release 1.1's routed database with eight spare cells rewired in metal
 (``flow/metal_rewire.tcl``, ``flow/metal_route.tcl``), and every other module, test and script is the same in both.
+
+Release 2.0
+-----------
+
+Release 2.0, the base-layer respin with release 1.2's function, is commit ``9d00301`` (runs 19 and 23). Release 3.0
+supersedes it on the same die and pad ring, with release 2.0's function and ``REVISION`` 0x0030 in place of 0x0020.
+On the machine of runs 24 to 26, release 2.0's own commit stops in the repair round on the incremental global route
+(``GRT-0013``, run 24's record), so release 2.0 is rebuilt from commit ``2ae5caf``. That commit has release 2.0's RTL,
+bench and flow settings, with the repair round and the ECO rounds run without buffer removal, and the fast grade's
+configuration beside them:
+
+.. code-block:: text
+
+   git worktree add ../lena-adm-2v0 2ae5caf
+   cd ../lena-adm-2v0
+   make signoff THREADS=4 ROUTE_THREADS=8
+
+Run 24 is that command from an empty ``build/``. Its databases up to the repair round equal to the byte those of a
+build of ``90b0646`` with the same repair round, and its ``lena_adm`` sign-off fails one pin of the electrical check
+(the slew into ``u_bank_w0``'s port B address, 0.635 ns against 0.595 ns), which runs 19 and 23 passed. Releases 1.0
+to 1.2 (commit ``b5f2f5f``) were not rebuilt on that machine.

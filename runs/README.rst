@@ -10,8 +10,9 @@ the same figures, so the file was not renewed. Run 14's ``make signoff SIGNOFF_A
 figures again, equal to those held, and added release 1.1's rows (``lena_adm-1v1``), which
 ``signoff/lena_adm_1v1.toml`` compares against from then on. Run 16 wrote release 1.0's rows equal again and added
 release 1.2's (``lena_adm-1v2``). From release 2.0 on the ``lena_adm`` rows are release 2.0's, written by run 19 and
-again by run 23. The ``lena_adm-1v1`` and ``lena_adm-1v2`` rows stay from runs 14 and 16, for the configurations of
-commit ``b5f2f5f``.
+again by run 23, and from release 3.0 on the ``lena_adm`` and ``lena_adm_155`` rows are release 3.0's at its two
+grades, written by run 26, which emptied the file first. The ``lena_adm-1v1`` and ``lena_adm-1v2`` rows of runs 14
+and 16 went with it, since their configurations stand only in commit ``b5f2f5f``, which holds its own copy.
 
 .. list-table::
    :header-rows: 1
@@ -237,4 +238,30 @@ commit ``b5f2f5f``.
      - 0
      - 943,976 (sign-off)
      - Setup closure (SIGNOFF OPEN, only the ``tool:`` row)
-
+   * - 24
+     - ``make signoff`` of ``2ae5caf`` from a new checkout: release 2.0 with the fast grade's configuration
+     - +0.226 (sign-off, func, slow, ``spi_miso``; core clock +0.357); -0.731 at 6.430 ns (263 endpoints)
+     - 0; -55.13 at 6.430 ns
+     - +0.070 (shift, slow)
+     - 0
+     - 0
+     - 943,501 (sign-off)
+     - Release 2.0 from an empty build, and the fast grade's starting figures (SIGNOFF FAIL: one slew pin)
+   * - 25
+     - trial of the fast grade's flow to GDS (period 6.430 ns, lead target 0.85 ns); sign-off's timing checks only
+     - -0.792 at 6.430 ns (crossbar select, 11 endpoints)
+     - -3.631
+     - not timed
+     - 0
+     - 0
+     - 944,348 (flow)
+     - Closing the fast grade, attempt 1
+   * - 26
+     - ``make signoff`` of ``afe8fa8`` from a new checkout: release 3.0, repairs without ``sg13g2_buf_1``
+     - see its record
+     - see its record
+     - see its record
+     - 0
+     - see its record
+     - see its record
+     - Closing the fast grade, attempt 2
