@@ -43,6 +43,7 @@ module adm_read #(
 
     logic [4:0]  valid_q;
     logic [9:0]  position_q [5];
+    logic        position_zero_q;
     logic [2:0]  enable_q [5];
     logic [3:0]  sequence_q [5];
     logic [7:0]  address_q;
@@ -86,6 +87,7 @@ module adm_read #(
         if (!rst_n) begin
             valid_q[0] <= 1'b0;
             position_q[0] <= '0;
+            position_zero_q <= 1'b1;
             enable_q[0] <= '0;
             sequence_q[0] <= '0;
             address_q <= '0;
@@ -93,6 +95,7 @@ module adm_read #(
             valid_q[0] <= request_seen;
             if (request_seen) begin
                 position_q[0] <= request_position;
+                position_zero_q <= (request_position == 10'd0);
                 sequence_q[0] <= request_sequence;
                 enable_q[0] <= request_enable;
                 address_q <= address_q + 8'd1;
@@ -106,8 +109,10 @@ module adm_read #(
     assign bank_read_en = valid_q[0];
     assign bank_read_addr = address_q;
 
-    // page and mask commit at the read of position 0, when the live pages are transferred too
-    assign frame_commit = valid_q[0] && (position_q[0] == 10'd0);
+    // page and mask commit at the read of position 0, when the live pages are transferred too. The compare is
+    // registered beside the position, because the commit opens the register file's root clock gate, whose enable
+    // is timed against the gate's early clock
+    assign frame_commit = valid_q[0] && position_zero_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
