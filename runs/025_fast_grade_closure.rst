@@ -161,6 +161,21 @@ it partial was not found.
      - 37,244
      - the same netlist
 
+Own checks on run 26's database: reset-x, read-latency (5 cycles at both periods), range-assert (45 runs), die-rule
+(2,594 um, 8.02 um over the rule's side), scan-shift (24 of 24 chains), spare-check (82 clusters, lowest share 92.7%),
+signal-layers and fill-rules passed (the last two run by hand after ``make checks`` had stopped). idle-power at both
+grades and clock-report failed before measuring, because the net ``spare_frame_0_low_0`` is missing from the views'
+extracted parasitics:
+
+.. code-block:: text
+
+   FAIL idle-power: 9 cell outputs have no net in lena_adm_typ.spef, first spare_frame_0_tie_18/L_LO
+   Error: clock_report.tcl, 25 9 cell outputs have no net in lena_adm_slow.spef, first spare_frame_0_tie_18/L_LO
+
+``make reports`` stops on the same net, so the timing and power reports of both grades were not renewed.
+revision-ties found the four pairs of ``REVISION`` ties with every minor bit tied low (minor number 0). The pad list and bonding diagram were made again from run 26's database (87
+wires, none crossing) and are unchanged, and the layout picture is run 26's (``make picture-routed``).
+
 Leaving ``sg13g2_buf_1`` out of the repairs added 20,274 um2 of standard-cell area against run 24 (943,501 um2); the
 synthesized netlist and so the die rule are unchanged.
 
@@ -174,10 +189,33 @@ to 1 by reset as the position's 0 is), so the enable starts at a flop. The funct
 bench passed 20 of 20 items and ``make range-assert`` 45 of 45 runs on it. It was taken to GDS in a clone of its own
 (branch ``attempt3``, not merged) beside run 26's sign-off.
 
-(attempt 3's figures follow)
+The clone ran ``make gds THREADS=4 ROUTE_THREADS=4`` and then the fast grade's ``slack``, ``electrical`` and
+``parasitics`` checks alone:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 92 s
+   FAIL  electrical   17 of 19 items passed, 92 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core/u_read/u_xbar/source_q[285]$_DFF_PN0_/Q 332.4 fF (at most 300)
+   FAIL  slack        35 of 36 items passed, 92 s
+           fail setup/func/slow_1p08V_125C: -0.019603 ns (at least 0), u_core/u_rst_core/sync_q$_DFF_PN0_/Q to
+           u_core/u_cg_regs/u_cell/GATE; 1 of 8258 endpoints miss, by 0.0196 ns in all
+
+The commit's path is gone, and the register file's root gate enable misses by 0.020 ns from its other term, the core
+reset synchronizer's output (``regs_clock_enable`` opens the gate during reset too). Hold is +0.062 ns. The spare net
+and the far bank's address slew do not occur on this layout, and one crossbar input load is over its limit. The change
+is merged into ``main`` (``553b07e``) as release 3.0's RTL; the layout of that commit has had no ``make signoff``.
+
+After three attempts the fast grade stays open with -0.020 ns (attempt 3) at best, limited by the enable of a root
+clock gate that is clocked about 1.3 ns before its registers. The next step at its cause is to register the gate's
+whole enable one cycle early where its terms allow it (reset and the commit are known a cycle ahead), or to clock the
+root gates later in the tree.
 
 What failed or went unchecked
 -----------------------------
 
 Run 25 ran only the sign-off's ``slack``, ``clocks`` and ``electrical`` checks. Its stage times are not given, because
-the tree stage ran twice and other runs shared the machine.
+the tree stage ran twice and other runs shared the machine. Run 26 took 2 h 11 min in all (flow and views about 1 h
+15 min beside attempt 3's flow, the two sign-offs side by side about 55 min, DRC the longest part); its own checks
+ran after the sign-offs and stopped as above. The reports of both grades, clock-report and idle-power were not run to
+their end on release 3.0.

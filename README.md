@@ -16,7 +16,9 @@ THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of commit `afe8fa8` in a new cl
 sign-offs gave SIGNOFF FAIL, so the chip is **not signed off** (only SIGNOFF PASS is): at both grades on one slew pin,
 two capacitance pins and one spare tie net whose parasitics the extraction finds partial, and at the fast grade also on
 one setup path (-0.094 ns, the register file's root clock gate enable). The commits after `afe8fa8` change documents,
-records and the open-item list, and no stage input. Release 2.0 is superseded; it is rebuilt from `2ae5caf` (run 24,
+records and the open-item list, and one stage input: `553b07e` registers the commit compare that opens the register
+file's root gate (attempt 3), whose own build missed the fast grade by 0.020 ns in the sign-off's timing checks; no
+`make signoff` of it has run. Release 2.0 is superseded; it is rebuilt from `2ae5caf` (run 24,
 `runs/024_release_2v0_clean_and_fast_grade.rst`).
 
 The core clock may run at any period from 6.430 ns to 7.600 ns at any phase against the line clocks, and the three
@@ -35,10 +37,10 @@ named; the fast grade is the same layout signed off with `clk` at 6.430 ns (`sig
 | Hold, every mode and corner | 0.05 ns uncertainty | +0.047 ns | +0.047 ns | sign-off `slack` |
 | Slew, capacitance | the kit's limits | **1 slew pin, 2 capacitance pins over** | the same | sign-off `electrical` |
 | Parasitics | every loaded net extracted | **1 spare tie net partial** | the same | sign-off `parasitics` |
-| Core insertion delay | 3.5 ns | see run 26's record | the same layout | `make clock-report` |
+| Core insertion delay | 3.5 ns | **not measured**: the check stopped on the spare tie net missing from the views' parasitics (run 24: 3.250 ns) | the same layout | `make clock-report` |
 | Read latency | 5 cycles, every bank | 5 on all nine | 5 on all nine | `make read-latency` |
 | Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | 622.08 Mb/s, 0 slips | bench `test=workload` |
-| Idle standard-cell power | 15% of full load | see run 26's record | see run 26's record | `make idle-power` |
+| Idle standard-cell power | 15% of full load | **not measured**, as above (run 24: 11.50%) | **not measured** (run 24: 11.56%) | `make idle-power` |
 | Die | rule's square within the 2,594 um outline | rule 2,586 um, die 2,594 um | the same | `make die-rule`, sign-off `goals` |
 | Static IR drop | 3% | 0.45% | 0.52% | sign-off `ir` |
 | DRC, LVS | no marker, clean | 0 markers, LVS clean | the same | sign-off `drc`, `lvs` |
@@ -76,8 +78,8 @@ Closed:
 
 Open:
 
-- The fast grade misses setup by 0.094 ns on the register file's root gate enable (run 26). Attempt 3 registers the commit compare (branch result in run 26's record); it is not in the RTL of `main`.
-- Both grades fail `electrical` (the far bank's port B address slew and two crossbar input loads) and `parasitics` (one spare tie net), which arise in the ECO rounds' last route; no post-route repair of them exists yet.
+- The fast grade misses setup after three attempts: -0.792 ns (run 25), -0.094 ns (run 26) and -0.020 ns (attempt 3, now in `main`'s RTL), each time on a root clock gate's enable at the end; it stays on the open list with that figure (`signoff/pending`).
+- Both grades fail `electrical` (the far bank's port B address slew and two crossbar input loads) and `parasitics` (one spare tie net, which OpenROAD's extraction leaves out of the views' parasitics, so that `make idle-power`, `make clock-report` and `make reports` stop on run 26's database); they arise in the ECO rounds' last route, and no post-route repair of them exists yet. The timing and power reports of both grades were therefore not renewed; `make reports GRADE=155` has not run to its end.
 - The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
 - The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 14 pairs of run and period have no range case (`signoff/pending`).
 - The repair round and ECO rounds run without buffer removal, because with it the incremental global route stops (GRT-0013); its cost was not measured.
