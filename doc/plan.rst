@@ -652,8 +652,10 @@ path-classes``) the read pipeline's SRAM edges met 6.430 ns, and what failed was
 enables' logic were buffered and sized by repairs that stopped at 7.518 ns. Synthesis maps for area (its ABC script
 takes no delay target), so its netlist is release 2.0's at either period, and the fix is the target of placement, the
 tree stage's repair, the global-route repair, the repair round and the ECO rounds, and not the RTL: a second copy of the crossbar input register would add 288 scan flops (about 18,400 um2),
-and the die rule leaves about 14,300 um2 of cells below the 2,594 um outline. The root gate enables keep their one
-cycle. The floorplan is unchanged. Run 24's record gives the failing paths of release 2.0's routed
+and the die rule leaves about 14,300 um2 of cells below the 2,594 um outline. The root gate enables keep their one cycle. Run 26 showed the register file's root gate enable as the last miss
+(-0.094 ns), and the compare of the position with 0 behind ``frame_commit`` is now registered beside the position,
+which gives the same commit cycle; the enable's reset term then missed by 0.020 ns (run 27), and the fast grade stays
+open (runs 25 to 27 in the closure runs' record). The floorplan is unchanged. Run 24's record gives the failing paths of release 2.0's routed
 layout at 6.430 ns by class, and the closure runs' record each class before and after.
 
 Floorplan

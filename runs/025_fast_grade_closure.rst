@@ -1,5 +1,5 @@
-Runs 25 and 26: closing the fast grade
-======================================
+Runs 25 to 27: closing the fast grade
+=====================================
 
 Release 3.0's flow closes at the fast grade: the flow's core period is 6.430 ns, so placement, the tree stage's
 repair, the global-route repair, the repair round and the ECO rounds all time ``clk`` at 6.430 ns, with the standard
@@ -179,8 +179,8 @@ wires, none crossing) and are unchanged, and the layout picture is run 26's (``m
 Leaving ``sg13g2_buf_1`` out of the repairs added 20,274 um2 of standard-cell area against run 24 (943,501 um2); the
 synthesized netlist and so the die rule are unchanged.
 
-Attempt 3: the commit compare registered
-----------------------------------------
+Attempt 3: the commit compare registered (run 27)
+-------------------------------------------------
 
 The last miss is the compare of the column address register's position with 0, which becomes ``frame_commit`` and
 opens the register file's root clock gate; that gate sits at the top of the tree, about 1.3 ns earlier than the

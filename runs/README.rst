@@ -258,10 +258,20 @@ and 16 went with it, since their configurations stand only in commit ``b5f2f5f``
      - Closing the fast grade, attempt 1
    * - 26
      - ``make signoff`` of ``afe8fa8`` from a new checkout: release 3.0, repairs without ``sg13g2_buf_1``
-     - see its record
-     - see its record
-     - see its record
+     - +0.168 (sign-off, func, slow, ``spi_miso``; core clock +0.994); -0.094 at 6.430 ns (1 endpoint)
+     - 0; -0.094 at 6.430 ns
+     - +0.047 (func, fast)
      - 0
-     - see its record
-     - see its record
-     - Closing the fast grade, attempt 2
+     - 0
+     - 963,775 (sign-off)
+     - Closing the fast grade, attempt 2 (SIGNOFF FAIL at both grades: electrical, parasitics)
+   * - 27
+     - attempt 3 (``4ec7039``, commit compare registered) to GDS; the fast grade's ``slack``, ``electrical`` and
+       ``parasitics`` checks only
+     - -0.020 at 6.430 ns (root gate enable)
+     - -0.020
+     - +0.062
+     - 0
+     - 0
+     - not measured
+     - Closing the fast grade, attempt 3
