@@ -75,6 +75,7 @@ Closed:
 - `REVISION` 0x0030 and the identification of five releases; how a card knows its grade (integration notes).
 - The ECO rounds scale the extraction's capacitance alone, as the sign-off does.
 - At 6.430 ns the crossbar select, the register file and the receive ports close (runs 25 and 26); the standard grade's power goal is met (106.36 mW).
+- CI (`bash .ci/run`, empty HOME, new clone) passed at `74974a5`, with attempt 3's RTL: "ci: 10 passed, 0 failed" in 14 min 38 s; the commits after it change documents only.
 
 Open:
 
