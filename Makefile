@@ -166,6 +166,7 @@ CI_STEPS := \
 	"signoff run signoff/$(TOP)_155.toml --only lock,design,bench --out build/ci/function_155" \
 	"$(MAKE) range-assert" \
 	"$(MAKE) range-assert-selftest" \
+	"$(MAKE) spef-split-selftest" \
 	"$(MAKE) ci-flow" \
 	"$(MAKE) check-floorplan-selftest" \
 	"$(MAKE) spare-check SPARE_DB=$(BUILD)/scan.odb" \

@@ -152,3 +152,16 @@ fill-rules-selftest:
 # make clock-report (flow/backend.mk) also measures the banks' clock lead at both corners against the window in
 # flow/settings/cts.tcl; its selftest must reject a bank read port that lost its lead
 CLOCK_SELFTEST_CASES += slow:clock_bank_lead_lost:lead fast:clock_bank_lead_lost:lead
+
+# The limits round of the flow routes again the nets whose extraction is in pieces (flow/spef_split_nets.py). The
+# finder must name the split net of a small case and no other, and must stop on a file that is not SPEF.
+.PHONY: spef-split-selftest
+spef-split-selftest:
+	@mkdir -p $(CHECKS)
+	@python3 flow/spef_split_nets.py tests/cases/spef_split_net.spef $(CHECKS)/spef_split_case.txt
+	@test "$$(cat $(CHECKS)/spef_split_case.txt)" = "split_net" \
+		|| { echo "FAIL spef-split-selftest: expected split_net alone, found: $$(cat $(CHECKS)/spef_split_case.txt)"; exit 1; }
+	@if python3 flow/spef_split_nets.py README.md $(CHECKS)/spef_split_bad.txt; then \
+		echo "FAIL spef-split-selftest: a file that is not SPEF passed"; exit 1; \
+	fi
+	@echo "PASS spef-split-selftest: split_net of tests/cases/spef_split_net.spef found, README.md refused"

@@ -84,7 +84,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
 
 # the last misses, mended on the routed database a mode and a corner at a time, then routed in detail;
 # the typical round sees to the clock-pin slew, which the sign-off limits there
-eco_inputs := flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/route_common.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
+eco_inputs := flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_limits.tcl flow/spef_split_nets.py flow/route_common.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
 $(BUILD)/eco.stamp: FORCE
 	$(call stamp,eco)
 
@@ -108,9 +108,20 @@ $(BUILD)/eco_shift_slow.odb: $(BUILD)/eco_func_fast.odb
 $(BUILD)/eco_shift_fast.odb: $(BUILD)/eco_shift_slow.odb
 	@$(call ECO_ROUND,shift,fast,eco_shift_slow)
 
-$(BUILD)/final.odb: $(BUILD)/eco_shift_fast.odb
+$(BUILD)/eco_route.odb: $(BUILD)/eco_shift_fast.odb
 	FLOW_STAGE=eco ECO_INPUT=eco_shift_fast openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl \
 		> $(BUILD)/eco_route.log 2>&1 || { tail -20 $(BUILD)/eco_route.log; exit 1; }
+	@cat $(BUILD)/reports/eco_route.txt
+
+# the limits round: the pins that the last route put over a limit, and the nets that its extraction left in pieces
+LIMITS_ROUND = FLOW_STAGE=eco LIMITS_ROUND=$(1) openroad -no_init -threads $(2) -exit flow/eco_limits.tcl \
+	> $(BUILD)/eco_limits_$(1).log 2>&1 || { tail -20 $(BUILD)/eco_limits_$(1).log; exit 1; }
+$(BUILD)/final.odb: $(BUILD)/eco_route.odb
+	@$(call LIMITS_ROUND,extract,$(THREADS))
+	@$(call LIMITS_ROUND,repair,$(ROUTE_THREADS))
+	@cp $(BUILD)/reports/eco_route.txt $(BUILD)/reports/final.txt
+	@cat $(BUILD)/reports/eco_limits.txt >> $(BUILD)/reports/final.txt
+	@$(call LIMITS_ROUND,check,$(THREADS))
 	$(call end,eco)
 	@cat $(BUILD)/reports/final.txt
 

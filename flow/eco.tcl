@@ -108,6 +108,33 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
         set_dont_touch [get_cells eco_pad_buffer_$port]
         puts $report "$port: $eco_pad_buffer_cell between [get_full_name $driver] and its pad"
     }
+    # A root clock gate sits by the clock trunk, and its enable is made in the unit that it serves, so the gate
+    # that makes the enable drives a long wire; where that gate has no larger size the repair leaves it so (run 19:
+    # a sg13g2_nand3_1 on 123 fF; attempt 3 at 6.430 ns: the same on 147 fF, 1.59 ns with 1.99 ns of slew, the
+    # fast grade's one miss at -0.020 ns). Such an enable takes a buffer beside its driver, held against the repair.
+    set gate_buffers 0
+    foreach gate_pin [get_pins $root_gate_pattern/GATE] {
+        set net [get_nets -of_objects $gate_pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+        set gate_box [[sta::sta_to_db_pin $gate_pin] getBBox]
+        set reach [ord::dbu_to_microns [expr {abs([$driver_box xMin] - [$gate_box xMin])
+            + abs([$driver_box yMin] - [$gate_box yMin])}]]
+        if {$reach <= $eco_gate_enable_reach} {
+            continue
+        }
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        insert_buffer -buffer_cell $eco_gate_enable_buffer -load_pins $loads \
+            -location [list [ord::dbu_to_microns [$driver_box xMin]] [ord::dbu_to_microns [$driver_box yMin]]] \
+            -buffer_name eco_gate_enable_buffer_$gate_buffers -net_name eco_gate_enable_$gate_buffers
+        set_dont_touch [get_cells eco_gate_enable_buffer_$gate_buffers]
+        puts $report "[get_full_name $gate_pin]: $eco_gate_enable_buffer beside [get_full_name $driver],\
+            [format %.0f $reach] um from the gate, for [llength $loads] loads"
+        incr gate_buffers
+    }
     repair_design_everywhere -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     # no buffer removal, for the reason given in flow/route_repair.tcl
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
@@ -137,22 +164,7 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Only the new and resized cells may move, so the others are locked while they are legalized.
-set moving [dict create]
-foreach inst [changed_cells $block $placed] {
-    dict set moving $inst 1
-}
-set fixed {}
-foreach inst [$block getInsts] {
-    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
-    }
-}
-detailed_placement
-foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-}
+legalize_changed $block $placed
 
 set changed [llength [changed_cells $block $placed]]
 set touched [reroute_nets [changed_nets $block $placed]]

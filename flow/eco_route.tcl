@@ -6,7 +6,7 @@ source $::env(FLOW_ROOT)/flow/settings/eco.tcl
 source $::env(FLOW_ROOT)/flow/route_common.tcl
 
 read_db $build_dir/$::env(ECO_INPUT).odb
-set report [open $build_dir/reports/final.txt w]
+set report [open $build_dir/reports/eco_route.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Where a core strap on TopMetal2 meets the ring under a pad feed, the grid generator's TopVia2 array
@@ -45,14 +45,10 @@ foreach net_name {VDD VSS} {
 }
 puts $report "$removed_vias grid via arrays removed under the pad feeds' own"
 
-lassign [detailed_route_with_antennas $build_dir/reports/final_drc.rpt $build_dir/reports/final_antenna.rpt \
+lassign [detailed_route_with_antennas $build_dir/reports/eco_route_drc.rpt $build_dir/reports/eco_route_antenna.rpt \
     -move_cells] violations antenna_nets rounds
 puts $report "detailed route after the last rounds: $violations violations, $antenna_nets antenna nets after $rounds repair rounds"
-write_db $build_dir/final.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-
 puts $report [standard_cell_summary [ord::get_db_block]]
 close $report
+# the limits round (flow/eco_limits.tcl) extracts it and writes final.odb
+write_db $build_dir/eco_route.odb

@@ -20,6 +20,25 @@ proc changed_cells {block snapshot} {
     return $cells
 }
 
+# Only the cells that are new or differ from the snapshot may move, so the others are locked while they are legalized.
+proc legalize_changed {block snapshot} {
+    set moving [dict create]
+    foreach inst [changed_cells $block $snapshot] {
+        dict set moving $inst 1
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # signal nets of the changed cells
 proc changed_nets {block snapshot} {
     set nets [dict create]

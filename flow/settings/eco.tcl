@@ -17,6 +17,10 @@ set eco_upsize_masters {sg13g2_buf_1 sg13g2_buf_2}
 set eco_upsize_slew 0.30
 set eco_upsize_cell sg13g2_buf_4
 
+# a root clock gate's enable driven from farther than this (um, along the axes) takes a buffer beside its driver
+set eco_gate_enable_reach 100.0
+set eco_gate_enable_buffer sg13g2_buf_8
+
 # output pads driven through a buffer of their own
 set eco_pad_buffers {spi_miso}
 set eco_pad_buffer_cell sg13g2_buf_16
@@ -29,3 +33,11 @@ set eco_cap_margin 10
 # the pad feeds' TopVia2 and its spacing (TV2.b)
 set feed_via TopVia2EWNS
 set top_via_space 1.06
+
+# The limits round after the ECO route: pins over the slew or capacitance limit at the slow corner, with the
+# capacitance scaled by this on top of the sign-off's scale as a margin for the route that follows, have their driver
+# sized up, else a buffer for the half of the loads farthest from the driver (capacitance) or for the loads within
+# the reach of a pin over the slew limit.
+set eco_limits_cap_scale 1.05
+set eco_limits_reach 50.0
+set eco_limits_buffer sg13g2_buf_4

@@ -1,0 +1,304 @@
+source $::env(FLOW_ROOT)/flow/settings/common.tcl
+source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
+source $::env(FLOW_ROOT)/flow/settings/cts.tcl
+source $::env(FLOW_ROOT)/flow/settings/route.tcl
+source $::env(FLOW_ROOT)/flow/settings/eco.tcl
+source $::env(FLOW_ROOT)/flow/route_common.tcl
+
+# The limits round on the routed database, after the ECO rounds' detailed route. Those rounds judge the nets that
+# they add without parasitics, and their last route draws those nets anew, so a pin can go over the slew or
+# capacitance limit after the last check (run 26: a far bank's address pin at 0.878 ns behind a sg13g2_buf_2 600 um
+# away, two crossbar inputs over 300 fF), and a net can come out of the extraction in pieces (run 26: the spare tie
+# net spare_frame_0_low_0, joined through a pin shape). LIMITS_ROUND names the session:
+#   extract  the ECO route's database extracted at the slow corner, scaled as the sign-off scales it and by
+#            eco_limits_cap_scale on top, as the margin of this round; writes no database (the extraction reorders
+#            the wires, and a detailed route after it stops with DRT-1010)
+#   repair   each driver of a pin over a limit sized up within its family, else its loads split behind a buffer;
+#            the nets in pieces are routed again with the changed ones; writes final.odb and final.spef
+#   check    final.odb extracted at the slow corner as the sign-off scales it: the pins still over a limit and the
+#            nets still in pieces, for the stage report
+set round $::env(LIMITS_ROUND)
+set limits_spef $build_dir/eco_limits.spef
+
+proc extract_slow {spef scale} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $spef
+}
+
+# nets of a SPEF file whose resistor network leaves a pin apart, by flow/spef_split_nets.py
+proc split_nets {spef} {
+    set list [file rootname $spef]_split.txt
+    puts [exec python3 $::env(FLOW_ROOT)/flow/spef_split_nets.py $spef $list]
+    set channel [open $list]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    return [lsearch -all -inline -not -exact $names ""]
+}
+
+# pins over the slew or capacitance limit in this session's corner, the pads' board side left out (the sign-off
+# holds those to the pad's tables and does not judge them), as a dict of pin name to check; case analysis is lifted
+# first, since the sign-off judges the pins behind it in the other mode
+proc over_limits {} {
+    set file $::build_dir/reports/eco_limits_check.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set over [dict create]
+    set check ""
+    set parsed 0
+    foreach line [split $text \n] {
+        if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+            set check $kind
+        } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            if {$check eq ""} {
+                error "a violation before its check's header in $file: $line"
+            }
+            incr parsed
+            set pin [pin_named $name]
+            if {!([get_property $pin lib_pin_name] eq "pad"
+                    && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]])} {
+                dict set over $name $check
+            }
+        }
+    }
+    if {$parsed != [regexp -all {\(VIOLATED\)} $text]} {
+        error "$file: [regexp -all {\(VIOLATED\)} $text] violations, $parsed of them read"
+    }
+    return $over
+}
+
+proc pin_named {name} {
+    set cut [string last / $name]
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        if {[get_full_name $pin] eq $name} {
+            return $pin
+        }
+    }
+    error "no pin $name in the design"
+}
+
+# the centre of a pin's shapes (a macro's pin lies on its edge, far from the macro's centre)
+proc location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# masters of the same family with a larger drive (the number after the last underscore), smallest first
+proc larger_masters {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> other] || $other <= $size} {
+            continue
+        }
+        set usable 1
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            lappend sizes [list $other $name]
+        }
+    }
+    lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}
+}
+
+if {$round eq "extract"} {
+    read_db $build_dir/eco_route.odb
+    extract_slow $limits_spef [expr {$eco_rc_scale(slow) * $eco_limits_cap_scale}]
+    exit
+}
+
+if {$round eq "check"} {
+    read_db $build_dir/final.odb
+    extract_slow $build_dir/final_slow.spef $eco_rc_scale(slow)
+} elseif {$round eq "repair"} {
+    read_db $build_dir/eco_route.odb
+} else {
+    error "unknown limits round $round"
+}
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+set timing_corners {slow}
+source $::env(FLOW_ROOT)/flow/corners.tcl
+foreach port $case_analysis_ports {
+    unset_case_analysis [get_ports $port]
+}
+set block [ord::get_db_block]
+
+if {$round eq "check"} {
+    read_spef $build_dir/final_slow.spef
+    set report [open $build_dir/reports/final.txt a]
+    set over [over_limits]
+    puts $report "after the limits round, extracted at the slow corner as the sign-off scales it:\
+        [dict size $over] pins over the slew or capacitance limit (pads' board side left out)\
+        [lrange [dict keys $over] 0 9]"
+    set split [split_nets $build_dir/final_slow.spef]
+    puts $report "[llength $split] nets whose extraction is in pieces [lrange $split 0 9]"
+    close $report
+    exit
+}
+
+read_spef $limits_spef
+set report [open $build_dir/reports/eco_limits.txt w]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set over [over_limits]
+set split [split_nets $limits_spef]
+puts $report "limits round, slow corner, capacitance scaled by [expr {$eco_rc_scale(slow) * $eco_limits_cap_scale}]:\
+    [dict size $over] pins over the slew or capacitance limit, [llength $split] nets in pieces"
+
+# one entry a driver: the pins over a limit on its net
+set drivers [dict create]
+dict for {name check} $over {
+    set pin [pin_named $name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "the net of $name has [llength $driver] drivers"
+    }
+    dict lappend drivers [get_full_name $driver] [list $name $check]
+}
+
+set placed [cell_snapshot $block]
+remove_fillers
+global_route -start_incremental
+
+set sized 0
+set buffered 0
+set inserted 0
+dict for {driver_name entries} $drivers {
+    set driver [pin_named $driver_name]
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set net [get_nets -of_objects $driver]
+    set net_name [get_full_name $net]
+    # the clock trees are the tree stage's, and their latencies are the sign-off's clock figures: left as they are
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [llength [get_property $driver clocks]] > 0} {
+        puts $report "$driver_name: a clock net, left over the limit ([join [lmap entry $entries {join $entry { }}] {, }])"
+        continue
+    }
+    # A larger drive of the same family mends a driver that is too weak for its wire, keeping the net's routed wire
+    # and so its parasitics; the smallest that clears every pin of the net is kept.
+    set kept ""
+    if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        foreach candidate [larger_masters $master] {
+            replace_cell $cell $candidate
+            set left 0
+            dict for {name check} [over_limits] {
+                if {[get_full_name [get_nets -of_objects [pin_named $name]]] eq $net_name} {
+                    incr left
+                }
+            }
+            if {$left == 0} {
+                set kept $candidate
+                break
+            }
+        }
+        if {$kept eq ""} {
+            replace_cell $cell $master
+        }
+    }
+    if {$kept ne ""} {
+        puts $report "$driver_name: $master sized to $kept ([join [lmap entry $entries {join $entry { }}] {, }])"
+        incr sized
+        continue
+    }
+    # Otherwise the loads are split: a slew miss at a load takes a buffer beside that load for the loads within
+    # eco_limits_reach of it, and a capacitance miss at the driver one for the half of the loads farthest from it.
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver_place [location $driver]
+    set groups {}
+    foreach entry $entries {
+        lassign $entry name check
+        if {$name eq $driver_name} {
+            set ranked [lsort -real -index 0 [lmap load $loads {list [distance [location $load] $driver_place] $load}]]
+            set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+            lappend groups [lmap ranked_load $far {lindex $ranked_load 1}]
+        } else {
+            set place [location [pin_named $name]]
+            lappend groups [lmap load $loads {
+                expr {[distance [location $load] $place] <= $eco_limits_reach ? $load : [continue]}
+            }]
+        }
+    }
+    set taken [dict create]
+    set first $inserted
+    foreach group $groups {
+        set group [lmap load $group {expr {[dict exists $taken [get_full_name $load]] ? [continue] : $load}}]
+        if {[llength $group] == 0} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+            dict set taken [get_full_name $load] 1
+            lassign [location $load] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        insert_buffer -buffer_cell $eco_limits_buffer -load_pins $group -location [list $x $y] \
+            -buffer_name eco_limits_buffer_$inserted -net_name eco_limits_$inserted
+        puts $report "$driver_name: [llength $group] of [llength $loads] loads behind eco_limits_buffer_$inserted\
+            ($eco_limits_buffer) at ([format %.1f $x], [format %.1f $y])\
+            ([join [lmap entry $entries {join $entry { }}] {, }])"
+        incr inserted
+    }
+    if {$inserted == $first} {
+        puts $report "$driver_name: left over the limit, since neither a larger size nor a split of its loads applies"
+        continue
+    }
+    incr buffered
+}
+puts $report "$sized drivers sized up, $buffered drivers' loads split behind $inserted buffers"
+
+legalize_changed $block $placed
+check_placement -verbose
+
+# the changed nets, and the nets in pieces with a pin taken off and put back so that the incremental router takes
+# them up, lose their wires and are routed again
+set nets [changed_nets $block $placed]
+foreach name $split {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "the net $name of the extraction is not in the database"
+    }
+    # spare cells and their nets are held against change, so the hold is lifted while the pin is taken off and
+    # put back
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
+    dict set nets $name $net
+}
+puts $report "[llength [changed_cells $block $placed]] cells added, resized or moved, [reroute_nets $nets] nets to route again"
+lassign [detailed_route_closed $build_dir/reports/final_drc.rpt $build_dir/reports/final_antenna.rpt] \
+    violations antenna_nets rounds second
+puts $report "detailed route: $violations violations, $antenna_nets antenna nets after $rounds repair rounds,\
+    $second nets left open by the first pass and routed again"
+close $report
+write_db $build_dir/final.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
