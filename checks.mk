@@ -154,14 +154,19 @@ fill-rules-selftest:
 CLOCK_SELFTEST_CASES += slow:clock_bank_lead_lost:lead fast:clock_bank_lead_lost:lead
 
 # The limits round of the flow routes again the nets whose extraction is in pieces (flow/spef_split_nets.py). The
-# finder must name the split net of a small case and no other, and must stop on a file that is not SPEF.
+# finder must name the split net of a small case, and no other, as the database spells it, and must stop on a file
+# that is not SPEF and on one cut short.
+SPLIT_CASE := tests/cases/spef_split_net.spef
 .PHONY: spef-split-selftest
 spef-split-selftest:
 	@mkdir -p $(CHECKS)
-	@python3 flow/spef_split_nets.py tests/cases/spef_split_net.spef $(CHECKS)/spef_split_case.txt
-	@test "$$(cat $(CHECKS)/spef_split_case.txt)" = "split_net" \
-		|| { echo "FAIL spef-split-selftest: expected split_net alone, found: $$(cat $(CHECKS)/spef_split_case.txt)"; exit 1; }
-	@if python3 flow/spef_split_nets.py README.md $(CHECKS)/spef_split_bad.txt; then \
-		echo "FAIL spef-split-selftest: a file that is not SPEF passed"; exit 1; \
-	fi
-	@echo "PASS spef-split-selftest: split_net of tests/cases/spef_split_net.spef found, README.md refused"
+	@python3 flow/spef_split_nets.py $(SPLIT_CASE) $(CHECKS)/spef_split_case.txt
+	@test "$$(cat $(CHECKS)/spef_split_case.txt)" = "u_core/g_slot[28].bank_q[1]" \
+		|| { echo "FAIL spef-split-selftest: expected u_core/g_slot[28].bank_q[1] alone, found: $$(cat $(CHECKS)/spef_split_case.txt)"; exit 1; }
+	@head -n -3 $(SPLIT_CASE) > $(CHECKS)/spef_split_short.spef
+	@for bad in README.md $(CHECKS)/spef_split_short.spef; do \
+		if python3 flow/spef_split_nets.py $$bad $(CHECKS)/spef_split_bad.txt; then \
+			echo "FAIL spef-split-selftest: $$bad passed"; exit 1; \
+		fi; \
+	done
+	@echo "PASS spef-split-selftest: the split net of $(SPLIT_CASE) found, README.md and a cut copy refused"

@@ -116,7 +116,8 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
     foreach gate_pin [get_pins $root_gate_pattern/GATE] {
         set net [get_nets -of_objects $gate_pin]
         set driver [get_pins -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
+        # one buffer a net, for gates that share an enable
+        if {[llength $driver] != 1 || [string match eco_gate_enable_buffer_* [get_full_name [get_cells -of_objects $driver]]]} {
             continue
         }
         set driver_box [[sta::sta_to_db_pin $driver] getBBox]

@@ -134,14 +134,22 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set timing_corners {slow}
 source $::env(FLOW_ROOT)/flow/corners.tcl
+
+# setup in the functional mode at the flow's period, for the stage report
+if {$round eq "check"} {
+    read_spef $build_dir/final_slow.spef
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+    set setup [format %.3f [get_property $path slack]]
+    set setup_end [get_full_name [get_property $path endpoint]]
+}
 foreach port $case_analysis_ports {
     unset_case_analysis [get_ports $port]
 }
 set block [ord::get_db_block]
 
 if {$round eq "check"} {
-    read_spef $build_dir/final_slow.spef
     set report [open $build_dir/reports/final.txt a]
+    puts $report "setup at the slow corner, func, extracted as the sign-off scales it: $setup ns ($setup_end)"
     set over [over_limits]
     puts $report "after the limits round, extracted at the slow corner as the sign-off scales it:\
         [dict size $over] pins over the slew or capacitance limit (pads' board side left out)\
@@ -186,31 +194,36 @@ dict for {driver_name entries} $drivers {
     set master [get_property $cell ref_name]
     set net [get_nets -of_objects $driver]
     set net_name [get_full_name $net]
-    # the clock trees are the tree stage's, and their latencies are the sign-off's clock figures: left as they are
+    # The clock trees are the tree stage's, their latencies the sign-off's clock figures, and held cells (pad and
+    # gate enable buffers, spares) are held for a reason, so these are left and reported.
+    set held ""
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [llength [get_property $driver clocks]] > 0} {
-        puts $report "$driver_name: a clock net, left over the limit ([join [lmap entry $entries {join $entry { }}] {, }])"
+        set held "a clock net"
+    } elseif {[[sta::sta_to_db_inst $cell] isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+        set held "a held cell or net"
+    }
+    if {$held ne ""} {
+        puts $report "$driver_name: $held, left over the limit ([join [lmap entry $entries {join $entry { }}] {, }])"
         continue
     }
-    # A larger drive of the same family mends a driver that is too weak for its wire, keeping the net's routed wire
-    # and so its parasitics; the smallest that clears every pin of the net is kept.
+    # A larger drive of the same family mends a driver that is too weak for its wire; its wire is routed again, as
+    # the pins move, and the smallest size that clears every pin of the net on the present wire is kept.
     set kept ""
-    if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
-        foreach candidate [larger_masters $master] {
-            replace_cell $cell $candidate
-            set left 0
-            dict for {name check} [over_limits] {
-                if {[get_full_name [get_nets -of_objects [pin_named $name]]] eq $net_name} {
-                    incr left
-                }
-            }
-            if {$left == 0} {
-                set kept $candidate
-                break
+    foreach candidate [larger_masters $master] {
+        replace_cell $cell $candidate
+        set left 0
+        dict for {name check} [over_limits] {
+            if {[get_full_name [get_nets -of_objects [pin_named $name]]] eq $net_name} {
+                incr left
             }
         }
-        if {$kept eq ""} {
-            replace_cell $cell $master
+        if {$left == 0} {
+            set kept $candidate
+            break
         }
+    }
+    if {$kept eq ""} {
+        replace_cell $cell $master
     }
     if {$kept ne ""} {
         puts $report "$driver_name: $master sized to $kept ([join [lmap entry $entries {join $entry { }}] {, }])"
@@ -276,7 +289,11 @@ set nets [changed_nets $block $placed]
 foreach name $split {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "the net $name of the extraction is not in the database"
+        set found [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $found] != 1} {
+            error "the net $name of the extraction is not in the database"
+        }
+        set net [sta::sta_to_db_net $found]
     }
     # spare cells and their nets are held against change, so the hold is lifted while the pin is taken off and
     # put back
@@ -291,13 +308,21 @@ foreach name $split {
     $net setDoNotTouch [lindex $held 1]
     dict set nets $name $net
 }
-puts $report "[llength [changed_cells $block $placed]] cells added, resized or moved, [reroute_nets $nets] nets to route again"
-lassign [detailed_route_closed $build_dir/reports/final_drc.rpt $build_dir/reports/final_antenna.rpt] \
-    violations antenna_nets rounds second
-puts $report "detailed route: $violations violations, $antenna_nets antenna nets after $rounds repair rounds,\
-    $second nets left open by the first pass and routed again"
-close $report
-write_db $build_dir/final.odb
+# with nothing to change, the ECO route's database is kept as it is
+if {[dict size $nets] == 0} {
+    puts $report "nothing changed, the ECO route's database kept"
+    close $report
+    file copy -force $build_dir/eco_route.odb $build_dir/final.odb
+} else {
+    puts $report "[llength [changed_cells $block $placed]] cells added, resized or moved,\
+        [reroute_nets $nets] nets to route again"
+    lassign [detailed_route_closed $build_dir/reports/final_drc.rpt $build_dir/reports/final_antenna.rpt] \
+        violations antenna_nets rounds second
+    puts $report "detailed route: $violations violations, $antenna_nets antenna nets after $rounds repair rounds,\
+        $second nets left open by the first pass and routed again"
+    close $report
+    write_db $build_dir/final.odb
+}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules

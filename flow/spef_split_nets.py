@@ -7,8 +7,10 @@ net spare_frame_0_low_0 in run 26). This lists every net of a SPEF file whose pi
 its resistor network, one name a line, so that the flow can route them again.
 
 usage: spef_split_nets.py FILE.spef OUT.txt
-The exit status is 1 on a file that cannot be read as SPEF (no *D_NET, a resistor line with too few fields).
+Names are written as the database spells them, without SPEF's escapes. The exit status is 1 on a file that cannot be
+read as SPEF (no *D_NET, a resistor line with too few fields, a net left open at the end of the file).
 """
+import re
 import sys
 
 
@@ -33,7 +35,7 @@ def split_nets(lines):
             return
         roots = {find(parent, pin) for pin in pins}
         if len(roots) > 1:
-            split.append(names.get(net, net))
+            split.append(re.sub(r"\\(.)", r"\1", names.get(net, net)))
 
     for number, line in enumerate(lines, 1):
         fields = line.split()
@@ -62,6 +64,8 @@ def split_nets(lines):
             parent[a] = b
     if nets == 0:
         raise ValueError("no *D_NET in the file")
+    if net is not None:
+        raise ValueError(f"the net {names.get(net, net)} has no *END")
     return nets, split
 
 
