@@ -167,6 +167,8 @@ CI_STEPS := \
 	"$(MAKE) range-assert" \
 	"$(MAKE) range-assert-selftest" \
 	"$(MAKE) spef-split-selftest" \
+	"$(MAKE) design-pair" \
+	"$(MAKE) design-pair-selftest" \
 	"$(MAKE) ci-flow" \
 	"$(MAKE) check-floorplan-selftest" \
 	"$(MAKE) spare-check SPARE_DB=$(BUILD)/scan.odb" \

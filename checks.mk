@@ -170,3 +170,17 @@ spef-split-selftest:
 		fi; \
 	done
 	@echo "PASS spef-split-selftest: the split net of $(SPLIT_CASE) found, README.md and a cut copy refused"
+
+# the two grades' design descriptions differ in the core clock alone; a copy of the fast grade's with one more design
+# file must be refused
+.PHONY: design-pair design-pair-selftest
+design-pair:
+	@python3 scripts/design_pair.py design.json design_155.json
+
+design-pair-selftest:
+	@mkdir -p $(CHECKS)
+	@jq '.files += ["rtl/adm_extra.sv"]' design_155.json > $(CHECKS)/design_155_extra_file.json
+	@if python3 scripts/design_pair.py design.json $(CHECKS)/design_155_extra_file.json; then \
+		echo "FAIL design-pair-selftest: a description with one more design file passed"; exit 1; \
+	fi
+	@echo "PASS design-pair-selftest: the copy with one more design file refused"

@@ -514,9 +514,9 @@ to match the sign-off's corners.
      - The integration notes and README described release 2.0 and one SDC pair, and ``design_155.json`` repeats
        ``design.json`` apart from the core clock.
      - minor
-     - Both grades in the notes, the hand-off table and the README. The two design descriptions are kept by hand; no
-       check compares them.
-     - integration notes; README; open list
+     - Both grades in the notes, the hand-off table and the README. The two design descriptions are kept by hand, and
+       ``make design-pair`` (in ``make ci``) fails if they differ beyond the core clock's period and target.
+     - integration notes; README; ``make design-pair`` and its self-test
    * - P14
      - Records cited in the plan were missing, the repair round's workaround had no record, the plan counted three
        locked runs failing off 7.518 ns where four do, and the range files at 7.518 ns were said to equal all twelve
@@ -525,3 +525,84 @@ to match the sign-off's corners.
      - Runs 24 to 26 are recorded, the counts are corrected. What the repair round loses without buffer removal was
        not measured, because with it the round stops.
      - records of runs 24 to 26
+
+The limits round and the root gate enable buffers of release 3.0's fourth attempt at the fast grade (commit
+``1b19e53``) were reviewed in the same way, by a reviewer who had no part in them, from the change, the flow files it
+calls and the trial's databases and parasitics. The reviewer ran no flow or sign-off. Findings P15, P17, P22 and P25
+were fixed in ``e30d371`` before run 29 started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P15
+     - The finder of nets in pieces returned names with SPEF's escapes, and the repair session looked them up in the
+       database as written, so a split bus or hierarchical net would have stopped the stage with no ``final.odb``.
+     - major
+     - The finder drops the escapes, and a name that the database lacks is looked up through STA. The self-test's
+       case is an escaped bus name.
+     - ``make spef-split-selftest``; trial on run 26's layout
+   * - P16
+     - A resized cell's clock, scan and reset nets are routed again with its output, and the round times nothing
+       afterwards, so a changed leaf latency or a faster scan flop on a hold path shows first at the sign-off.
+     - major
+     - The check session gives the worst setup at the flow's period. Hold after the round is judged by the sign-off
+       alone.
+     - sign-off ``slack`` of both grades (run 29); open list
+   * - P17
+     - The buffer split is not judged by the round (its new nets have no parasitics), and a held driver (a pad or
+       gate enable buffer) went to a split when sizing failed.
+     - moderate
+     - Held cells and nets, and clock nets, are reported and left. The split's nets are judged by the check session
+       at the sign-off's scale.
+     - stress trial with capacitance scaled 1.6 (``ref_clk`` and a forwarded clock left)
+   * - P18
+     - The clock guard and the split path of the committed script had not been run.
+     - moderate
+     - The stress trial was repeated with the committed script.
+     - stress trial on attempt 3's layout
+   * - P19
+     - The check session cannot stop the stage, and it judges the functional mode at the slow corner only, without
+       fan-out.
+     - moderate
+     - Kept. The stage gives a layout and its report, and the sign-off judges every mode and corner.
+     - sign-off ``electrical``
+   * - P20
+     - The round's margin (capacitance scaled 1.05) is about as large as the change that the second route makes on
+       the nets it routes again (-3.7% to +8% on the trial).
+     - moderate
+     - Kept, since the drivers found were sized to a limit twice as high. A second pass was not added.
+     - check session; sign-off ``electrical``
+   * - P21
+     - Routing a net in pieces again may give the same split.
+     - minor
+     - Kept. The check session reports any net still in pieces, and the sign-off's parasitics check judges it.
+     - check session; sign-off ``parasitics``
+   * - P22
+     - Root gates that share an enable would get two buffers in a chain.
+     - minor
+     - One buffer a net. No root gate of the design shares its enable.
+     - ECO round report
+   * - P23
+     - The round's detailed route is not repeatable: two runs on one input gave another wire order on a few nets, so
+       layouts after it can no longer be compared to the byte.
+     - minor
+     - With nothing to change, the ECO route's database is kept. The cause was not sought.
+     - open list
+   * - P24
+     - The rows of the own checks ``idle-power`` and ``clock-report`` were removed from the open list before either
+       had run on a layout of the round.
+     - minor
+     - Run 29's own checks decide; a failing check's row comes back with its figure.
+     - run 29
+   * - P25
+     - The self-test had no escaped name and no file cut short (which passed with no net found), and nothing tests the
+       Tcl side of the round.
+     - minor
+     - Both cases are in the self-test. The Tcl side is covered by the trials alone.
+     - ``make spef-split-selftest``; open list
