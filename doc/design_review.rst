@@ -456,8 +456,12 @@ to match the sign-off's corners.
        module holds one phase.
      - moderate
      - The specification and integration notes say that the oscillator's tolerance lies within the timing
-       uncertainty and that a fixed phase is allowed. A case at 6.428 ns and fixed-phase cases were not made.
-     - integration notes, section Core clock grades; open list
+       uncertainty and that a fixed phase is allowed. The range bench adds 6.428 ns, whose phase turns the other way,
+       with 11 runs that pass on the RTL. ``test=idle`` has no case there, as at 6.430 and 6.432 ns. The bench has no
+       control of the phase between ``clk`` and ``ref_clk``, so no case holds a fixed phase other than the one that
+       6.430 ns gives.
+     - integration notes, section Core clock grades; verification, section Core clock range; extra bench of
+       ``signoff/lena_adm.toml``; open list
    * - P5
      - The stage's lead window keeps its release 2.0 ends, so a routed lead of 0.60 ns, which would fail the read
        path at 6.430 ns, passes ``make clock-report``; the plan gave two figures for the SRAM's clock-to-output.

@@ -87,6 +87,8 @@ locked run.
 
    * - Period (ns)
      - Why
+   * - 6.428
+     - fast grade 311 ppm fast, whose phase against ``ref_clk`` turns once in 21 us, the other way from 6.432 ns
    * - 6.430
      - fast grade, 155.52 MHz; every ``ref_clk`` edge meets a falling edge of ``clk``, so one phase is seen
    * - 6.432
@@ -104,8 +106,8 @@ Beside the model's four corners, which move every chip latency together, the gen
 against the other latencies late and the reverse, because loss of clock counts ``clk`` cycles while the reads around
 it follow ``ref_clk``. Where a stimulus falls within 0.1 ns of a ``clk`` edge, or the corners disagree, it moves that
 stop, SPI frame or line stop by one ``ref_clk`` edge (a line stop by 3 to 18 edges) and computes the case again, and
-the file names each move. Of the 120 pairs of run and period, 95 at periods other than 7.518 ns are in the bench and
-pass on the RTL, and 11 at 7.518 ns are the locked runs. The other 14 have no case, because the model gives no single
+the file names each move. Of the 132 pairs of run and period, 106 at periods other than 7.518 ns are in the bench and
+pass on the RTL, and 11 at 7.518 ns are the locked runs. The other 15 have no case, because the model gives no single
 expected result there, and they are not verified:
 
 .. list-table::
@@ -115,7 +117,7 @@ expected result there, and they are not verified:
      - Periods (ns)
      - Reason
    * - ``test=idle``
-     - 6.430, 6.432
+     - 6.428, 6.430, 6.432
      - its stops meet ``clk`` edges at or near a 2:1 ratio, and one-edge moves do not clear 0.1 ns
    * - ``test=port_reset``
      - 6.430
@@ -129,6 +131,11 @@ expected result there, and they are not verified:
    * - every run but ``workload``, ``kbytes``, ``sfsd``, ``slip_window`` and ``spi``
      - 12.8
      - stops lose bytes that the model does not follow, or its corners differ
+
+The bench starts ``clk`` at time zero and ``ref_clk`` half a reference period later, and no plusarg moves either, so
+the cases at 6.430 ns hold the one phase in which each ``ref_clk`` edge meets a falling edge of ``clk``. A ``clk``
+taken from the timing module at another fixed phase has no case. Within a run only a case's timed stops and its
+``ref_clk`` hold move one clock against the other, and the generator adds neither for that.
 
 The sign-off builds the bench without assertions, so the RTL's own assertions (``a_read_latency`` among them) are not
 evaluated in its runs, and the five-cycle read is checked through the transmitted bytes. The streams were also carried

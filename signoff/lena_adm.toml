@@ -27,6 +27,17 @@ files = ["tb/lena_adm_tb.sv"]
 defines = ["EXPECT_REVISION=16'h0030"]
 timescale = "1ns/1ps"
 plusargs = [
+    "+test=range/ais_loc_6p428 +period_ns=6.428",
+    "+test=range/both_sides_6p428 +period_ns=6.428",
+    "+test=range/clock_stop_long_6p428 +period_ns=6.428",
+    "+test=range/commit_6p428 +period_ns=6.428",
+    "+test=range/commit_switch_6p428 +period_ns=6.428",
+    "+test=range/kbytes_6p428 +period_ns=6.428",
+    "+test=range/port_reset_6p428 +period_ns=6.428",
+    "+test=range/sfsd_6p428 +period_ns=6.428",
+    "+test=range/slip_window_6p428 +period_ns=6.428",
+    "+test=range/spi_6p428 +period_ns=6.428",
+    "+test=range/workload_6p428 +period_ns=6.428",
     "+test=range/ais_loc_6p430 +period_ns=6.43",
     "+test=range/both_sides_6p430 +period_ns=6.43",
     "+test=range/clock_stop_long_6p430 +period_ns=6.43",

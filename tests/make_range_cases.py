@@ -19,9 +19,9 @@ import adm_model as m  # noqa: E402
 import make_cases as cases  # noqa: E402
 
 RANGE = os.path.join(ROOT, "tests", "cases", "range")
-# At 6.430 ns every ref_clk edge meets a falling edge of clk, so the fast grade is also run 311 ppm slow, where the
-# phase turns once in 21 us. The bench's delays are whole ps, so half a period must be too
-PERIODS = [6.430, 6.432, 6.500, 6.800, 7.000, 7.300, 7.450, 7.518, 7.600, 12.800]
+# At 6.430 ns every ref_clk edge meets a falling edge of clk, so the fast grade is also run 311 ppm fast and slow,
+# where the phase turns once in 21 us. The bench's delays are whole ps, so half a period must be too
+PERIODS = [6.428, 6.430, 6.432, 6.500, 6.800, 7.000, 7.300, 7.450, 7.518, 7.600, 12.800]
 ATTEMPTS = 12
 SECONDS = 300
 LINE_STEPS = (3, -6, 9, -12, 15, -18)

@@ -46,7 +46,7 @@ named; the fast grade is the same layout signed off with `clk` at 6.430 ns (`sig
 | DRC, LVS | no marker, clean | 0 markers, LVS clean | the same | sign-off `drc`, `lvs` |
 | Routing | signals on Metal1 to Metal5 | open on the `tool:` row | the same | sign-off `routing` |
 | Testbench | locked bench on RTL and netlists | 12 runs, gate-level runs, coverage and mutants pass, with 95 range runs | 3 locked runs fail (cases for 7.518 ns), so gate-level, coverage and mutants stand open | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Core clock range | 6.430 to 7.600 ns, any phase | 95 range runs pass; 14 run and period pairs without a case | | extra bench, `make range-assert` |
+| Core clock range | 6.430 to 7.600 ns, any phase | 106 range runs pass on the RTL, 11 of them at 6.428 ns; 15 run and period pairs without a case; no fixed-phase case | | extra bench, `make range-assert` |
 | Cells | ceiling 62,000 | 37,244 in synthesis | the same | sign-off `size` |
 
 ## Releases
@@ -82,10 +82,10 @@ Open:
 - The fast grade misses setup after three attempts: -0.792 ns (run 25), -0.094 ns (run 26) and -0.020 ns (attempt 3, now in `main`'s RTL), each time on a root clock gate's enable at the end; it stays on the open list with that figure (`signoff/pending`).
 - Both grades fail `electrical` (the far bank's port B address slew and two crossbar input loads) and `parasitics` (one spare tie net, which OpenROAD's extraction leaves out of the views' parasitics, so that `make idle-power`, `make clock-report` and `make reports` stop on run 26's database); they arise in the ECO rounds' last route, and no post-route repair of them exists yet. The timing and power reports of both grades were therefore not renewed; `make reports GRADE=155` has not run to its end.
 - The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
-- The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 14 pairs of run and period have no range case (`signoff/pending`).
+- The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 15 pairs of run and period have no range case (`signoff/pending`).
 - The repair round and ECO rounds run without buffer removal, because with it the incremental global route stops (GRT-0013); its cost was not measured.
 - Release 2.0 rebuilt (run 24) fails one slew pin that runs 19 and 23 passed. Releases 1.0 to 1.2 not rebuilt on this machine.
-- Review findings left: a routed lead window of its own at 6.430 ns (P5), cases at 6.428 ns and fixed phases (P4), no netlist run at the fast grade (P10), the two design descriptions kept by hand (P13).
+- Review findings left: a routed lead window of its own at 6.430 ns (P5), fixed-phase cases, for which the bench has no control (P4), no netlist run at the fast grade (P10), the two design descriptions kept by hand (P13).
 - Known weaknesses kept as specified: two commands during a clock stop, a request in the second synchronizer stage when `clk` stops, the stale column at multiples of eight frames.
 - The locked power goal (117.4 mW) is release 1.0's figure with its own bench and Liberty 0.1.3 (review finding N6).
 
