@@ -122,6 +122,8 @@ $(BUILD)/final.odb: $(BUILD)/eco_route.odb
 	@cp $(BUILD)/reports/eco_route.txt $(BUILD)/reports/final.txt
 	@cat $(BUILD)/reports/eco_limits.txt >> $(BUILD)/reports/final.txt
 	@$(call LIMITS_ROUND,check,$(THREADS))
+	@LIMITS_MODE=func $(call LIMITS_ROUND,hold,$(THREADS))
+	@LIMITS_MODE=shift $(call LIMITS_ROUND,hold,$(THREADS))
 	$(call end,eco)
 	@cat $(BUILD)/reports/final.txt
 

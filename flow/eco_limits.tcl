@@ -122,6 +122,23 @@ if {$round eq "extract"} {
     exit
 }
 
+# hold at the fast corner in one mode, for the stage report, since the guard below shortens hold buffers
+if {$round eq "hold"} {
+    read_db $build_dir/final.odb
+    extract_slow $build_dir/final_fast.spef $eco_rc_scale(fast)
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $::env(LIMITS_MODE)
+    set timing_corners {fast}
+    source $::env(FLOW_ROOT)/flow/corners.tcl
+    read_spef $build_dir/final_fast.spef
+    set path [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
+    set report [open $build_dir/reports/final.txt a]
+    puts $report "hold at the fast corner, $::env(LIMITS_MODE), extracted as the sign-off scales it:\
+        [format %.3f [get_property $path slack]] ns ([get_full_name [get_property $path endpoint]])"
+    close $report
+    exit
+}
+
 if {$round eq "check"} {
     read_db $build_dir/final.odb
     extract_slow $build_dir/final_slow.spef $eco_rc_scale(slow)
@@ -142,6 +159,51 @@ if {$round eq "check"} {
     set setup [format %.3f [get_property $path slack]]
     set setup_end [get_full_name [get_property $path endpoint]]
 }
+
+# A hold round at the fast corner sees no setup at the slow one, so a hold buffer that it adds can undo the slow
+# round's setup (run 29: a sg13g2_dlygate4sd3_1 on spi_cs_n's reset path, -0.089 ns of recovery at the slow corner
+# with 0.37 ns of hold left at the fast one). Before its limits, the round shortens such buffers one size at a time
+# on every path that misses setup here, until the path meets it.
+set guard_lines {}
+if {$round eq "repair"} {
+    read_spef $limits_spef
+    set block [ord::get_db_block]
+    set placed [cell_snapshot $block]
+    remove_fillers
+    global_route -start_incremental
+    # paths go stale when a cell changes, so each endpoint's path is found again
+    set endpoints [lmap path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 0] {get_property $path endpoint}]
+    foreach endpoint $endpoints {
+        set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+        while {$path ne "" && [get_property $path slack] < 0} {
+            set shortened ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set cell [get_cells -quiet -of_objects $pin]
+                if {[llength $cell] != 1 || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set master [get_property $cell ref_name]
+                set step [lsearch -exact $eco_guard_steps $master]
+                if {$step >= 0 && $step < [llength $eco_guard_steps] - 1
+                        && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                    set smaller [lindex $eco_guard_steps [expr {$step + 1}]]
+                    replace_cell $cell $smaller
+                    set shortened "[get_full_name $cell] $master to $smaller"
+                    break
+                }
+            }
+            if {$shortened eq ""} {
+                lappend guard_lines "[get_full_name $endpoint]: [format %.3f [get_property $path slack]] ns, no hold\
+                    buffer left to shorten"
+                break
+            }
+            set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+            lappend guard_lines "[get_full_name $endpoint]: $shortened, [format %.3f [get_property $path slack]] ns"
+        }
+    }
+}
 foreach port $case_analysis_ports {
     unset_case_analysis [get_ports $port]
 }
@@ -160,9 +222,13 @@ if {$round eq "check"} {
     exit
 }
 
-read_spef $limits_spef
 set report [open $build_dir/reports/eco_limits.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+puts $report "setup guard, func, slow corner, capacitance scaled by\
+    [expr {$eco_rc_scale(slow) * $eco_limits_cap_scale}]: [llength $guard_lines] steps"
+foreach line $guard_lines {
+    puts $report "  $line"
+}
 set over [over_limits]
 set split [split_nets $limits_spef]
 puts $report "limits round, slow corner, capacitance scaled by [expr {$eco_rc_scale(slow) * $eco_limits_cap_scale}]:\
@@ -179,10 +245,6 @@ dict for {name check} $over {
     }
     dict lappend drivers [get_full_name $driver] [list $name $check]
 }
-
-set placed [cell_snapshot $block]
-remove_fillers
-global_route -start_incremental
 
 set sized 0
 set buffered 0

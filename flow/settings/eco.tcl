@@ -41,3 +41,6 @@ set top_via_space 1.06
 set eco_limits_cap_scale 1.05
 set eco_limits_reach 50.0
 set eco_limits_buffer sg13g2_buf_4
+
+# hold buffers that the limits round may shorten on a path that misses setup at the slow corner, longest first
+set eco_guard_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
