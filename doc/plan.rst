@@ -654,9 +654,21 @@ takes no delay target), so its netlist is release 2.0's at either period, and th
 tree stage's repair, the global-route repair, the repair round and the ECO rounds, and not the RTL: a second copy of the crossbar input register would add 288 scan flops (about 18,400 um2),
 and the die rule leaves about 14,300 um2 of cells below the 2,594 um outline. The root gate enables keep their one cycle. Run 26 showed the register file's root gate enable as the last miss
 (-0.094 ns), and the compare of the position with 0 behind ``frame_commit`` is now registered beside the position,
-which gives the same commit cycle; the enable's reset term then missed by 0.020 ns (run 27), and the fast grade stays
-open (runs 25 to 27 in the closure runs' record). The floorplan is unchanged. Run 24's record gives the failing paths of release 2.0's routed
-layout at 6.430 ns by class, and the closure runs' record each class before and after.
+which gives the same commit cycle. The enable's reset term then missed by 0.020 ns (run 27). On that path the gate
+that makes the enable, a ``sg13g2_nand3_1`` with no larger size, drove the 147 fF wire to the root gate by the trunk
+and took 1.59 ns, which no repair mends by sizing. The slow functional ECO round therefore puts a ``sg13g2_buf_8``
+beside the driver of every root gate enable that lies more than 100 um from its gate (all eight root gates
+on attempt 3's layout).
+
+Slew and capacitance at the routed pins are mended after the ECO rounds' last detailed route, which draws anew the
+nets that those rounds judged without parasitics. The limits round extracts the routed database at the slow corner
+with the sign-off's capacitance scale and 5% more, sizes up within its family the driver of every pin over a limit
+(else it puts a buffer before part of the loads), routes again the changed nets and any net whose extraction is in
+pieces, and extracts the result once more for its report. Clock nets and held cells are left as they are.
+With both changes, and the setup guard that the limits round gained after run 29, the fast grade meets 6.430 ns (run
+30: +0.171 ns of setup at the slow corner, hold +0.048 ns). The floorplan is unchanged. Run 24's record gives the
+failing paths of release 2.0's routed layout at 6.430 ns by class, and the closure runs' record each class before and
+after.
 
 Floorplan
 ---------

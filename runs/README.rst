@@ -275,3 +275,31 @@ and 16 went with it, since their configurations stand only in commit ``b5f2f5f``
      - 0
      - not measured
      - Closing the fast grade, attempt 3
+   * - 28
+     - trial of attempt 4 (root gate enable buffers, limits round) on attempt 3's repair round; the sign-off's
+       ``slack``, ``electrical``, ``parasitics`` and ``clocks`` checks of both grades
+     - +0.186 (func, slow); +0.167 at 6.430 ns (crossbar select)
+     - 0
+     - +0.062
+     - 0
+     - not run
+     - 965,239 (flow)
+     - Release 3.0's sign-off, trials
+   * - 29
+     - ``make signoff`` of ``e30d371`` from a new checkout: release 3.0 with the limits round
+     - -0.089 at both grades (recovery, ``spi_cs_n`` to the SPI flops, 28 endpoints)
+     - -1.629
+     - +0.054 (shift, fast)
+     - 0
+     - 0
+     - 968,968 (sign-off)
+     - Release 3.0's sign-off (SIGNOFF FAIL at both grades: slack)
+   * - 30
+     - ``make signoff`` of ``442ec07`` from a new checkout: release 3.0 with the limits round's setup guard
+     - +0.184 (func, slow, ``spi_miso``); +0.171 at 6.430 ns (core clock)
+     - 0
+     - +0.048 (shift, fast)
+     - 0
+     - 0
+     - 967,839 (sign-off)
+     - Release 3.0's sign-off (SIGNOFF OPEN at both grades)

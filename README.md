@@ -7,19 +7,19 @@ STS-1 slots of the east line, west line and drop bus outputs, one column per cor
 mask that the BLSR APS engine commits at a frame boundary. The chip is one flat block of about 54,000 placed cells with
 an 87-pad ring on a 2,594 um square die, and ships in a 100-pin TQFP.
 
-![Routed release 3.0, run 26](runs/lena_adm_route.png)
+![Routed release 3.0, run 30](runs/lena_adm_route.png)
 
-This is release 3.0 in progress: release 2.0's function on its die, pad ring and package, sold in two grades of core
-clock, the standard grade at 133 MHz (7.518 ns) and the fast grade at 155.52 MHz (6.430 ns), with one layout for both.
-`REVISION` reads 0x0030. The figures below come from run 26 (`runs/025_fast_grade_closure.rst`), `make signoff
-THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of commit `afe8fa8` in a new clone with an empty `build/`. Both
-sign-offs gave SIGNOFF FAIL, so the chip is **not signed off** (only SIGNOFF PASS is): at both grades on one slew pin,
-two capacitance pins and one spare tie net whose parasitics the extraction finds partial, and at the fast grade also on
-one setup path (-0.094 ns, the register file's root clock gate enable). The commits after `afe8fa8` change documents,
-records and the open-item list, and one stage input: `553b07e` registers the commit compare that opens the register
-file's root gate (attempt 3), whose own build missed the fast grade by 0.020 ns in the sign-off's timing checks; no
-`make signoff` of it has run. Release 2.0 is superseded; it is rebuilt from `2ae5caf` (run 24,
-`runs/024_release_2v0_clean_and_fast_grade.rst`).
+This is release 3.0: release 2.0's function on its die, pad ring and package, sold in two grades of core clock, the
+standard grade at 133 MHz (7.518 ns) and the fast grade at 155.52 MHz (6.430 ns), with one layout for both.
+`REVISION` reads 0x0030. The figures below come from run 30 (`runs/026_release_3v0_signoff.rst`), `make signoff
+THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of commit `442ec07` in a new clone with an empty `build/`.
+The standard grade's sign-off gave SIGNOFF OPEN on the routing check's `tool:` row alone, and the fast grade's SIGNOFF
+OPEN on that row and on the locked runs that fail at 6.430 ns because of their cases (with the gate-level, coverage and
+mutant checks that need them). Only SIGNOFF PASS is signed off, so the chip is **not signed off**. Of the project's
+own checks, `make clock-report` fails on one bank's clock lead (1.295 ns against a window up to 1.25 ns), and all
+others pass.
+The commits after `442ec07` change documents, records and the open-item list. Release 2.0 is superseded; it is
+rebuilt from `2ae5caf` (run 24, `runs/024_release_2v0_clean_and_fast_grade.rst`).
 
 The core clock may run at any period from 6.430 ns to 7.600 ns at any phase against the line clocks, and the three
 streams are carried up to 12.858 ns (specification, section Core clock). The locked bench fails at periods other than
@@ -27,27 +27,28 @@ streams are carried up to 12.858 ns (specification, section Core clock). The loc
 
 ## Targets and results
 
-"Sign-off" names a group of the `signoff` command. Every figure is release 3.0's from run 26 unless another run is
+"Sign-off" names a group of the `signoff` command. Every figure is release 3.0's from run 30 unless another run is
 named; the fast grade is the same layout signed off with `clk` at 6.430 ns (`signoff/lena_adm_155.toml`).
 
 | Target | Limit | Standard grade, 7.518 ns | Fast grade, 6.430 ns | From |
 |---|---|---|---|---|
-| Full-load power, typical, locked bench's workload | at most 117.4 mW (goal, standard grade) | 106.36 mW | 111.03 mW (measured) | sign-off `power`, `goals` |
-| Core clock setup, every mode and corner | 0.25 ns uncertainty, 5% derate | +0.168 ns (`spi_miso`; core clock +0.994) | **-0.094 ns** (one endpoint, root gate enable) | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.047 ns | +0.047 ns | sign-off `slack` |
-| Slew, capacitance | the kit's limits | **1 slew pin, 2 capacitance pins over** | the same | sign-off `electrical` |
-| Parasitics | every loaded net extracted | **1 spare tie net partial** | the same | sign-off `parasitics` |
-| Core insertion delay | 3.5 ns | **not measured**: the check stopped on the spare tie net missing from the views' parasitics (run 24: 3.250 ns) | the same layout | `make clock-report` |
+| Full-load power, typical, locked bench's workload | at most 117.4 mW (goal, standard grade) | 106.83 mW | 111.58 mW (measured) | sign-off `power`, `goals` |
+| Setup, every mode and corner | 0.25 ns uncertainty, 5% derate | +0.184 ns (`spi_miso`) | +0.171 ns (core clock) | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.048 ns | +0.048 ns | sign-off `slack` |
+| Slew, capacitance | the kit's limits | no pin over | the same | sign-off `electrical` |
+| Parasitics | every loaded net extracted | every net | the same | sign-off `parasitics` |
+| Core insertion delay | 3.5 ns | 3.457 ns at the slow corner | the same layout | `make clock-report` |
+| Banks' clock lead (plan) | 0.60 to 1.25 ns routed, slow corner | **1.295 ns at `u_bank_a0` port A** (0.792 ns at least) | the same layout | `make clock-report` |
 | Read latency | 5 cycles, every bank | 5 on all nine | 5 on all nine | `make read-latency` |
 | Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | 622.08 Mb/s, 0 slips | bench `test=workload` |
-| Idle standard-cell power | 15% of full load | **not measured**, as above (run 24: 11.50%) | **not measured** (run 24: 11.56%) | `make idle-power` |
+| Idle standard-cell power | 15% of full load | 11.57% | 11.64% | `make idle-power` |
 | Die | rule's square within the 2,594 um outline | rule 2,586 um, die 2,594 um | the same | `make die-rule`, sign-off `goals` |
-| Static IR drop | 3% | 0.45% | 0.52% | sign-off `ir` |
+| Static IR drop | 3% | 0.46% | 0.52% | sign-off `ir` |
 | DRC, LVS | no marker, clean | 0 markers, LVS clean | the same | sign-off `drc`, `lvs` |
 | Routing | signals on Metal1 to Metal5 | open on the `tool:` row | the same | sign-off `routing` |
-| Testbench | locked bench on RTL and netlists | 12 runs, gate-level runs, coverage and mutants pass, with 95 range runs | 3 locked runs fail (cases for 7.518 ns), so gate-level, coverage and mutants stand open | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Core clock range | 6.430 to 7.600 ns, any phase | 106 range runs pass on the RTL, 11 of them at 6.428 ns; 15 run and period pairs without a case; no fixed-phase case | | extra bench, `make range-assert` |
-| Cells | ceiling 62,000 | 37,244 in synthesis | the same | sign-off `size` |
+| Testbench | locked bench on RTL and netlists | 12 runs, gate-level runs, coverage (99.77% of lines) and mutants (93.3%) pass, with the range runs | 3 locked runs fail (cases for 7.518 ns), so gate-level, coverage and mutants stand open | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Core clock range | 6.430 to 7.600 ns, any phase | 106 range runs pass (from 6.428 ns); 15 run and period pairs without a case; no fixed-phase case | | extra bench, `make range-assert` |
+| Cells | ceiling 62,000 | 37,364 in synthesis, 54,616 placed | the same | sign-off `size` |
 
 ## Releases
 
@@ -59,33 +60,34 @@ A release is named by its commit; the repository holds no tag.
 | 1.1 | functional ECO on release 1.0's routed database | `b5f2f5f` | the same command (ECO stages) | databases: run 20 |
 | 1.2 | metal-only change on release 1.1's: `REVISION` 0x0002 | `b5f2f5f` | the same command (metal stages) | databases: run 20; sign-off: run 17 |
 | 2.0 | base-layer respin with release 1.2's function, `REVISION` 0x0020 | `9d00301` (runs 19, 23) | `make signoff THREADS=4 ROUTE_THREADS=8` in a worktree of `2ae5caf` | run 24, SIGNOFF FAIL on one slew pin |
-| 3.0 (in progress) | release 2.0's function in two grades, `REVISION` 0x0030 | `afe8fa8` (run 26) | `make signoff THREADS=4 ROUTE_THREADS=8` | run 26, SIGNOFF FAIL at both grades |
+| 3.0 | release 2.0's function in two grades, `REVISION` 0x0030 | `442ec07` (run 30) | `make signoff THREADS=4 ROUTE_THREADS=8` | run 30, SIGNOFF OPEN at both grades |
 
 The records of releases 1.0 to 2.0 and the commands that rebuild them are in `doc/releases.rst`. Releases 1.0 to 1.2
-were not rebuilt on the machine of runs 24 to 26, on which release 2.0's own commit stops in the repair round.
+were not rebuilt on the machine of runs 24 to 30, on which release 2.0's own commit stops in the repair round.
 
 ## Closed and open
 
 Closed:
 
-- Fast grade's configuration: `signoff/lena_adm_155.toml` with the locked limits, `design_155.json`, the SDC's core period from each configuration's modes and the flow's own setting; `make ci` and `make signoff` run both grades, and the own checks that depend on the period run at both.
+- Fast grade's configuration: `signoff/lena_adm_155.toml` with the locked limits, `design_155.json`, the SDC's core period from each configuration's modes and the flow's own setting; `make ci` and `make signoff` run both grades, and the own checks that depend on the period run at both. `make design-pair` keeps the two design descriptions equal apart from the core clock.
 - Release 2.0 from an empty `build/` (run 24): every check passed but one slew pin; its layout is equal to the byte to a build of release 2.0's commit through the repair round.
-- Clock range: every failure of the locked bench at other periods traced to its case (run 24's record); the specification states the range; 95 cases computed for other periods pass in the standard grade's extra bench; `make range-assert` runs the RTL's assertions across the fast grade's periods. No erratum.
-- Plan of the fast grade with budgets by edge and the failing classes, and a design review of release 3.0 (findings P1 to P14 in `doc/design_review.rst`).
+- Clock range: every failure of the locked bench at other periods traced to its case (run 24's record); the specification states the range; 106 cases computed for other periods (6.428 to 12.8 ns) pass in the standard grade's extra bench; `make range-assert` runs the RTL's assertions across the fast grade's periods. No erratum.
+- Plan of the fast grade with budgets by edge and the failing classes, and a design review of release 3.0 (findings P1 to P25 in `doc/design_review.rst`).
 - `REVISION` 0x0030 and the identification of five releases; how a card knows its grade (integration notes).
-- The ECO rounds scale the extraction's capacitance alone, as the sign-off does.
-- At 6.430 ns the crossbar select, the register file and the receive ports close (runs 25 and 26); the standard grade's power goal is met (106.36 mW).
-- CI (`bash .ci/run`, empty HOME, new clone) passed at `74974a5`, with attempt 3's RTL: "ci: 10 passed, 0 failed" in 14 min 38 s; the commits after it change documents only.
+- The fast grade closes in the flow after four attempts: the commit compare registered (attempt 3) and a buffer beside every far root gate enable (attempt 4). The ECO rounds scale the extraction's capacitance alone, as the sign-off does.
+- The limits round after the ECO route mends the slew and capacitance misses that the last route made, routes again nets whose extraction is in pieces, and shortens hold buffers on paths that miss setup at the slow corner (run 29's recovery miss).
+- Run 30, `make signoff` of the final commit from an empty `build/`: both grades meet setup, hold, slew, capacitance, parasitics, DRC, LVS, power and IR drop; `runs/signoff.csv` renewed with the two configurations' rows; the views, the timing and power reports of both grades, the pad list and the bonding diagram (87 wires, none crossing, unchanged) renewed; the layout picture is run 30's.
+- CI (`bash .ci/run`, empty HOME, new clone) passed at `442ec07`: "ci: 13 passed, 0 failed" in 20 min 30 s.
 
 Open:
 
-- The fast grade misses setup after three attempts: -0.792 ns (run 25), -0.094 ns (run 26) and -0.020 ns (attempt 3, now in `main`'s RTL), each time on a root clock gate's enable at the end; it stays on the open list with that figure (`signoff/pending`).
-- Both grades fail `electrical` (the far bank's port B address slew and two crossbar input loads) and `parasitics` (one spare tie net, which OpenROAD's extraction leaves out of the views' parasitics, so that `make idle-power`, `make clock-report` and `make reports` stop on run 26's database); they arise in the ECO rounds' last route, and no post-route repair of them exists yet. The timing and power reports of both grades were therefore not renewed; `make reports GRADE=155` has not run to its end.
-- The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
-- The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 15 pairs of run and period have no range case (`signoff/pending`).
+- `make clock-report` fails on the banks' lead window at `u_bank_a0` port A (1.295 ns, window 0.60 to 1.25 ns at the slow corner; run 29: 1.262 and 1.266 ns at the two add banks). The lead target rose to 0.85 ns for the fast grade and the routed lead comes out about 0.25 ns longer than built; a routed window of its own (review finding P5) is not derived yet. The sign-off's setup and hold on the banks' paths pass.
+- The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row, tried again with sign-off 1.6d in runs 29 and 30); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
+- The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 15 pairs of run and period have no range case, and the bench cannot hold a fixed phase between `clk` and `ref_clk` (`signoff/pending`).
+- The tree stage and the limits round's detailed route are not repeatable to the byte: runs 29 and 30 and attempt 3's build differ from the tree stage on (bank leads by about 1 ps), so two builds of one commit give slightly different layouts and slacks.
 - The repair round and ECO rounds run without buffer removal, because with it the incremental global route stops (GRT-0013); its cost was not measured.
 - Release 2.0 rebuilt (run 24) fails one slew pin that runs 19 and 23 passed. Releases 1.0 to 1.2 not rebuilt on this machine.
-- Review findings left: a routed lead window of its own at 6.430 ns (P5), fixed-phase cases, for which the bench has no control (P4), no netlist run at the fast grade (P10), the two design descriptions kept by hand (P13).
+- Review findings left: a routed lead window of its own at 6.430 ns (P5), fixed-phase cases (P4), no netlist run at the fast grade (P10), no timing or hold repair after the limits round beyond its guard (P16), the check session does not stop the stage (P19), the round's margin (P20), no test of the round's Tcl side (P25).
 - Known weaknesses kept as specified: two commands during a clock stop, a request in the second synchronizer stage when `clk` stops, the stale column at multiples of eight frames.
 - The locked power goal (117.4 mW) is release 1.0's figure with its own bench and Liberty 0.1.3 (review finding N6).
 
@@ -97,9 +99,9 @@ sign-off command `signoff`, which judges every result and which the project need
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` on the sources of the standard grade (lock, design, bench, mutants and coverage with the range bench) and of the fast grade (lock, design, bench), `make range-assert` and its self-test, the flow through scan stitching, the floorplan and scan check and its self-test, the spare check and its self-test, and `signoff --early` of both grades on the stitched database |
+| `make ci` | the test command: `signoff` on the sources of the standard grade (lock, design, bench, mutants and coverage with the range bench) and of the fast grade (lock, design, bench), `make range-assert` and its self-test, the self-test of the split-net finder, `make design-pair` and its self-test, the flow through scan stitching, the floorplan and scan check and its self-test, the spare check and its self-test, and `signoff --early` of both grades on the stitched database |
 | `make place` | synthesis, floorplan, power grid, global placement, spare cells, scan stitching and detailed placement in `build/flow/` |
-| `make gds` | clock trees, global and detailed routing, the repair round and ECO rounds, and the GDS with seal ring and fill |
+| `make gds` | clock trees, global and detailed routing, the repair round, ECO rounds and limits round, and the GDS with seal ring and fill |
 | `make views` | hand-off views in `build/flow/views/` (below) |
 | `make reports`, `make reports GRADE=155` | timing of both modes at three corners and power at the typical corner, full load and idle, at the standard or the fast grade, in `build/reports/` or `build/reports_155/` |
 | `make path-classes GRADE=155` | setup paths of the final database under `CLASSES_MARGIN` at a grade's period, by edge of the read pipeline and by unit |
