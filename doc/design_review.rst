@@ -467,8 +467,10 @@ to match the sign-off's corners.
        path at 6.430 ns, passes ``make clock-report``; the plan gave two figures for the SRAM's clock-to-output.
      - moderate
      - The plan says why the window stays (it also judges the lead as built) and that the sign-off's timing judges the
-       read path; the routed leads of run 26 are in its record. A routed window of its own was not added.
-     - ``make clock-report``, sign-off ``slack`` of ``lena_adm_155``; open list
+       read path. After runs 29 and 30 went over its upper end at the add banks' port A (1.262 to 1.295 ns), port A,
+       which only writes, has its own upper end of 1.60 ns in ``make clock-report`` at the slow corner, from its write
+       paths' setup. A routed window for port B at 6.430 ns was not derived.
+     - ``make clock-report`` on run 30's database; sign-off ``slack`` of ``lena_adm_155``
    * - P6
      - The budget table had no row for the root gate enables, the worst class on release 2.0's layout at 6.430 ns,
        and the only closure figure was from nominal extraction.

@@ -641,7 +641,10 @@ Edge 1 to 2 needs 0.33 ns of setup and up to 1.0 ns of wire after the SRAM, so t
 feed of a far bank reaches about 0.9 ns as built below its root gate, so the stage's target rises from 0.80 to 0.85 ns
 and the routed lead lies near 1.05 to 1.15 ns. Edge 0 to 1 pays for the lead: release 2.0 kept 1.48 ns there at 7.518
 ns with routed leads of 1.00 to 1.11 ns, which leaves about 0.3 ns at 6.430 ns with the higher lead, and port A's
-paths keep more than 2.5 ns. One window serves ports A and B. The stage's window (0.60 to 1.25 ns slow, 0.20 to
+paths keep more than 2.5 ns. Port A only writes, so its lead costs setup into the bank and no hold out of it, and its
+write paths kept 3.1 ns or more at 6.430 ns with routed leads up to 1.30 ns (run 30). ``make clock-report`` therefore
+holds port A's routed lead to 1.60 ns at the slow corner, which keeps at least 2.8 ns on those paths, and port B to the
+common window. The stage's window (0.60 to 1.25 ns slow, 0.20 to
 0.55 ns fast) stays as it is, because it also judges the lead as built, which is shorter than routed; at 6.430 ns a
 routed lead below about 0.85 ns would cost the read path its slack, which the sign-off's timing judges.
 

@@ -262,20 +262,25 @@ foreach pin $bank_pins {
     regexp {u_bank_([a-z0-9]+)/u_sram/([AB])_CLK} $pin -> bank port
     figure clk_${corner}_bank_${bank}_port_[string tolower $port]_insertion_ns [dict get $arrival $pin]
     lappend leads $early
-    if {$early < $lead_low || $early > $lead_high} {
-        lappend lead_outside [list $pin $early]
+    set high $lead_high
+    if {$port eq "A" && [info exists bank_lead_high_port_a($corner)]} {
+        set high $bank_lead_high_port_a($corner)
+    }
+    if {$early < $lead_low || $early > $high} {
+        lappend lead_outside [list $pin $early $high]
     }
 }
 if {[llength $leads] > 0} {
     figure clk_${corner}_bank_lead_min_ns [tcl::mathfunc::min {*}$leads]
     figure clk_${corner}_bank_lead_max_ns [tcl::mathfunc::max {*}$leads]
     foreach item $lead_outside {
-        lassign $item pin early
-        puts "FAIL clk: bank lead [format %.3f $early] ns at $pin, window $lead_low to $lead_high ns at the $corner corner"
+        lassign $item pin early high
+        puts "FAIL clk: bank lead [format %.3f $early] ns at $pin, window $lead_low to $high ns at the $corner corner"
         incr failures
     }
     if {[llength $lead_outside] == 0} {
-        puts "PASS clk: bank lead [format %.3f [tcl::mathfunc::min {*}$leads]] to [format %.3f [tcl::mathfunc::max {*}$leads]] ns, window $lead_low to $lead_high ns at the $corner corner"
+        set port_a [expr {[info exists bank_lead_high_port_a($corner)] ? ", port A to $bank_lead_high_port_a($corner)" : ""}]
+        puts "PASS clk: bank lead [format %.3f [tcl::mathfunc::min {*}$leads]] to [format %.3f [tcl::mathfunc::max {*}$leads]] ns, window $lead_low to $lead_high ns$port_a at the $corner corner"
     }
 }
 

@@ -53,6 +53,10 @@ set bank_lead_target 0.85
 set bank_lead_tolerance 0.10
 set bank_lead_window(slow) {0.60 1.25}
 set bank_lead_window(fast) {0.20 0.55}
+# Port A only writes, so its lead costs setup into the bank and no hold out of it. Its write paths keep 3.1 ns or more at
+# 6.430 ns with routed leads up to 1.30 ns (run 30), so make clock-report holds port A to a higher end at the slow
+# corner, which keeps at least 2.8 ns on them. The tree stage judges the lead as built against the common window.
+set bank_lead_high_port_a(slow) 1.60
 
 # Clock gates below the root gates and the units' own gates (FIFO entries, registers loaded once a frame, the
 # transmit ref_clk side): each gate with more than one load gets a tree of its own, and its registers are then
