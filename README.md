@@ -17,7 +17,7 @@ The standard grade's sign-off gave SIGNOFF OPEN on the routing check's `tool:` r
 OPEN on that row and on the locked runs that fail at 6.430 ns because of their cases (with the gate-level, coverage and
 mutant checks that need them). Only SIGNOFF PASS is signed off, so the chip is **not signed off**. The project's own
 checks pass. `make clock-report` failed in the run on one bank's port A clock lead (1.295 ns against the common
-window's 1.25 ns) and passes on run 30's database with port A's own upper end of 1.60 ns, commit `CLOCKCOMMIT`. Apart
+window's 1.25 ns) and passes on run 30's database with port A's own upper end of 1.60 ns, commit `fbf90e6`. Apart
 from that check and its setting, the commits after `442ec07` change documents, records and the open-item list. Release 2.0 is superseded; it is
 rebuilt from `2ae5caf` (run 24, `runs/024_release_2v0_clean_and_fast_grade.rst`).
 
