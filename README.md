@@ -15,8 +15,8 @@ standard grade at 133 MHz (7.518 ns) and the fast grade at 155.52 MHz (6.430 ns)
 THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of commit `442ec07` in a new clone with an empty `build/`.
 The standard grade's sign-off gave SIGNOFF OPEN on the routing check's `tool:` row alone, and the fast grade's SIGNOFF
 OPEN on that row and on the locked runs that fail at 6.430 ns because of their cases (with the gate-level, coverage and
-mutant checks that need them). Only SIGNOFF PASS is signed off, so the chip is **not signed off**. The project's own
-checks pass. `make clock-report` failed in the run on one bank's port A clock lead (1.295 ns against the common
+mutant checks that need them). Only SIGNOFF PASS is signed off, so the chip is **not signed off**. Every other own
+check passed in the run. `make clock-report` failed in the run on one bank's port A clock lead (1.295 ns against the common
 window's 1.25 ns) and passes on run 30's database with port A's own upper end of 1.60 ns, commit `fbf90e6`. Apart
 from that check and its setting, the commits after `442ec07` change documents, records and the open-item list. Release 2.0 is superseded; it is
 rebuilt from `2ae5caf` (run 24, `runs/024_release_2v0_clean_and_fast_grade.rst`).
@@ -81,6 +81,7 @@ Closed:
 
 Open:
 
+- No `make signoff` has run at the last commit: `fbf90e6` adds port A's lead end to the tree stage's settings file, which the tree stage reads, so a build of it runs again from the tree stage.
 - `make clock-report`'s port A end (1.60 ns) was set after run 30 from that run's write paths, and was judged on run 30's database only; the self-test has no case for it. Port B keeps release 2.0's window, and a routed window at 6.430 ns for it is not derived (P5).
 - The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row, tried again with sign-off 1.6d in runs 29 and 30); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
 - The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 15 pairs of run and period have no range case, and the bench cannot hold a fixed phase between `clk` and `ref_clk` (`signoff/pending`).
