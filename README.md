@@ -77,7 +77,7 @@ Closed:
 - The fast grade closes in the flow after four attempts: the commit compare registered (attempt 3) and a buffer beside every far root gate enable (attempt 4). The ECO rounds scale the extraction's capacitance alone, as the sign-off does.
 - The limits round after the ECO route mends the slew and capacitance misses that the last route made, routes again nets whose extraction is in pieces, and shortens hold buffers on paths that miss setup at the slow corner (run 29's recovery miss).
 - Run 30, `make signoff` of the final commit from an empty `build/`: both grades meet setup, hold, slew, capacitance, parasitics, DRC, LVS, power and IR drop; `runs/signoff.csv` renewed with the two configurations' rows; the views, the timing and power reports of both grades, the pad list and the bonding diagram (87 wires, none crossing, unchanged) renewed; the layout picture is run 30's.
-- CI (`bash .ci/run`, empty HOME, new clone) passed at `442ec07`: "ci: 13 passed, 0 failed" in 20 min 30 s.
+- CI (`bash .ci/run`, empty HOME, new clone) passed at `442ec07` ("ci: 13 passed, 0 failed" in 20 min 30 s) and again at `5b38e5f` (13 passed, 0 failed, 15 min 18 s); the later commits change the README only.
 
 Open:
 
