@@ -151,7 +151,9 @@ fill-rules-selftest:
 
 # make clock-report (flow/backend.mk) also measures the banks' clock lead at both corners against the window in
 # flow/settings/cts.tcl; its selftest must reject a bank read port that lost its lead
-CLOCK_SELFTEST_CASES += slow:clock_bank_lead_lost:lead fast:clock_bank_lead_lost:lead
+# flow/settings/cts.tcl gives port A (write only) its own upper end at the slow corner; with that end brought down
+# to 0.61 ns the report must name a port A pin against it
+CLOCK_SELFTEST_CASES += slow:clock_bank_lead_lost:lead fast:clock_bank_lead_lost:lead slow:clock_port_a_end_lowered:A_CLK,
 
 # The limits round of the flow routes again the nets whose extraction is in pieces (flow/spef_split_nets.py). The
 # finder must name the split net of a small case, and no other, as the database spells it, and must stop on a file

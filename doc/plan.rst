@@ -484,7 +484,8 @@ come out again) until the lead is within 0.10 ns of the target (``bank_lead_tole
 writes each pin's lead into ``reports/cts.txt`` and stops with an error when one lies outside the slow corner's window,
 so that no ``cts.odb`` is written. ``make clock-report`` measures the lead at both corners and fails outside either
 window (``FAIL clk: bank lead``); its selftest case ``tests/cases/clock_bank_lead_lost.tcl`` puts two delay cells ahead
-of ``u_bank_w1``'s port B and must be rejected at both corners.
+of ``u_bank_w1``'s port B and must be rejected at both corners, and ``tests/cases/clock_port_a_end_lowered.tcl``
+brings port A's own upper end down to 0.61 ns, so that the report must name port A pins against it at the slow corner.
 
 *Unit clock gates.* Each gate below the root gates with more than one load gets a tree of its own from the tree builder,
 which hangs the gate on a shallow tree of its own beside the registers of the parent tree and does not balance the two:
