@@ -502,8 +502,10 @@ to match the sign-off's corners.
        assertions.
      - moderate
      - ``make range-assert`` runs the bench with assertions on at the locked runs and the range cases around the fast
-       grade. No netlist run is made at the fast grade.
-     - ``make range-assert``; open list
+       grade. The fast grade's sign-off runs the locked runs on the synthesis and final netlists at 6.430 ns (run
+       30: 18 of 24 items pass; the six that fail are ``ais_loc``, ``commit_switch`` and ``idle`` on each netlist, for
+       the causes in their pending rows). The extra bench's range cases run on the RTL only.
+     - ``make range-assert``; sign-off ``gatesim`` of the fast grade (run 30); open list
    * - P11
      - The extra bench's 106 runs were not timed in CI, and its 11 runs at 7.518 ns repeat the locked cases.
      - minor

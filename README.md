@@ -88,7 +88,7 @@ Open:
 - The tree stage and the limits round's detailed route are not repeatable to the byte: runs 29 and 30 and attempt 3's build differ from the tree stage on (bank leads by about 1 ps), so two builds of one commit give slightly different layouts and slacks.
 - The repair round and ECO rounds run without buffer removal, because with it the incremental global route stops (GRT-0013); its cost was not measured.
 - Release 2.0 rebuilt (run 24) fails one slew pin that runs 19 and 23 passed. Releases 1.0 to 1.2 not rebuilt on this machine.
-- Review findings left: a routed window for port B at 6.430 ns (P5), fixed-phase cases (P4), no netlist run at the fast grade (P10), no timing or hold repair after the limits round beyond its guard (P16), the check session does not stop the stage (P19), the round's margin (P20), no test of the round's Tcl side (P25).
+- Review findings left: a routed window for port B at 6.430 ns (P5), fixed-phase cases (P4), the extra bench's range cases run on the RTL only, and on the netlists the fast grade's locked runs other than the three above pass (P10), no timing or hold repair after the limits round beyond its guard (P16), the check session does not stop the stage (P19), the round's margin (P20), no test of the round's Tcl side (P25).
 - Known weaknesses kept as specified: two commands during a clock stop, a request in the second synchronizer stage when `clk` stops, the stale column at multiples of eight frames.
 - The locked power goal (117.4 mW) is release 1.0's figure with its own bench and Liberty 0.1.3 (review finding N6).
 
