@@ -469,8 +469,10 @@ to match the sign-off's corners.
      - The plan says why the window stays (it also judges the lead as built) and that the sign-off's timing judges the
        read path. After runs 29 and 30 went over its upper end at the add banks' port A (1.262 to 1.295 ns), port A,
        which only writes, has its own upper end of 1.60 ns in ``make clock-report`` at the slow corner, from its write
-       paths' setup. A routed window for port B at 6.430 ns was not derived.
-     - ``make clock-report`` on run 30's database; sign-off ``slack`` of ``lena_adm_155``
+       paths' setup (self-test case ``clock_port_a_end_lowered``). From runs 30 and 31, port B's routed window at
+       6.430 ns is about 0.70 to 1.77 ns at the slow corner (an estimate from two layouts, run 31's record); the
+       report's window is unchanged, and its lower end still lies below what ``u_bank_e1``'s read path needs.
+     - ``make clock-report`` and its self-test in run 31; sign-off ``slack`` of ``lena_adm_155``
    * - P6
      - The budget table had no row for the root gate enables, the worst class on release 2.0's layout at 6.430 ns,
        and the only closure figure was from nominal extraction.

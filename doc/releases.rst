@@ -567,16 +567,17 @@ to 1.2 (commit ``b5f2f5f``) were not rebuilt on that machine.
 Release 3.0
 -----------
 
-Release 3.0 is commit ``442ec07`` (run 30): release 2.0's function and die in two grades of core clock, signed off on
+Release 3.0 is commit ``960fac8`` (run 31): release 2.0's function and die in two grades of core clock, signed off on
 one layout at 7.518 ns and at 6.430 ns, with ``REVISION`` 0x0030. It is built from ``main`` at that commit:
 
 .. code-block:: text
 
-   git worktree add ../lena-adm-3v0 442ec07
+   git worktree add ../lena-adm-3v0 960fac8
    cd ../lena-adm-3v0
    make signoff THREADS=4 ROUTE_THREADS=8
    make reports && make reports GRADE=155
 
 Two builds of the commit do not give the same database to the byte, because the tree stage and the limits round's
-detailed route differ from run to run (runs 29 and 30), so each build's figures are its own. Run 30's record gives its
-sign-off, and the layout picture and ``runs/signoff.csv`` are run 30's.
+detailed route differ from run to run (runs 29 and 30; run 31's tree stage equals run 29's to the byte), so each
+build's figures are its own. Run 31's record gives its sign-off, and the layout picture and ``runs/signoff.csv`` are
+run 31's. Run 30 built ``442ec07``, which differs from ``960fac8`` in port A's lead end and its self-test case.

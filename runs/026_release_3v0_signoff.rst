@@ -1,5 +1,5 @@
-Runs 28 and 29: the limits round and release 3.0's sign-off
-===========================================================
+Runs 28 to 31: the limits round and release 3.0's sign-off
+==========================================================
 
 After attempt 3 (run 27) the fast grade missed by 0.020 ns on the register file's root gate enable, and run 26 had
 failed the electrical and parasitic checks at both grades on pins and one net that the ECO rounds' last detailed route
@@ -278,3 +278,105 @@ open, and ``make clock-report`` failed in the run and passes only with port A's 
 judged on run 30's database alone and has no self-test case. The limits round's Tcl side has no test of its own beyond the trials,
 its margin and the guard's hold side rest on the sign-off's checks, and two builds of one commit differ from the tree
 stage on, so run 30's figures are those of its own database.
+
+Run 31
+------
+
+Commit ``960fac8`` adds a self-test case for port A's upper lead end to ``make clock-report-selftest``
+(``tests/cases/clock_port_a_end_lowered.tcl``: with port A's end brought down to 0.61 ns, the report must name port A
+pins against it). On run 30's tree stage database the case was rejected as it must be, and with the port A end
+ignored in ``scripts/clock_report.tcl`` (a trial edit, not committed) it stopped without its finding. Run 31 is ``make
+signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`` of ``960fac8`` in a new clone with an empty ``build/``
+(started 09:18, flow done 10:36, sign-offs and own checks done 11:38, 2 h 20 min). It is the first ``make signoff``
+with port A's end in the tree stage's settings file.
+
+Its tree stage database is equal to the byte to run 29's (``cmp`` of the two ``cts.odb``), and the ECO rounds
+met run 29's layout again: the limits round's guard shortened ``hold30379`` on ``spi_cs_n``'s reset path to
+``sg13g2_dlygate4sd2_1`` and reported ``lof_q`` of the east receive port at -0.034 ns at its pessimistic scale with no
+hold buffer to shorten; the round sized three drivers, and the flow's last setup figure at 6.430 ns was +0.058 ns.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lena_adm (not signed off): 28 passed; open: routing
+   SIGNOFF OPEN lena_adm_155 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, routing
+
+.. list-table:: Release 3.0 (run 31), sign-off unless another check is named
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade (7.518 ns)
+     - Fast grade (6.430 ns)
+   * - Setup, slow corner (worst item)
+     - +0.200 ns (recovery, ``spi_cs_n`` to ``receive_shift[19]``); core clock setup +1.146 ns
+     - +0.058 ns (``lof_q`` of the east receive port)
+   * - Hold, fast corner
+     - +0.054 ns (``shift``), +0.055 ns (``func``)
+     - the same
+   * - Full-load power, typical
+     - 106.87 mW (goal at most 117.4)
+     - 111.62 mW (measured)
+   * - Power by group, typical
+     - pads 66.04, clock 13.73, sequential 20.73, combinational 5.29, banks 1.08 mW
+     - pads 66.04, clock 15.64, sequential 23.12, combinational 5.75, banks 1.06 mW
+   * - Idle standard-cell power (``make idle-power``)
+     - 11.58%
+     - 11.65%
+   * - Static IR drop
+     - 0.46% (VSS)
+     - 0.53% (VSS)
+   * - Core insertion delay (``make clock-report``)
+     - 3.477 ns slow, 1.507 ns fast
+     - the same layout
+   * - Banks' clock lead (``make clock-report``)
+     - 0.817 to 1.266 ns slow (port A of ``u_bank_a1`` the highest), 0.359 to 0.523 ns fast
+     - the same layout
+   * - Cells, standard-cell area, wire length
+     - 37,364 in synthesis; 54,104 standard cells in the flow's last report (fill and diodes apart); 968,966 um2
+       (sign-off); 4.420 m
+     - the same
+   * - DRC, LVS
+     - 0 markers (57 min), clean (22 min)
+     - 0 markers, clean
+   * - Bench, gate-level runs, coverage, mutants
+     - 20 of 20, 24 of 24, 99.77% of lines and 99.15% of branches, 93.3% (control 100%)
+     - bench 17 of 20 and gate-level runs 18 of 24 (``ais_loc``, ``commit_switch``, ``idle`` fail for their
+       pending causes); coverage and mutants stop on ``ais_loc``
+
+Every own check passed: reset-x, read-latency (5 cycles at both periods), range-assert (45 runs), die-rule (2,594 um,
+8.02 um over the rule), idle-power at both grades, signal-layers, fill-rules (0 markers), scan-shift (24 chains),
+spare-check (84 clusters, lowest share 93.8%) and ``make clock-report``:
+
+.. code-block:: text
+
+   PASS clk: insertion delay at most 3.477 ns, limit 3.5 ns
+   PASS clk: bank lead 0.817 to 1.266 ns, window 0.60 to 1.25 ns, port A to 1.60 at the slow corner
+   PASS clk: setup slack between branches at least 0.517 ns at the slow corner
+   PASS clk: insertion delay at most 1.507 ns, limit 3.5 ns
+   PASS clk: bank lead 0.359 to 0.523 ns, window 0.20 to 0.55 ns at the fast corner
+   PASS clk: hold slack between branches at least 0.055 ns at the fast corner
+
+The two port A leads over the common window's 1.25 ns are ``u_bank_a0`` (1.262 ns) and ``u_bank_a1`` (1.266 ns), the
+pins that failed run 29. Port B's highest lead is 1.248 ns (``u_bank_e1``), 2 ps inside the common window.
+
+*Port B at 6.430 ns.* The report's table of each bank pin's worst setup path (``reports/clock_branch_paths_slow.txt``,
+flow period 6.430 ns, slow extraction) gives, for port B, the read path out of the bank and the address and enable
+paths into it, with the pin as routed and with it on time with its branch's registers. The read path gains and the
+paths in lose the lead one for one. From runs 30 and 31, the read path needs a routed lead of at least 0.70 ns at
+``u_bank_e1`` (0.618 ns in run 31, 0.696 ns in run 30), 0.51 ns at ``u_bank_w1`` and 0.48 ns at ``u_bank_w0``, and
+the paths in allow up to 1.77 ns at ``u_bank_e0`` (1.818 ns in run 30) and more elsewhere. Port B's routed window at
+6.430 ns on these two layouts is therefore about 0.70 to 1.77 ns at the slow corner (an estimate from two layouts;
+hold out of the banks at the fast corner was not measured at the upper end). The common window's lower end (0.60 ns)
+lies below what ``u_bank_e1``'s read path needs at 6.430 ns, so ``make clock-report`` alone would not catch a short
+lead there; the sign-off's ``slack`` check judges that path. The report's window is unchanged.
+
+After the run, ``make reports`` and ``make reports GRADE=155`` ran to their end (core clock setup at the slow corner
+in ``func`` +1.146 ns at 7.518 ns and +0.058 ns at 6.430 ns; power from the idle-power check's workload simulation
+114.64 and 119.68 mW at full load, 4.85 and 5.46 mW idle), ``make bonding`` (87 wires, none crossing, longest 2.494
+mm; the pad list and diagram unchanged) and ``make picture-routed``. ``runs/signoff.csv`` and the layout picture are
+run 31's.
+
+Run 31 lands on the layout of run 29 again, so at 6.430 ns it keeps +0.058 ns, against run 30's +0.171 ns: the tree
+stage of run 30 differed from both, so builds of one commit's inputs give one of at least two layouts, and the fast
+grade's margin is that of the build.
+The routing check's ``top_layer`` item stays open (``tool:`` row, sign-off 1.6d), and the fast grade's locked-case
+rows stay open.

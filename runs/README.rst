@@ -303,3 +303,12 @@ and 16 went with it, since their configurations stand only in commit ``b5f2f5f``
      - 0
      - 967,839 (sign-off)
      - Release 3.0's sign-off (SIGNOFF OPEN at both grades)
+   * - 31
+     - ``make signoff`` of ``960fac8`` from a new checkout: release 3.0 with port A's lead end and its self-test case
+     - +0.200 (recovery, slow, ``spi_cs_n``); +0.058 at 6.430 ns (``lof_q``)
+     - 0
+     - +0.054 (shift, fast)
+     - 0
+     - 0
+     - 968,966 (sign-off)
+     - Release 3.0's sign-off (SIGNOFF OPEN at both grades; every own check passed)

@@ -7,18 +7,17 @@ STS-1 slots of the east line, west line and drop bus outputs, one column per cor
 mask that the BLSR APS engine commits at a frame boundary. The chip is one flat block of about 54,000 placed cells with
 an 87-pad ring on a 2,594 um square die, and ships in a 100-pin TQFP.
 
-![Routed release 3.0, run 30](runs/lena_adm_route.png)
+![Routed release 3.0, run 31](runs/lena_adm_route.png)
 
 This is release 3.0: release 2.0's function on its die, pad ring and package, sold in two grades of core clock, the
 standard grade at 133 MHz (7.518 ns) and the fast grade at 155.52 MHz (6.430 ns), with one layout for both.
-`REVISION` reads 0x0030. The figures below come from run 30 (`runs/026_release_3v0_signoff.rst`), `make signoff
-THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of commit `442ec07` in a new clone with an empty `build/`.
+`REVISION` reads 0x0030. The figures below come from run 31 (`runs/026_release_3v0_signoff.rst`), `make signoff
+THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` of commit `960fac8` in a new clone with an empty `build/`.
 The standard grade's sign-off gave SIGNOFF OPEN on the routing check's `tool:` row alone, and the fast grade's SIGNOFF
 OPEN on that row and on the locked runs that fail at 6.430 ns because of their cases (with the gate-level, coverage and
-mutant checks that need them). Only SIGNOFF PASS is signed off, so the chip is **not signed off**. Every other own
-check passed in the run. `make clock-report` failed in the run on one bank's port A clock lead (1.295 ns against the common
-window's 1.25 ns) and passes on run 30's database with port A's own upper end of 1.60 ns, commit `fbf90e6`. Apart
-from that check and its setting, the commits after `442ec07` change documents, records and the open-item list. Release 2.0 is superseded; it is
+mutant checks that need them). Only SIGNOFF PASS is signed off, so the chip is **not signed off**. Every own check
+passed in the run, `make clock-report` with port A's own upper lead end of 1.60 ns. The commits after `960fac8` change
+documents, records and the open-item list only. Release 2.0 is superseded; it is
 rebuilt from `2ae5caf` (run 24, `runs/024_release_2v0_clean_and_fast_grade.rst`).
 
 The core clock may run at any period from 6.430 ns to 7.600 ns at any phase against the line clocks, and the three
@@ -27,28 +26,28 @@ streams are carried up to 12.858 ns (specification, section Core clock). The loc
 
 ## Targets and results
 
-"Sign-off" names a group of the `signoff` command. Every figure is release 3.0's from run 30 unless another run is
+"Sign-off" names a group of the `signoff` command. Every figure is release 3.0's from run 31 unless another run is
 named; the fast grade is the same layout signed off with `clk` at 6.430 ns (`signoff/lena_adm_155.toml`).
 
 | Target | Limit | Standard grade, 7.518 ns | Fast grade, 6.430 ns | From |
 |---|---|---|---|---|
-| Full-load power, typical, locked bench's workload | at most 117.4 mW (goal, standard grade) | 106.83 mW | 111.58 mW (measured) | sign-off `power`, `goals` |
-| Setup, every mode and corner | 0.25 ns uncertainty, 5% derate | +0.184 ns (`spi_miso`) | +0.171 ns (core clock) | sign-off `slack` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.048 ns | +0.048 ns | sign-off `slack` |
+| Full-load power, typical, locked bench's workload | at most 117.4 mW (goal, standard grade) | 106.87 mW | 111.62 mW (measured) | sign-off `power`, `goals` |
+| Setup, every mode and corner | 0.25 ns uncertainty, 5% derate | +0.200 ns (recovery, `spi_cs_n`) | +0.058 ns (core clock; run 30's build of `442ec07`: +0.171 ns) | sign-off `slack` |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.054 ns | +0.054 ns | sign-off `slack` |
 | Slew, capacitance | the kit's limits | no pin over | the same | sign-off `electrical` |
 | Parasitics | every loaded net extracted | every net | the same | sign-off `parasitics` |
-| Core insertion delay | 3.5 ns | 3.457 ns at the slow corner | the same layout | `make clock-report` |
-| Banks' clock lead (plan) | 0.60 to 1.25 ns routed at the slow corner, port A up to 1.60 ns | 0.792 to 1.295 ns (port A of `u_bank_a0` the highest) | the same layout | `make clock-report` |
+| Core insertion delay | 3.5 ns | 3.477 ns at the slow corner | the same layout | `make clock-report` |
+| Banks' clock lead (plan) | 0.60 to 1.25 ns routed at the slow corner, port A up to 1.60 ns | 0.817 to 1.266 ns (port A of `u_bank_a1` the highest; port B at most 1.248 ns) | the same layout | `make clock-report` |
 | Read latency | 5 cycles, every bank | 5 on all nine | 5 on all nine | `make read-latency` |
 | Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | 622.08 Mb/s, 0 slips | bench `test=workload` |
-| Idle standard-cell power | 15% of full load | 11.57% | 11.64% | `make idle-power` |
+| Idle standard-cell power | 15% of full load | 11.58% | 11.65% | `make idle-power` |
 | Die | rule's square within the 2,594 um outline | rule 2,586 um, die 2,594 um | the same | `make die-rule`, sign-off `goals` |
-| Static IR drop | 3% | 0.46% | 0.52% | sign-off `ir` |
+| Static IR drop | 3% | 0.46% | 0.53% | sign-off `ir` |
 | DRC, LVS | no marker, clean | 0 markers, LVS clean | the same | sign-off `drc`, `lvs` |
 | Routing | signals on Metal1 to Metal5 | open on the `tool:` row | the same | sign-off `routing` |
 | Testbench | locked bench on RTL and netlists | 12 runs, gate-level runs, coverage (99.77% of lines) and mutants (93.3%) pass, with the range runs | 3 locked runs fail (cases for 7.518 ns), so gate-level, coverage and mutants stand open | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Core clock range | 6.430 to 7.600 ns, any phase | 106 range runs pass (from 6.428 ns); 15 run and period pairs without a case; no fixed-phase case | | extra bench, `make range-assert` |
-| Cells | ceiling 62,000 | 37,364 in synthesis, 54,616 placed | the same | sign-off `size` |
+| Cells | ceiling 62,000 | 37,364 in synthesis, 54,104 standard cells in the flow's last report | the same | sign-off `size` |
 
 ## Releases
 
@@ -60,10 +59,10 @@ A release is named by its commit; the repository holds no tag.
 | 1.1 | functional ECO on release 1.0's routed database | `b5f2f5f` | the same command (ECO stages) | databases: run 20 |
 | 1.2 | metal-only change on release 1.1's: `REVISION` 0x0002 | `b5f2f5f` | the same command (metal stages) | databases: run 20; sign-off: run 17 |
 | 2.0 | base-layer respin with release 1.2's function, `REVISION` 0x0020 | `9d00301` (runs 19, 23) | `make signoff THREADS=4 ROUTE_THREADS=8` in a worktree of `2ae5caf` | run 24, SIGNOFF FAIL on one slew pin |
-| 3.0 | release 2.0's function in two grades, `REVISION` 0x0030 | `442ec07` (run 30) | `make signoff THREADS=4 ROUTE_THREADS=8` | run 30, SIGNOFF OPEN at both grades |
+| 3.0 | release 2.0's function in two grades, `REVISION` 0x0030 | `960fac8` (run 31) | `make signoff THREADS=4 ROUTE_THREADS=8` | run 31, SIGNOFF OPEN at both grades |
 
 The records of releases 1.0 to 2.0 and the commands that rebuild them are in `doc/releases.rst`. Releases 1.0 to 1.2
-were not rebuilt on the machine of runs 24 to 30, on which release 2.0's own commit stops in the repair round.
+were not rebuilt on the machine of runs 24 to 31, on which release 2.0's own commit stops in the repair round.
 
 ## Closed and open
 
@@ -76,19 +75,18 @@ Closed:
 - `REVISION` 0x0030 and the identification of five releases; how a card knows its grade (integration notes).
 - The fast grade closes in the flow after four attempts: the commit compare registered (attempt 3) and a buffer beside every far root gate enable (attempt 4). The ECO rounds scale the extraction's capacitance alone, as the sign-off does.
 - The limits round after the ECO route mends the slew and capacitance misses that the last route made, routes again nets whose extraction is in pieces, and shortens hold buffers on paths that miss setup at the slow corner (run 29's recovery miss).
-- Run 30, `make signoff` of the final commit from an empty `build/`: both grades meet setup, hold, slew, capacitance, parasitics, DRC, LVS, power and IR drop; `runs/signoff.csv` renewed with the two configurations' rows; the views, the timing and power reports of both grades, the pad list and the bonding diagram (87 wires, none crossing, unchanged) renewed; the layout picture is run 30's.
-- CI (`bash .ci/run`, empty HOME, new clone) passed at `442ec07` ("ci: 13 passed, 0 failed" in 20 min 30 s) and again at `5b38e5f` (13 passed, 0 failed, 15 min 18 s); the later commits change the README only.
+- Run 31, `make signoff` of the final commit `960fac8` from an empty `build/`: both grades meet setup, hold, slew, capacitance, parasitics, DRC, LVS, power and IR drop, and every own check passes at both grades, `make clock-report` with port A's own lead end (self-test case added); `runs/signoff.csv` renewed with the two configurations' rows; the views, the timing and power reports of both grades, the pad list and the bonding diagram (87 wires, none crossing, unchanged) renewed; the layout picture is run 31's. Run 30 (`442ec07`) had failed `make clock-report` on port A's lead alone.
+- CI (`bash .ci/run`, empty HOME, new clone) passed at `442ec07` ("ci: 13 passed, 0 failed" in 20 min 30 s) and at `5b38e5f` (13 passed, 0 failed, 15 min 18 s); a CI run at the final commit is listed below.
 
 Open:
 
-- No `make signoff` has run at the last commit: `fbf90e6` adds port A's lead end to the tree stage's settings file, which the tree stage reads, so a build of it runs again from the tree stage.
-- `make clock-report`'s port A end (1.60 ns) was set after run 30 from that run's write paths, and was judged on run 30's database only; the self-test has no case for it. Port B keeps release 2.0's window, and a routed window at 6.430 ns for it is not derived (P5).
+- Port B keeps release 2.0's lead window in `make clock-report`; runs 30 and 31 put its routed window at 6.430 ns at about 0.70 to 1.77 ns (an estimate from two layouts), whose lower end the report's window (0.60 ns) does not hold; the sign-off's slack judges that read path (P5).
 - The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row, tried again with sign-off 1.6d in runs 29 and 30); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
 - The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 15 pairs of run and period have no range case, and the bench cannot hold a fixed phase between `clk` and `ref_clk` (`signoff/pending`).
-- The tree stage and the limits round's detailed route are not repeatable to the byte: runs 29 and 30 and attempt 3's build differ from the tree stage on (bank leads by about 1 ps), so two builds of one commit give slightly different layouts and slacks.
+- The tree stage and the limits round's detailed route are not repeatable to the byte: run 30 and attempt 3's build differ from runs 29 and 31 (whose tree stage databases are equal) from the tree stage on, so builds of one commit give different layouts; the fast grade kept +0.171 ns in run 30 and +0.058 ns in run 31.
 - The repair round and ECO rounds run without buffer removal, because with it the incremental global route stops (GRT-0013); its cost was not measured.
 - Release 2.0 rebuilt (run 24) fails one slew pin that runs 19 and 23 passed. Releases 1.0 to 1.2 not rebuilt on this machine.
-- Review findings left: a routed window for port B at 6.430 ns (P5), fixed-phase cases (P4), the extra bench's range cases run on the RTL only, and on the netlists the fast grade's locked runs other than the three above pass (P10), no timing or hold repair after the limits round beyond its guard (P16), the check session does not stop the stage (P19), the round's margin (P20), no test of the round's Tcl side (P25).
+- Review findings left: port B's window in the report (P5), fixed-phase cases (P4), the extra bench's range cases run on the RTL only, and on the netlists the fast grade's locked runs other than the three above pass (P10), no timing or hold repair after the limits round beyond its guard (P16), the check session does not stop the stage (P19), the round's margin (P20), no test of the round's Tcl side (P25).
 - Known weaknesses kept as specified: two commands during a clock stop, a request in the second synchronizer stage when `clk` stops, the stale column at multiples of eight frames.
 - The locked power goal (117.4 mW) is release 1.0's figure with its own bench and Liberty 0.1.3 (review finding N6).
 
