@@ -76,12 +76,12 @@ Closed:
 - The fast grade closes in the flow after four attempts: the commit compare registered (attempt 3) and a buffer beside every far root gate enable (attempt 4). The ECO rounds scale the extraction's capacitance alone, as the sign-off does.
 - The limits round after the ECO route mends the slew and capacitance misses that the last route made, routes again nets whose extraction is in pieces, and shortens hold buffers on paths that miss setup at the slow corner (run 29's recovery miss).
 - Run 31, `make signoff` of the final commit `960fac8` from an empty `build/`: both grades meet setup, hold, slew, capacitance, parasitics, DRC, LVS, power and IR drop, and every own check passes at both grades, `make clock-report` with port A's own lead end (self-test case added); `runs/signoff.csv` renewed with the two configurations' rows; the views, the timing and power reports of both grades, the pad list and the bonding diagram (87 wires, none crossing, unchanged) renewed; the layout picture is run 31's. Run 30 (`442ec07`) had failed `make clock-report` on port A's lead alone.
-- CI (`bash .ci/run`, empty HOME, new clone) passed at `442ec07` ("ci: 13 passed, 0 failed" in 20 min 30 s) and at `5b38e5f` (13 passed, 0 failed, 15 min 18 s); a CI run at the final commit is listed below.
+- CI (`bash .ci/run`, empty HOME, new clone) passed at `442ec07` ("ci: 13 passed, 0 failed" in 20 min 30 s) and at `5b38e5f` (13 passed, 0 failed, 15 min 18 s); again at `c0ca953`, which holds run 31's records (13 passed, 0 failed, about 14 min 25 s); later commits change the README only.
 
 Open:
 
 - Port B keeps release 2.0's lead window in `make clock-report`; runs 30 and 31 put its routed window at 6.430 ns at about 0.70 to 1.77 ns (an estimate from two layouts), whose lower end the report's window (0.60 ns) does not hold; the sign-off's slack judges that read path (P5).
-- The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row, tried again with sign-off 1.6d in runs 29 and 30); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
+- The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row, tried again with sign-off 1.6d in runs 29 to 31); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
 - The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 15 pairs of run and period have no range case, and the bench cannot hold a fixed phase between `clk` and `ref_clk` (`signoff/pending`).
 - The tree stage and the limits round's detailed route are not repeatable to the byte: run 30 and attempt 3's build differ from runs 29 and 31 (whose tree stage databases are equal) from the tree stage on, so builds of one commit give different layouts; the fast grade kept +0.171 ns in run 30 and +0.058 ns in run 31.
 - The repair round and ECO rounds run without buffer removal, because with it the incremental global route stops (GRT-0013); its cost was not measured.
