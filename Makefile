@@ -42,7 +42,7 @@ synth_inputs := flow/synth.tcl flow/synth.abc $(COMMON) flow/settings/synth.tcl 
 floorplan_inputs := flow/floorplan.tcl flow/bondpad.py $(COMMON) flow/settings/floorplan.tcl
 pdn_inputs := flow/pdn.tcl $(COMMON) flow/settings/pdn.tcl
 place_global_inputs := flow/place_global.tcl flow/timing.tcl $(COMMON) flow/settings/place.tcl $(SDC)
-place_inputs := flow/place.tcl flow/timing.tcl $(COMMON) flow/settings/place.tcl $(SDC)
+place_inputs := flow/place.tcl flow/mirror.tcl flow/timing.tcl $(COMMON) flow/settings/place.tcl $(SDC)
 
 .PHONY: all synth floorplan pdn place_global place ci-flow check-floorplan check-floorplan-selftest \
 	ring-drc ir pad-list picture ci signoff clean FORCE

@@ -1,7 +1,7 @@
 ROUTE_THREADS ?= 8
 VIEWS := $(BUILD)/views
 
-.PHONY: cts clock-report clock-report-selftest global_route detail_route route_repair route gds views picture-routed
+.PHONY: cts clock-report clock-report-selftest trace-compare global_route detail_route route_repair route gds views picture-routed
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
@@ -10,7 +10,7 @@ route_repair: $(BUILD)/route_repair.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-cts_inputs := flow/cts.tcl flow/corners.tcl $(COMMON) flow/settings/cts.tcl $(SDC)
+cts_inputs := flow/cts.tcl flow/mirror.tcl flow/corners.tcl $(COMMON) flow/settings/cts.tcl $(SDC)
 $(BUILD)/cts.stamp: FORCE
 	$(call stamp,cts)
 
@@ -197,3 +197,10 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef &: $(BUILD)/final.odb flow/views.tc
 picture-routed: $(BUILD)/final.odb
 	$(OPENROAD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	convert $(BUILD)/route.png -resize 640x640 -colors 64 PNG8:runs/lena_adm_route.png
+
+# the first command whose database differs between two builds traced with FLOW_TRACE=1
+TRACE_A ?= $(BUILD)
+TRACE_B ?=
+trace-compare:
+	@test -n "$(TRACE_B)" || { echo "FAIL trace-compare: TRACE_B names no build folder"; exit 1; }
+	python3 scripts/trace_compare.py $(TRACE_A) $(TRACE_B)

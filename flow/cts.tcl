@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
+source $::env(FLOW_ROOT)/flow/mirror.tcl
 
 read_db $build_dir/place.odb
 source $::env(FLOW_ROOT)/flow/corners.tcl
@@ -1045,7 +1046,7 @@ repair_design_everywhere
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-optimize_mirroring
+puts "mirrored [mirror_instances] instances"
 check_placement -verbose
 global_connect
 

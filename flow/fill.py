@@ -2,6 +2,10 @@ import json
 
 import pya
 
+# no write time in the library and cell records, so that one layout always streams to the same bytes
+unstamped = pya.SaveLayoutOptions()
+unstamped.gds2_write_timestamps = False
+
 # Fill shapes go flat into the top cell, inside the seal ring, on a grid fixed to the die so that tiles
 # meet cleanly. Keep-outs are those of the kit's own filler scripts, but the shapes are the widest that
 # the filler rules allow, because the kit's sizes leave gate poly and Metal2 under their global
@@ -41,7 +45,7 @@ if "pieces" in globals():
     for number in filled:
         print(f"layer {int(number):3d}: drawn {100 * drawn[number] / chip:5.1f}%, fill {100 * filled[number] / chip:5.1f}%, "
               f"together {100 * (drawn[number] + filled[number]) / chip:5.1f}% of the core and ring, banks and pads aside")
-    layout.write(output_file)
+    layout.write(output_file, unstamped)
     raise SystemExit(0)
 
 # Banks and pad cells are dense and full already, so they are kept out whole and never opened.
@@ -201,6 +205,6 @@ for column, x in enumerate(range(die.left, die.right, tile)):
         keep(5, place(area - keep_out, int(5.0 * um), int(2.0 * um), int(5.8 * um), int(2.8 * um)))
         drawn[5] += (poly & area).area()
 
-result.write(output_file)
+result.write(output_file, unstamped)
 with open(output_file + ".json", "w") as channel:
     json.dump({"chip": (inside - closed).area(), "filled": filled, "drawn": drawn}, channel)

@@ -4,6 +4,10 @@ import sys
 
 import pya
 
+# no write time in the library and cell records, so that one layout always streams to the same bytes
+unstamped = pya.SaveLayoutOptions()
+unstamped.gds2_write_timestamps = False
+
 # the DEF is read with the kit's layer map, and each abstract gives way to the cell's own layout
 technology = pya.Technology()
 technology.load(tech)
@@ -32,5 +36,5 @@ empty = [cell.name for cell in result.each_cell()
 if empty:
     print("cells without layout: " + " ".join(sorted(empty)))
     sys.exit(1)
-result.write(out)
+result.write(out, unstamped)
 print(f"streamed {top} with {result.cells()} cells to {out}")

@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/place.tcl
+source $::env(FLOW_ROOT)/flow/mirror.tcl
 
 read_db $build_dir/scan.odb
 source $::env(FLOW_ROOT)/flow/timing.tcl
@@ -33,7 +34,7 @@ dict for {bit pair} $revision_ties {
 
 # legal rows
 detailed_placement
-optimize_mirroring
+puts "mirrored [mirror_instances] instances"
 check_placement -verbose
 odb::dbBoolProperty_create $block legalized 1
 global_connect

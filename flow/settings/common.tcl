@@ -60,3 +60,43 @@ if {[info exists ::env(FLOW_STAGE)] && [llength [info commands ::flow_note_read]
         }
     }
 }
+
+# FLOW_TRACE set: after each call of a command below that can change the design, the database is written to
+# BUILD/trace/SESSION/NNN_COMMAND.odb and its SHA-256 appended to BUILD/trace/SESSION.txt, so that two builds of one
+# commit can be compared command by command (make trace-compare). SESSION is the stage, and for the ECO stage's
+# sessions its round. The stage's own results are not changed by it.
+if {[info exists ::env(FLOW_STAGE)] && [info exists ::env(FLOW_TRACE)] && $::env(FLOW_TRACE) ne ""
+        && [llength [info commands ::flow_trace_leave]] == 0} {
+    set ::flow_trace_count 0
+    set ::flow_trace_session $::env(FLOW_STAGE)
+    foreach variable {ECO_OUTPUT LIMITS_ROUND LIMITS_MODE} {
+        if {[info exists ::env($variable)]} {
+            append ::flow_trace_session _$::env($variable)
+        }
+    }
+    if {$::env(FLOW_STAGE) eq "eco" && ![info exists ::env(ECO_OUTPUT)] && ![info exists ::env(LIMITS_ROUND)]} {
+        append ::flow_trace_session _route
+    }
+    proc ::flow_trace_leave {command code result operation} {
+        if {[catch {ord::get_db_block} block] || $block eq "NULL"} {
+            return
+        }
+        set folder $::env(FLOW_BUILD)/trace/$::flow_trace_session
+        file mkdir $folder
+        set name [lindex $command 0]
+        set file [format "%s/%03d_%s.odb" $folder [incr ::flow_trace_count] $name]
+        write_db $file
+        set digest [lindex [exec sha256sum $file] 0]
+        set channel [open $::env(FLOW_BUILD)/trace/$::flow_trace_session.txt a]
+        puts $channel [format "%03d %-24s %s" $::flow_trace_count $name $digest]
+        close $channel
+    }
+    foreach command {detailed_placement optimize_mirroring improve_placement clock_tree_synthesis repair_clock_nets
+            repair_design repair_timing repair_tie_fanout remove_buffers insert_buffer buffer_ports global_route
+            detailed_route repair_antennas filler_placement remove_fillers global_connect extract_parasitics
+            global_placement} {
+        if {[llength [info commands $command]] > 0} {
+            trace add execution $command leave ::flow_trace_leave
+        }
+    }
+}
