@@ -95,7 +95,7 @@ module adm_spi (
     // answers 0x0000. The metal revision comes from tie cells of its own, so that a release that changes only metal
     // can change it.
     localparam logic [3:0] BASE_REVISION = 4'd3;
-    localparam logic [3:0] METAL_REVISION = 4'd0;
+    localparam logic [3:0] METAL_REVISION = 4'd1;
 
     logic [3:0]  metal_revision;
     logic        revision_hit;
