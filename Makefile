@@ -206,6 +206,7 @@ signoff: $(BUILD)/final.gds views
 		|| status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
+	$(MAKE) clock-report GRADE=155 CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
 	$(MAKE) spare-check SPARE_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) revision-ties TIES_DB=$(BUILD)/final.odb || status=1; \
 	tail -n 3 build/signoff/signoff.log build/signoff/signoff_155.log; \

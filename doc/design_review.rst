@@ -466,13 +466,15 @@ to match the sign-off's corners.
      - The stage's lead window keeps its release 2.0 ends, so a routed lead of 0.60 ns, which would fail the read
        path at 6.430 ns, passes ``make clock-report``; the plan gave two figures for the SRAM's clock-to-output.
      - moderate
-     - The plan says why the window stays (it also judges the lead as built) and that the sign-off's timing judges the
-       read path. After runs 29 and 30 went over its upper end at the add banks' port A (1.262 to 1.295 ns), port A,
-       which only writes, has its own upper end of 1.60 ns in ``make clock-report`` at the slow corner, from its write
-       paths' setup (self-test case ``clock_port_a_end_lowered``). From runs 30 and 31, port B's routed window at
-       6.430 ns is about 0.70 to 1.77 ns at the slow corner (an estimate from two layouts, run 31's record); the
-       report's window is unchanged, and its lower end still lies below what ``u_bank_e1``'s read path needs.
-     - ``make clock-report`` and its self-test in run 31; sign-off ``slack`` of ``lena_adm_155``
+     - The plan says why the stage's window stays (the stage judges the lead as built). After runs 29 and 30 went
+       over its upper end at the add banks' port A (1.262 to 1.295 ns), port A, which only writes, has its own upper
+       end of 1.60 ns in ``make clock-report`` at the slow corner, from its write paths' setup (self-test case
+       ``clock_port_a_end_lowered``). Port B has its own window at each grade, from its read path, setup into the bank
+       and hold at the fast corner on run 31's routed layout: 0.70 to 1.70 ns slow at 6.430 ns, -0.35 to 2.80 ns slow
+       at 7.518 ns and 0.25 to 1.70 ns fast at both. ``make clock-report`` runs at each grade's period and fails at a
+       period without a window (self-test case ``clock_port_b_end_raised``). The ends rest on runs 30 and 31 alone.
+     - plan, section Fast grade; ``make clock-report`` at both grades and its self-test on run 31's databases;
+       sign-off ``slack`` of ``lena_adm_155``
    * - P6
      - The budget table had no row for the root gate enables, the worst class on release 2.0's layout at 6.430 ns,
        and the only closure figure was from nominal extraction.

@@ -644,10 +644,75 @@ and the routed lead lies near 1.05 to 1.15 ns. Edge 0 to 1 pays for the lead: re
 ns with routed leads of 1.00 to 1.11 ns, which leaves about 0.3 ns at 6.430 ns with the higher lead, and port A's
 paths keep more than 2.5 ns. Port A only writes, so its lead costs setup into the bank and no hold out of it, and its
 write paths kept 3.1 ns or more at 6.430 ns with routed leads up to 1.30 ns (run 30). ``make clock-report`` therefore
-holds port A's routed lead to 1.60 ns at the slow corner, which keeps at least 2.8 ns on those paths, and port B to the
-common window. The stage's window (0.60 to 1.25 ns slow, 0.20 to
-0.55 ns fast) stays as it is, because it also judges the lead as built, which is shorter than routed; at 6.430 ns a
-routed lead below about 0.85 ns would cost the read path its slack, which the sign-off's timing judges.
+holds port A's routed lead to 1.60 ns at the slow corner, which keeps at least 2.8 ns on those paths, and port B to
+ends of its own at each grade (below). The stage's window (0.60 to 1.25 ns slow, 0.20 to 0.55 ns fast) stays as it
+is, because the stage judges the lead as built, which is shorter than routed.
+
+*Port B's lead window.* Port B's lead moves its paths one for one. At the slow corner the read path out of the bank
+(edge 1 to 2) gains it and setup into the bank (edge 0 to 1) loses it. At the fast corner hold into the bank gains it
+and hold out of the bank loses it. Each end of port B's window is the routed lead at which run 31's worst path of its
+kind would have no slack, moved inward by the difference that run 30's layout showed on the same path and rounded
+inward to 0.05 ns. The lead at no slack is the report's "on time" slack of the pin in
+``clock_branch_paths_slow.txt`` or ``clock_branch_paths_fast.txt`` with its sign reversed for the paths that gain the
+lead, read on ``final.odb`` with the sign-off's extraction of each corner. Setup moves with the period one for one, so
+at 7.518 ns the slow ends start from leads 1.088 ns further out (-0.470 and 2.854 ns on run 31). Hold does not depend
+on the period.
+
+.. list-table:: Port B's lead window (routed lead, ns)
+   :header-rows: 1
+
+   * - End
+     - Worst path
+     - No slack, run 31
+     - No slack, run 30
+     - End at 6.430 ns
+     - End at 7.518 ns
+   * - slow, lower
+     - ``u_bank_e1`` read, ``B_DOUT`` to ``capture_q``
+     - 0.618
+     - 0.696
+     - 0.70
+     - -0.35
+   * - slow, upper
+     - ``u_read`` ``valid_q[0]`` to ``u_bank_e0`` ``B_MEN``
+     - 1.766
+     - 1.818
+     - 1.70
+     - 2.80
+   * - fast, lower
+     - hold, ``u_read`` ``address_q[1]`` to ``u_bank_a2`` ``B_ADDR[1]``
+     - 0.200
+     - 0.210
+     - 0.25
+     - 0.25
+   * - fast, upper
+     - hold, ``u_bank_a0`` ``B_DOUT`` to ``capture_q``
+     - 1.750
+     - 1.772
+     - 1.70
+     - 1.70
+
+The figures agree with the kit's Liberty. On ``u_bank_e1`` at the slow corner ``B_CLK`` to ``B_DOUT`` takes 5.62 ns
+(5.35 ns in the slow Liberty at 0.06 ns of clock slew and 30 fF, with the 5% derate), the capture mux and a buffer 0.57
+ns and the capture flop's setup 0.31 ns, 6.50 ns against the 6.18 ns that 6.430 ns leaves after uncertainty. The clock
+pessimism removal gives back 0.22 ns, and the capture register's early clock comes 0.53 ns before the late mean of its
+branch, so the path keeps about -0.62 ns with the pin on time. Into port B, ``u_bank_e0``'s ``B_MEN`` is reached 4.00 ns
+after the read side's register is clocked, across eight buffers from the centre, and needs 0.37 ns of setup. At the fast
+corner ``u_bank_a2``'s address register drives ``B_ADDR`` directly, 0.18 ns after its clock against a hold of 0.27 ns,
+and ``B_CLK`` to ``B_DOUT`` takes 1.79 ns (1.88 ns in the fast Liberty, less the 5% early derate). Hold out of the banks
+does not bind: the fast lead is about 0.42 of the slow one, so a fast lead of 1.70 ns would go with a slow lead of about
+4 ns, far above the slow upper end. At 7.518 ns the read path needs no lead, and the negative lower end lets the pin
+come up to 0.35 ns after its registers, which the fast corner's lower end does not allow in practice.
+
+``make clock-report`` runs at the period of the grade (``GRADE=155`` for the fast grade, ``CORE_PERIOD`` to the SDC),
+takes port B's ends by the core clock's period (``bank_lead_window_port_b`` in ``flow/settings/cts.tcl``) and fails at a
+period that has none. ``make signoff`` runs it at both grades on the routed database. On the tree stage's database it
+judges the lead as built. On run 31 that was 0.01 to 0.32 ns shorter than routed at port B at the slow corner, so a
+built lead above the slow lower end stayed above it when routed, while an upper end is met with less margin than the
+built lead shows. At the fast corner the two differ both ways (``u_bank_a2`` 0.05 ns longer as built). Run 31's port B
+leads, 0.817 to 1.248 ns slow and 0.359 to 0.523 ns fast routed and 0.771 to 0.933 ns and 0.270 to 0.408 ns as built,
+lie within both grades' windows. The self-test case ``tests/cases/clock_port_b_end_raised.tcl`` raises port B's lower
+end at the slow corner to 1.24 ns at both grades, and the report must then name port B pins against it.
 
 On release 2.0's own layout (the repair round of a reference build of its commit, timed at 6.430 ns with ``make
 path-classes``) the read pipeline's SRAM edges met 6.430 ns, and what failed was the crossbar select (13 endpoints,

@@ -20,25 +20,28 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
 	$(call end,cts)
 	@cat $(BUILD)/reports/cts.txt
 
-# insertion delay and skew of every branch and the worst path between branches at both corners, tables in
-# CLOCK_OUT; a % in CLOCK_SPEF stands for the corner. The database is read where it lies and never rebuilt here.
+# insertion delay and skew of every branch and the worst path between branches at both corners, at the period of
+# the grade (GRADE=155 for the fast grade), tables in CLOCK_OUT; a % in CLOCK_SPEF stands for the corner. The
+# database is read where it lies and never rebuilt here.
 CLOCK_DB ?= $(BUILD)/cts.odb
 CLOCK_SPEF ?=
 CLOCK_CASE ?=
-CLOCK_OUT ?= $(BUILD)/reports
+CLOCK_OUT ?= $(BUILD)/reports$(GRADE_SUFFIX)
 export CLOCK_SPEF CLOCK_CASE CLOCK_OUT
 clock-report:
 	@test -f $(CLOCK_DB) || { echo "FAIL clock-report: no database $(CLOCK_DB)"; exit 1; }
 	@mkdir -p $(CLOCK_OUT)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl
-	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(OPENROAD) scripts/clock_report.tcl
+	CORE_PERIOD=$(GRADE_PERIOD) CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl
+	CORE_PERIOD=$(GRADE_PERIOD) CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(OPENROAD) scripts/clock_report.tcl
 
-# a trunk slowed past the limit, a late free-running branch at both corners, an unclocked bank port and a root
-# gate pattern that misses gates must each be rejected with its own finding
+# a trunk slowed past the limit, a late free-running branch at both corners, an unclocked bank port, a root gate
+# pattern that misses gates and port B's lower lead end raised over its built leads must each be rejected with its
+# own finding
 CLOCK_SELFTEST_DB ?= $(BUILD)/cts.odb
 CLOCK_SELFTEST_LOG ?= $(BUILD)/clock_selftest.log
 CLOCK_SELFTEST_CASES := slow:clock_slow_trunk:insertion slow:clock_late_free_branch:setup \
-	fast:clock_late_free_branch:hold fast:clock_bank_unclocked:bank fast:clock_root_gates_missed:root
+	fast:clock_late_free_branch:hold fast:clock_bank_unclocked:bank fast:clock_root_gates_missed:root \
+	slow:clock_port_b_end_raised:B_CLK,
 clock-report-selftest:
 	@test -f $(CLOCK_SELFTEST_DB) || { echo "FAIL clock-report-selftest: no database $(CLOCK_SELFTEST_DB)"; exit 1; }
 	@mkdir -p $(CLOCK_OUT) $(dir $(CLOCK_SELFTEST_LOG))

@@ -248,10 +248,24 @@ puts $table [format "%-8s %-26s %9d %8.3f %8.3f %8.3f %8.3f" sinks - $count $lea
 figure clk_${corner}_skew_ns $skew
 
 # The banks' lead (how early a bank pin is against the mean of its branch's registers) is held by the tree stage
-# within a window for each corner (flow/settings/cts.tcl), which the read path's setup relies on.
+# within a window for each corner (flow/settings/cts.tcl), which the read path's setup relies on. Port B has ends of
+# its own for each grade, found by the core clock's period.
 lassign $bank_lead_window($corner) lead_low lead_high
+set period [format %.3f [get_property [get_clocks clk] period]]
+if {[info exists bank_lead_window_port_b($period,$corner)]} {
+    lassign $bank_lead_window_port_b($period,$corner) port_b_low port_b_high
+} else {
+    puts "FAIL clk: no port B lead window for a period of $period ns at the $corner corner"
+    incr failures
+    lassign $bank_lead_window($corner) port_b_low port_b_high
+}
+set port_a_high $lead_high
+if {[info exists bank_lead_high_port_a($corner)]} {
+    set port_a_high $bank_lead_high_port_a($corner)
+}
 puts $table ""
-puts $table "bank clock pins against the mean of the registers of their branch, lead window $lead_low to $lead_high ns (ns)"
+puts $table "bank clock pins against the mean of the registers of their branch, lead window $lead_low to $lead_high ns,\
+    port A to $port_a_high ns, port B $port_b_low to $port_b_high ns at $period ns (ns)"
 puts $table [format "%-30s %-8s %8s %9s %8s" pin branch arrival registers early]
 set lead_outside {}
 set leads {}
@@ -262,25 +276,28 @@ foreach pin $bank_pins {
     regexp {u_bank_([a-z0-9]+)/u_sram/([AB])_CLK} $pin -> bank port
     figure clk_${corner}_bank_${bank}_port_[string tolower $port]_insertion_ns [dict get $arrival $pin]
     lappend leads $early
-    set high $lead_high
-    if {$port eq "A" && [info exists bank_lead_high_port_a($corner)]} {
-        set high $bank_lead_high_port_a($corner)
+    if {$port eq "A"} {
+        set low $lead_low
+        set high $port_a_high
+    } else {
+        set low $port_b_low
+        set high $port_b_high
     }
-    if {$early < $lead_low || $early > $high} {
-        lappend lead_outside [list $pin $early $high]
+    if {$early < $low || $early > $high} {
+        lappend lead_outside [list $pin $early $low $high]
     }
 }
 if {[llength $leads] > 0} {
     figure clk_${corner}_bank_lead_min_ns [tcl::mathfunc::min {*}$leads]
     figure clk_${corner}_bank_lead_max_ns [tcl::mathfunc::max {*}$leads]
     foreach item $lead_outside {
-        lassign $item pin early high
-        puts "FAIL clk: bank lead [format %.3f $early] ns at $pin, window $lead_low to $high ns at the $corner corner"
+        lassign $item pin early low high
+        puts "FAIL clk: bank lead [format %.3f $early] ns at $pin, window $low to $high ns at the $corner corner and $period ns"
         incr failures
     }
     if {[llength $lead_outside] == 0} {
-        set port_a [expr {[info exists bank_lead_high_port_a($corner)] ? ", port A to $bank_lead_high_port_a($corner)" : ""}]
-        puts "PASS clk: bank lead [format %.3f [tcl::mathfunc::min {*}$leads]] to [format %.3f [tcl::mathfunc::max {*}$leads]] ns, window $lead_low to $lead_high ns$port_a at the $corner corner"
+        puts "PASS clk: bank lead [format %.3f [tcl::mathfunc::min {*}$leads]] to [format %.3f [tcl::mathfunc::max {*}$leads]] ns,\
+            window $lead_low to $lead_high ns, port A to $port_a_high, port B $port_b_low to $port_b_high at the $corner corner and $period ns"
     }
 }
 

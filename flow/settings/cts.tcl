@@ -57,6 +57,14 @@ set bank_lead_window(fast) {0.20 0.55}
 # 6.430 ns with routed leads up to 1.30 ns (run 30), so make clock-report holds port A to a higher end at the slow
 # corner, which keeps at least 2.8 ns on them. The tree stage judges the lead as built against the common window.
 set bank_lead_high_port_a(slow) 1.60
+# make clock-report judges port B's lead against ends of its own for the period that the SDC gives, one entry for
+# each grade, taken from port B's paths on run 31's routed layout: the read path's setup and setup into the bank at
+# the slow corner, hold into the bank and out of it at the fast corner. A negative end lets the pin come after its
+# registers. The tree stage does not read these ends.
+set bank_lead_window_port_b(6.430,slow) {0.70 1.70}
+set bank_lead_window_port_b(6.430,fast) {0.25 1.70}
+set bank_lead_window_port_b(7.518,slow) {-0.35 2.80}
+set bank_lead_window_port_b(7.518,fast) {0.25 1.70}
 
 # Clock gates below the root gates and the units' own gates (FIFO entries, registers loaded once a frame, the
 # transmit ref_clk side): each gate with more than one load gets a tree of its own, and its registers are then

@@ -37,7 +37,7 @@ named; the fast grade is the same layout signed off with `clk` at 6.430 ns (`sig
 | Slew, capacitance | the kit's limits | no pin over | the same | sign-off `electrical` |
 | Parasitics | every loaded net extracted | every net | the same | sign-off `parasitics` |
 | Core insertion delay | 3.5 ns | 3.477 ns at the slow corner | the same layout | `make clock-report` |
-| Banks' clock lead (plan) | 0.60 to 1.25 ns routed at the slow corner, port A up to 1.60 ns | 0.817 to 1.266 ns (port A of `u_bank_a1` the highest; port B at most 1.248 ns) | the same layout | `make clock-report` |
+| Banks' clock lead (plan) | 0.60 to 1.25 ns routed at the slow corner, port A up to 1.60 ns, port B 0.70 to 1.70 ns at 6.430 ns and -0.35 to 2.80 ns at 7.518 ns | 0.817 to 1.266 ns (port A of `u_bank_a1` the highest; port B at most 1.248 ns) | the same layout | `make clock-report` |
 | Read latency | 5 cycles, every bank | 5 on all nine | 5 on all nine | `make read-latency` |
 | Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | 622.08 Mb/s, 0 slips | bench `test=workload` |
 | Idle standard-cell power | 15% of full load | 11.58% | 11.65% | `make idle-power` |
@@ -80,13 +80,13 @@ Closed:
 
 Open:
 
-- Port B keeps release 2.0's lead window in `make clock-report`; runs 30 and 31 put its routed window at 6.430 ns at about 0.70 to 1.77 ns (an estimate from two layouts), whose lower end the report's window (0.60 ns) does not hold; the sign-off's slack judges that read path (P5).
+- Port B's own lead window in `make clock-report` (0.70 to 1.70 ns slow at 6.430 ns, -0.35 to 2.80 ns slow at 7.518 ns, 0.25 to 1.70 ns fast) comes from the routed paths of runs 30 and 31 alone (P5).
 - The routing check's `top_layer` item counts the 71 ports on TopMetal2 over the bond pads (`tool:` row, tried again with sign-off 1.6d in runs 29 to 31); `make signal-layers` stands in. The chip is therefore not signed off even where everything else passes.
 - The fast grade's gate-level, coverage and mutant checks are open, because three locked runs fail at 6.430 ns; 15 pairs of run and period have no range case, and the bench cannot hold a fixed phase between `clk` and `ref_clk` (`signoff/pending`).
 - The tree stage and the limits round's detailed route are not repeatable to the byte: run 30 and attempt 3's build differ from runs 29 and 31 (whose tree stage databases are equal) from the tree stage on, so builds of one commit give different layouts; the fast grade kept +0.171 ns in run 30 and +0.058 ns in run 31.
 - The repair round and ECO rounds run without buffer removal, because with it the incremental global route stops (GRT-0013); its cost was not measured.
 - Release 2.0 rebuilt (run 24) fails one slew pin that runs 19 and 23 passed. Releases 1.0 to 1.2 not rebuilt on this machine.
-- Review findings left: port B's window in the report (P5), fixed-phase cases (P4), the extra bench's range cases run on the RTL only, and on the netlists the fast grade's locked runs other than the three above pass (P10), no timing or hold repair after the limits round beyond its guard (P16), the check session does not stop the stage (P19), the round's margin (P20), no test of the round's Tcl side (P25).
+- Review findings left: port B's window from two layouts (P5), fixed-phase cases (P4), the extra bench's range cases run on the RTL only, and on the netlists the fast grade's locked runs other than the three above pass (P10), no timing or hold repair after the limits round beyond its guard (P16), the check session does not stop the stage (P19), the round's margin (P20), no test of the round's Tcl side (P25).
 - Known weaknesses kept as specified: two commands during a clock stop, a request in the second synchronizer stage when `clk` stops, the stale column at multiples of eight frames.
 - The locked power goal (117.4 mW) is release 1.0's figure with its own bench and Liberty 0.1.3 (review finding N6).
 
