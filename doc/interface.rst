@@ -5,10 +5,10 @@ Lena-ADM switches the 36 STS-1 paths of three STS-12 streams (east line, west li
 outputs (east line, west line, drop bus) through a switch memory, and runs the BLSR K1/K2 protocol of a two-fiber ring
 node. This chapter gives everything that can be seen at the pins and in the registers, with the exact rules needed to
 predict every transmitted byte from the received bytes and the host's accesses. The reference model implements it.
-It describes release 3.0, whose function is that of release 1.2 with the wider ``REVISION`` register below, in two
-grades of core clock. Releases 2.0 and 1.2 differ only in the value of that register, release 1.1 lacks it, and
+It describes release 3.1, whose function is that of release 1.2 with the wider ``REVISION`` register below, in two
+grades of core clock. Releases 3.0, 2.0 and 1.2 differ only in the value of that register, release 1.1 lacks it, and
 release 1.0 differs from release 1.1 only where section Core clock stops says so and lacks the registers ``TX_EVENT``
-and ``TX_IRQ_MASK``. Section Release identification gives the reads that tell the five apart.
+and ``TX_IRQ_MASK``. Section Release identification gives the reads that tell the six apart.
 
 Terms and numbering
 -------------------
@@ -704,6 +704,11 @@ changes only metal and vias can step.
      - 0x0030
      - 3
      - 0
+   * - 3.1
+     - fourth
+     - 0x0031
+     - 3
+     - 1
 
 Release 1.2 defined only bits [3:0], so a major number of 0 reads as 1, and 1 is never used. The releases differ in
 what a host driver must do around a core clock stop (section Core clock stops), and the driver tells them apart by
@@ -711,8 +716,9 @@ these accesses, made after reset with ``clk`` running and before it enables ``ir
 
 1. Read ``ID`` (0x00). It must return 0xAD12, which shows that the core answers reads.
 2. Read ``REVISION`` (0x70). A value other than 0x0000 names the release: bits [7:4] give its major number, with 0
-   read as 1, and bits [3:0] its minor number. 0x0030 is release 3.0, 0x0020 is release 2.0 and 0x0002 is release 1.2.
-   A driver written for release 1.2, which took the whole value as the minor number, reads releases 2.0 and 3.0 as
+   read as 1, and bits [3:0] its minor number. 0x0031 is release 3.1, 0x0030 is release 3.0,
+   0x0020 is release 2.0 and 0x0002 is release 1.2.
+   A driver written for release 1.2, which took the whole value as the minor number, reads releases 2.0, 3.0 and 3.1 as
    later releases with release 1.2's host rules, which is correct.
 3. If it reads 0x0000, read ``TX_IRQ_MASK`` (0x1F). A value other than 0x0000 is release 1.1.
 4. If that also reads 0x0000, write 0x0004 to ``TX_IRQ_MASK``, read it, and write back 0x0000. Release 1.1 reads
@@ -721,7 +727,7 @@ these accesses, made after reset with ``clk`` running and before it enables ``ir
 
 A read that the core does not answer, with ``clk`` stopped for example, also returns 0x0000, which steps 1 and 5
 guard against. Step 4 enables the drop port's ``TX_EVENT`` bit onto ``irq_n`` for the time between its two writes,
-which is why it comes before the host enables the interrupt. Releases 1.2, 2.0 and 3.0 have the same host rules, and a driver
+which is why it comes before the host enables the interrupt. Releases 1.2, 2.0, 3.0 and 3.1 have the same host rules, and a driver
 treats them alike.
 
 ``REVISION`` is answered by the SPI interface from the address that it holds, and not by the register file: the core

@@ -8,9 +8,9 @@ writes them, and ``--check`` compares them with the files in the repository). Th
 every transmit byte, frame pulse and SPI answer, and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take
 about 40 s.
 
-The bench in ``tb/`` is that of release 1.2, and it judges release 3.0 unchanged. The testbench, the model, the case
+The bench in ``tb/`` is that of release 1.2, and it judges release 3.1 unchanged. The testbench, the model, the case
 generator and the twelve case files are held equal to a locked copy, which the sign-off's lock check compares. The
-design descriptions set the define ``EXPECT_REVISION`` to 16'h0030, the value that release 3.0 answers at
+design descriptions set the define ``EXPECT_REVISION`` to 16'h0031, the value that release 3.1 answers at
 ``REVISION``, in place of release 1.2's 16'h0002. The bench takes a nonzero ``REVISION`` read as the release and
 compares it with the define, so it checks the value alone; the two fields of the register are not decoded by any run.
 The runs are made at the period of the configuration's core clock: 7.518 ns in ``signoff/lena_adm.toml`` and 6.430 ns
