@@ -582,8 +582,12 @@ were fixed in ``e30d371`` before run 29 started.
      - The check session cannot stop the stage, and it judges the functional mode at the slow corner only, without
        fan-out.
      - moderate
-     - Kept. The stage gives a layout and its report, and the sign-off judges every mode and corner.
-     - sign-off ``electrical``
+     - A closing gate (``flow/eco_gate.tcl``) now ends the ECO stage after its rounds. It judges setup, hold, slew,
+       capacitance and fan-out in both modes at the slow, typical and fast corners and at both grades' periods, the
+       clock-pin slew at the typical corner and the nets in pieces, from the limits rounds' extraction at the
+       sign-off's scale. A miss stops the stage with the pins or paths named, and ``final.odb`` is removed, so no such
+       build reaches the GDS stage. On run 31's final database its figures equal the sign-off's to the rounding.
+     - ``make final-gate-selftest`` on run 31's repair round; the stage stopped on that database
    * - P20
      - The round's margin (capacitance scaled 1.05) is about as large as the change that the second route makes on
        the nets it routes again (-3.7% to +8% on the trial).

@@ -1,7 +1,7 @@
 ROUTE_THREADS ?= 8
 VIEWS := $(BUILD)/views
 
-.PHONY: cts clock-report clock-report-selftest trace-compare global_route detail_route route_repair route gds views picture-routed
+.PHONY: cts clock-report clock-report-selftest final-gate final-gate-selftest trace-compare global_route detail_route route_repair route gds views picture-routed
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
@@ -87,7 +87,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
 
 # the last misses, mended on the routed database a mode and a corner at a time, then routed in detail;
 # the typical round sees to the clock-pin slew, which the sign-off limits there
-eco_inputs := flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_limits.tcl flow/spef_split_nets.py flow/route_common.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
+eco_inputs := flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_limits.tcl flow/eco_checks.tcl flow/eco_gate.tcl flow/spef_split_nets.py flow/route_common.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
 $(BUILD)/eco.stamp: FORCE
 	$(call stamp,eco)
 
@@ -127,8 +127,44 @@ $(BUILD)/final.odb: $(BUILD)/eco_route.odb
 	@$(call LIMITS_ROUND,check,$(THREADS))
 	@LIMITS_MODE=func $(call LIMITS_ROUND,hold,$(THREADS))
 	@LIMITS_MODE=shift $(call LIMITS_ROUND,hold,$(THREADS))
+	@export FLOW_STAGE=eco; $(call ECO_GATE,final) || { rm -f $@; exit 1; }
+	@$(call GATE_LINES,final) >> $(BUILD)/reports/final.txt
 	$(call end,eco)
 	@cat $(BUILD)/reports/final.txt
+
+# the closing gate on the database $(1), one session for each corner, mode and grade period and $(THREADS) sessions at
+# a time. Each session logs to $(BUILD)/eco_gate_$(1)_CORNER_MODE_PERIOD.log, and the error of one that misses is printed.
+GATE_PERIODS := $(call core_period,design.json) $(call core_period,design_155.json)
+GATE_SESSIONS := $(foreach corner,slow fast typ,$(foreach mode,func shift,$(foreach period,$(GATE_PERIODS),$(corner):$(mode):$(period))))
+ECO_GATE = printf '%s\n' $(GATE_SESSIONS) | tr : ' ' | xargs -P $(THREADS) -L 1 sh -c \
+	'log=$(BUILD)/eco_gate_$(1)_$$0_$$1_$$2.log; \
+	GATE_DB=$(1) GATE_CORNER=$$0 GATE_MODE=$$1 GATE_PERIOD=$$2 openroad -no_init -threads 1 -exit flow/eco_gate.tcl \
+		> $$log 2>&1 || { sed -n "/^Error: /,\$$p" $$log; exit 1; }'
+GATE_LINES = for session in $(subst :,_,$(GATE_SESSIONS)); do cat $(BUILD)/reports/eco_gate_$(1)_$$session.txt || exit 1; done
+
+# the gate alone, on the final database as it lies
+final-gate:
+	@test -f $(BUILD)/final.odb || { echo "FAIL final-gate: no database $(BUILD)/final.odb"; exit 1; }
+	@$(call ECO_GATE,final)
+	@$(call GATE_LINES,final)
+
+# The gate must stop on route_repair.odb, which misses setup, hold and the slew and capacitance limits ahead of the
+# ECO rounds, and name what misses. The database is extracted at the slow and fast corners first, as the limits rounds
+# extract final.odb.
+GATE_SELFTEST_DB ?= route_repair
+GATE_SELFTEST_LOG ?= $(BUILD)/final_gate_selftest.log
+final-gate-selftest:
+	@test -f $(BUILD)/$(GATE_SELFTEST_DB).odb || { echo "FAIL final-gate-selftest: no database $(BUILD)/$(GATE_SELFTEST_DB).odb"; exit 1; }
+	@for corner in slow fast; do \
+		GATE_DB=$(GATE_SELFTEST_DB) GATE_CORNER=$$corner GATE_EXTRACT=1 $(OPENROAD) flow/eco_gate.tcl \
+			> $(BUILD)/eco_gate_$(GATE_SELFTEST_DB)_$${corner}_extract.log 2>&1 \
+			|| { tail -20 $(BUILD)/eco_gate_$(GATE_SELFTEST_DB)_$${corner}_extract.log; exit 1; }; \
+	done
+	@if $(call ECO_GATE,$(GATE_SELFTEST_DB)) > $(GATE_SELFTEST_LOG) 2>&1; then \
+		echo "the gate passed $(GATE_SELFTEST_DB).odb"; exit 1; \
+	fi
+	@grep -E "^(setup|hold|slew and capacitance|fan-out|clock-pin slew|nets in pieces) at $(GATE_SELFTEST_DB), .*: [^ ]+" \
+		$(GATE_SELFTEST_LOG) || { echo "the gate stopped on $(GATE_SELFTEST_DB).odb without naming a miss"; exit 1; }
 
 gds_inputs := flow/gds.tcl flow/gds.py flow/fill.py $(COMMON) flow/settings/floorplan.tcl
 $(BUILD)/gds.stamp: FORCE

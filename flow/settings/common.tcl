@@ -69,12 +69,12 @@ if {[info exists ::env(FLOW_STAGE)] && [info exists ::env(FLOW_TRACE)] && $::env
         && [llength [info commands ::flow_trace_leave]] == 0} {
     set ::flow_trace_count 0
     set ::flow_trace_session $::env(FLOW_STAGE)
-    foreach variable {ECO_OUTPUT LIMITS_ROUND LIMITS_MODE} {
+    foreach variable {ECO_OUTPUT LIMITS_ROUND LIMITS_MODE GATE_DB GATE_CORNER GATE_MODE GATE_PERIOD} {
         if {[info exists ::env($variable)]} {
             append ::flow_trace_session _$::env($variable)
         }
     }
-    if {$::env(FLOW_STAGE) eq "eco" && ![info exists ::env(ECO_OUTPUT)] && ![info exists ::env(LIMITS_ROUND)]} {
+    if {$::flow_trace_session eq "eco"} {
         append ::flow_trace_session _route
     }
     proc ::flow_trace_leave {command code result operation} {
