@@ -4,6 +4,7 @@ source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/eco.tcl
 source $::env(FLOW_ROOT)/flow/route_common.tcl
+source $::env(FLOW_ROOT)/flow/eco_checks.tcl
 
 # One round for each mode and corner, since constraints can't be taken back in a session and two
 # corners in one session mix the gated clocks' latencies (hold at the slow corner read 0.8 ns better
@@ -162,6 +163,43 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
         replace_cell $name $eco_upsize_cell
     }
     puts $report "[dict size $upsized] buffers on paths under [format %.2f $eco_setup_margin] ns sized up to $eco_upsize_cell"
+
+    # A gate with no larger size that drives a long wire on a failing path is left so by the repair (run 32: a
+    # sg13g2_nand4_1 in the east receive write address on 116 fF, 1.71 ns with 2.07 ns of slew, -0.48 ns after the
+    # repair), so it takes a buffer beside it, held against the repair, and the repair runs again.
+    set weak_drivers [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $eco_upsize_paths -endpoint_path_count 1 \
+            -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] != 1 || [get_property $pin direction] ne "output"
+                    || [get_property $pin slew_max] <= $eco_weak_slew} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            if {![regexp {^sg13g2_[a-z0-9]+_[0-9]+$} $master] || [regexp {^sg13g2_(buf|inv|dlygate)} $master]
+                    || [llength [larger_masters $master]] > 0} {
+                continue
+            }
+            dict set weak_drivers [get_full_name $pin] $master
+        }
+    }
+    set weak_buffers 0
+    dict for {name master} $weak_drivers {
+        set pin [get_pins $name]
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        insert_buffer -buffer_cell $eco_weak_buffer -load_pins $loads \
+            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+            -buffer_name eco_weak_buffer_$weak_buffers -net_name eco_weak_$weak_buffers
+        set_dont_touch [get_cells eco_weak_buffer_$weak_buffers]
+        puts $report "$name ($master): $eco_weak_buffer beside it for [llength $loads] loads"
+        incr weak_buffers
+    }
+    if {$weak_buffers > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    }
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -62,3 +62,27 @@ proc pin_named {name} {
     }
     error "no pin $name in the design"
 }
+
+# larger sizes of a cell's family that the tools may use, smallest first
+proc larger_masters {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> other] || $other <= $size} {
+            continue
+        }
+        set usable 1
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            lappend sizes [list $other $name]
+        }
+    }
+    lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}
+}

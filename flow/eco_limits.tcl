@@ -33,29 +33,6 @@ proc distance {a b} {
 }
 
 # masters of the same family with a larger drive (the number after the last underscore), smallest first
-proc larger_masters {master} {
-    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
-        return {}
-    }
-    set sizes {}
-    foreach cell [get_lib_cells -quiet */${family}_*] {
-        set name [get_name $cell]
-        if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> other] || $other <= $size} {
-            continue
-        }
-        set usable 1
-        foreach pattern $::dont_use_cells {
-            if {[string match $pattern $name]} {
-                set usable 0
-            }
-        }
-        if {$usable} {
-            lappend sizes [list $other $name]
-        }
-    }
-    lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}
-}
-
 if {$round eq "extract"} {
     read_db $build_dir/eco_route.odb
     extract_slow $limits_spef [expr {$eco_rc_scale(slow) * $eco_limits_cap_scale}]

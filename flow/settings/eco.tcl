@@ -11,6 +11,10 @@ set eco_hold_margin 0.05
 # and run 19 left +0.088 ns (a root gate's enable behind a sg13g2_nand3_1 on 123 fF) with no margin here.
 set eco_setup_margin 0.30
 
+# gates without a larger size whose output slew on a failing path passes this (ns) take a buffer beside them
+set eco_weak_slew 1.0
+set eco_weak_buffer sg13g2_buf_8
+
 # slow buffers on the worst paths, sized up after the repair
 set eco_upsize_paths 200
 set eco_upsize_masters {sg13g2_buf_1 sg13g2_buf_2}
