@@ -727,7 +727,9 @@ which gives the same commit cycle. The enable's reset term then missed by 0.020 
 that makes the enable, a ``sg13g2_nand3_1`` with no larger size, drove the 147 fF wire to the root gate by the trunk
 and took 1.59 ns, which no repair mends by sizing. The slow functional ECO round therefore puts a ``sg13g2_buf_8``
 beside the driver of every root gate enable that lies more than 100 um from its gate (all eight root gates
-on attempt 3's layout).
+on attempt 3's layout). The same holds for any gate with no larger size on a failing path: where its output slew
+passes 1.0 ns at the slow corner, the round puts a ``sg13g2_buf_8`` beside it and repairs again (run 32: a
+``sg13g2_nand4_1`` on the 116 fF wire of the east receive write address).
 
 Slew and capacitance at the routed pins are mended after the ECO rounds' last detailed route, which draws anew the
 nets that those rounds judged without parasitics. The limits round extracts the routed database at the slow corner
