@@ -473,6 +473,8 @@ to match the sign-off's corners.
        and hold at the fast corner on run 31's routed layout: 0.70 to 1.70 ns slow at 6.430 ns, -0.35 to 2.80 ns slow
        at 7.518 ns and 0.25 to 1.70 ns fast at both. ``make clock-report`` runs at each grade's period and fails at a
        period without a window (self-test case ``clock_port_b_end_raised``). The ends rest on runs 30 and 31 alone.
+       Hold into port A needed a fast lead of at least 0.339 ns on run 31 (``u_bank_e2``), above the common fast
+       lower end of 0.20 ns, which the report therefore does not hold; the sign-off's hold judges it.
      - plan, section Fast grade; ``make clock-report`` at both grades and its self-test on run 31's databases;
        sign-off ``slack`` of ``lena_adm_155``
    * - P6

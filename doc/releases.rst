@@ -577,7 +577,123 @@ one layout at 7.518 ns and at 6.430 ns, with ``REVISION`` 0x0030. It is built fr
    make signoff THREADS=4 ROUTE_THREADS=8
    make reports && make reports GRADE=155
 
-Two builds of the commit do not give the same database to the byte, because the tree stage and the limits round's
-detailed route differ from run to run (runs 29 and 30; run 31's tree stage equals run 29's to the byte), so each
-build's figures are its own. Run 31's record gives its sign-off, and the layout picture and ``runs/signoff.csv`` are
-run 31's. Run 30 built ``442ec07``, which differs from ``960fac8`` in port A's lead end and its self-test case.
+Two builds of the commit do not give the same database to the byte, because the tree stage differs from run to run
+(runs 29 and 30; run 31's tree stage equals run 29's to the byte), so each build's figures are its own. Run 31's
+record gives its sign-off. Run 30 built ``442ec07``, which differs from ``960fac8`` in port A's lead end and its
+self-test case. Release 3.1 supersedes release 3.0.
+
+Release 3.1
+-----------
+
+Release 3.1 is commit ``8481633`` (runs 33 and 34): release 3.0's function, die, pad ring and package, with ``REVISION``
+0x0031, built by a flow that gives one layout from one commit. It is built from ``main`` at that commit:
+
+.. code-block:: text
+
+   git worktree add ../lena-adm-3v1 8481633
+   cd ../lena-adm-3v1
+   make signoff THREADS=4 ROUTE_THREADS=8
+   make reports && make reports GRADE=155
+
+Runs 33 and 34 built that commit in two new clones with empty ``build/`` folders on one machine (15 cores), and every
+stage database and the GDS came out equal to the byte. Run 33's record gives the hashes, its sign-off and the figures,
+and ``runs/signoff.csv`` and the layout picture are the released layout's. The commits after ``8481633`` change
+documents and records only.
+
+The flow changes from release 3.0 are these. The tree and placement stages flip cells by the project's own rule in
+the database's order, in place of ``optimize_mirroring``, whose order followed the nets' addresses in memory and gave
+four different tree stage databases in seven builds of one placement. The GDS is written without time stamps. The slow
+functional ECO round buffers a gate that has no larger size where its slew passes 1.0 ns on a failing path. The ECO
+stage ends with a closing gate that stops the build, and removes ``final.odb``, on any miss of setup, hold, slew,
+capacitance or fan-out at either grade, and on a net whose extraction is in pieces. Run 32, a build of the same
+placement without the buffer step and the gate, reached the GDS with -0.621 ns at 6.430 ns, which the gate now stops.
+``make clock-report`` judges port B's lead against a window of its own at each grade. Run 33's record gives the
+details and the figures.
+
+Commands and views
+------------------
+
+The tools are those of the machine image: Yosys with ``read_slang``, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout, ImageMagick (for the layout picture and the bonding diagram), the IHP SG13G2 PDK in ``$PDK_ROOT``, and the
+sign-off command ``signoff``, which judges every result and which the project needs.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - the test command: ``signoff`` on the sources of the standard grade (lock, design, bench, mutants and coverage with the range bench) and of the fast grade (lock, design, bench), ``make range-assert`` and its self-test, the self-test of the split-net finder, ``make design-pair`` and its self-test, the flow through scan stitching, the floorplan and scan check and its self-test, the spare check and its self-test, and ``signoff --early`` of both grades on the stitched database
+   * - ``make place``
+     - synthesis, floorplan, power grid, global placement, spare cells, scan stitching and detailed placement in ``build/flow/``
+   * - ``make gds``
+     - clock trees, global and detailed routing, the repair round, ECO rounds, limits round and closing gate, and the GDS with seal ring and fill
+   * - ``make views``
+     - hand-off views in ``build/flow/views/`` (below)
+   * - ``make reports``, ``make reports GRADE=155``
+     - timing of both modes at three corners and power at the typical corner, full load and idle, at the standard or the fast grade, in ``build/reports/`` or ``build/reports_155/``
+   * - ``make path-classes GRADE=155``
+     - setup paths of the final database under ``CLASSES_MARGIN`` at a grade's period, by edge of the read pipeline and by unit
+   * - ``make signoff``
+     - every stage to GDS and the views, then ``signoff run`` of both grades side by side and the project's own checks, those that depend on the core clock at both grades (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``)
+   * - ``make checks``, ``make read-latency idle-power GRADE=155``
+     - the project's own checks: reset, read latency, assertions across the core clock range, die rule, idle power, signal layers, fill rules; the second at the fast grade
+   * - ``make range-assert``
+     - the locked runs at 7.518 ns and the range cases at 6.430 to 6.500 ns with the RTL's assertions on, in ``build/checks/range_assert/``
+   * - ``make scan-shift``, ``make clock-report``
+     - shift simulation through every chain; insertion, skew and bank clock lead of every clock branch and the worst paths between branches, at the grade's period (``GRADE=155`` for the fast grade)
+   * - ``make final-gate``, ``make final-gate-selftest``
+     - the closing gate of the ECO stage on the final database as it lies, and its self-test on the repair round's database, which must stop it
+   * - ``make trace-compare TRACE_B=FOLDER``
+     - the first command whose database differs between this build and another, both built with ``FLOW_TRACE=1``
+   * - ``make spare-check``, ``make revision-ties``
+     - content, ties, clocks and reach of the spare cells; the ``REVISION`` tie pairs with the pins they drive
+   * - ``make metal-revision METAL_MINOR=N``
+     - a later metal-only release: ``REVISION``'s minor number stepped on the routed database, into ``build/metal/``
+   * - ``make patch-final PATCH_DIR=... PATCH_BASE=...``, ``make patch-check``
+     - functional ECO: the patches of a folder on a routed database, into ``build/patch/``, and the proof of every endpoint against the patched synthesis
+   * - ``make free-spares``
+     - free spare cells of each kind in a database, spare flops included
+   * - ``make bonding``
+     - bonding diagram ``doc/bonding.png`` and the wire table in ``doc/pads.rst``, failing on a crossing wire
+   * - ``make ring-drc``
+     - the pad ring alone through the kit's DRC deck
+   * - ``make pad-list``
+     - regenerates the pad list in ``doc/pads.rst`` (then ``make bonding`` adds the wires)
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - File in ``build/flow/views/``
+     - Corner and mode
+   * - GDS with seal ring and fill
+     - ``lena_adm.gds``
+     - none
+   * - abstract
+     - ``lena_adm.lef``
+     - none
+   * - netlist without fill and antenna cells
+     - ``lena_adm.v``
+     - none
+   * - netlist with every cell and supply pins
+     - ``lena_adm_pg.v``
+     - none
+   * - constraints, standard grade
+     - ``lena_adm_func.sdc``, ``lena_adm_shift.sdc``
+     - ``func``, ``shift``, clock trees built, ``clk`` at 7.518 ns
+   * - constraints, fast grade
+     - ``lena_adm_155_func.sdc``, ``lena_adm_155_shift.sdc``
+     - the same, ``clk`` at 6.430 ns
+   * - timing models
+     - ``lena_adm_slow.lib``, ``lena_adm_typ.lib``, ``lena_adm_fast.lib``
+     - each corner in a session of its own, ``func``; the same at both grades
+   * - parasitics
+     - ``lena_adm_slow.spef``, ``lena_adm_typ.spef``, ``lena_adm_fast.spef``
+     - each corner
+
+``build/`` holds every generated file and is not part of the repository. A stage is redone when the content of its
+inputs differs from the record that it left when it last ran (``build/flow/NAME.built``), so a checkout laid anew
+rebuilds nothing that has not changed. With ``FLOW_TRACE=1`` every stage writes its database after each command that can change the design
+(``build/flow/trace/``), and ``make trace-compare TRACE_B=OTHER_BUILD`` names the first command whose database differs
+between two builds.

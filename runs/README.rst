@@ -12,7 +12,8 @@ figures again, equal to those held, and added release 1.1's rows (``lena_adm-1v1
 release 1.2's (``lena_adm-1v2``). From release 2.0 on the ``lena_adm`` rows are release 2.0's, written by run 19 and
 again by run 23, and from release 3.0 on the ``lena_adm`` and ``lena_adm_155`` rows are release 3.0's at its two
 grades, written by run 26, which emptied the file first. The ``lena_adm-1v1`` and ``lena_adm-1v2`` rows of runs 14
-and 16 went with it, since their configurations stand only in commit ``b5f2f5f``, which holds its own copy.
+and 16 went with it, since their configurations stand only in commit ``b5f2f5f``, which holds its own copy. From
+release 3.1 on the two rows are release 3.1's, written by run 33.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,30 @@ and 16 went with it, since their configurations stand only in commit ``b5f2f5f``
      - 0
      - 968,966 (sign-off)
      - Release 3.0's sign-off (SIGNOFF OPEN at both grades; every own check passed)
+   * - 32
+     - ``make gds`` of ``9d36078`` (traced): the repeatable tree stage and ``REVISION`` 0x0031, before the closing gate
+     - -0.621 at 6.430 ns (``first_address_q[1]``, east receive, limits round's check)
+     - not read
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 962,543 (flow)
+     - Runs 32 to 34 (reached the GDS with the miss that the gate now stops)
+   * - 33
+     - ``make signoff`` of ``8481633`` from a new checkout, traced: release 3.1
+     - +0.195 (``spi_miso``) at both grades
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 965,558 (sign-off)
+     - Release 3.1's sign-off (SIGNOFF OPEN at both grades; every own check passed)
+   * - 34
+     - the same command in a second new checkout, beside run 33
+     - equal to run 33
+     - 0
+     - equal to run 33
+     - 0
+     - 0
+     - equal to run 33
+     - Every stage database and the GDS equal to run 33's to the byte
