@@ -293,7 +293,9 @@ over the bond pads. The fast grade's other open rows are the three locked runs w
      - 54,682, 968,966 um2
      - 54,411, 965,558 um2
 
-Every own check passed at both grades: reset-x, read latency (5 cycles on all nine banks), range-assert (45 runs),
+``make reports`` at both grades read the core clock's worst setup at +1.350 ns at 7.518 ns and +0.262 ns at 6.430 ns
+(against +0.058 ns in run 31), and full-load power on the workload's activity at 114.32 and 119.30 mW, idle 4.78 and
+5.38 mW. Every own check passed at both grades: reset-x, read latency (5 cycles on all nine banks), range-assert (45 runs),
 die rule (2,586 um in the 2,594 um outline), idle power, signal layers, fill rules, scan shift (24 chains), clock
 report at both grades (port B within 0.70 to 1.70 ns at 6.430 ns and -0.35 to 2.80 ns at 7.518 ns), spare check
 (91.1% reach) and the ``REVISION`` ties (bit 0 from its high tie). ``make pad-list`` and ``make bonding`` rewrote

@@ -22,7 +22,7 @@ chip is **not signed off**.
 | Target | Limit | Standard grade | Fast grade | From |
 |---|---|---|---|---|
 | Full-load power, typical corner | goal 117.4 mW at the standard grade | 106.54 mW | 111.23 mW | sign-off `power`, `goals` |
-| Setup, every mode and corner | 0.25 ns uncertainty, 5% derate | +0.195 ns (`spi_miso`, slow corner) | +0.195 ns (the same path) | sign-off `slack` |
+| Setup, every mode and corner | 0.25 ns uncertainty, 5% derate | +0.195 ns (`spi_miso`, slow corner; `clk` +1.350 ns) | +0.195 ns (the same path; `clk` +0.262 ns) | sign-off `slack` |
 | Hold, every mode and corner | 0.05 ns uncertainty | +0.058 ns (fast corner) | +0.058 ns | sign-off `slack` |
 | Slew, capacitance | the kit's limits | no pin over | the same | sign-off `electrical` |
 | Core insertion delay | 3.5 ns | 3.357 ns (slow corner) | the same layout | `make clock-report` |
