@@ -302,7 +302,11 @@ report at both grades (port B within 0.70 to 1.70 ns at 6.430 ns and -0.35 to 2.
 ``doc/pads.rst`` and ``doc/bonding.png`` unchanged (87 wires, none crossing, longest 2.494 mm). ``runs/signoff.csv``
 holds run 33's rows, and the layout picture is of run 34's database, which equals run 33's.
 
-Run 34's sign-offs and own checks, on the same databases, had not ended when this record was first written.
+Run 34's sign-offs (19:08 to 20:17, alone on the machine but for run 33's reports) gave the same verdicts, and all
+130 and 120 figures of the two grades equal run 33's but the simulators' run time (``rtl_simulation_s``). The rows
+that it wrote to ``runs/signoff.csv`` equal run 33's. Its own checks then passed with run 33's figures (idle power
+11.50 and 11.57%, bank lead 0.804 to 1.211 ns slow, spare reach 91.1%, all 24 chains shifted), and the command ended
+with exit status 0 at 20:19.
 
 What failed or went unchecked
 -----------------------------
