@@ -11,13 +11,13 @@ Where builds parted
 -------------------
 
 The stage databases of the builds on this machine with the same inputs agree up to the placement stage and part in the
-tree stage. Runs 28 and 31 then agree up to the ECO route, since their tree stages happened to agree:
+tree stage. Runs 29 and 31 then agree up to the ECO route, since their tree stages happened to agree:
 
 .. list-table:: SHA-256 of the stage databases (first ten digits)
    :header-rows: 1
 
    * - Stage
-     - Run 28
+     - Run 29
      - Run 30
      - Run 31
      - Attempt 3's build
@@ -55,7 +55,7 @@ and part at ``optimize_mirroring``:
    009 global_connect      8946ecc997  fa0d827a86  8946ecc997
 
 Run B's database is run 30's to the byte. Seven builds of one placement have given four tree stage databases, told
-apart by the count of mirrored cells alone (23,396 in attempt 3, 23,397 in runs 28 and 31, 23,398 and 23,399).
+apart by the count of mirrored cells alone (23,396 in attempt 3, 23,397 in runs 29 and 31, 23,398 and 23,399).
 
 ``optimize_mirroring`` keeps each net's box in a hash map keyed by the net's address, copies the boxes into a list in
 the map's order and sorts it by length with an unstable sort, so nets of equal length are visited in an order that
