@@ -62,8 +62,8 @@ Closed:
 - `make clock-report` judges port B's bank clock lead against a window of its own at each grade.
 - Buffer removal: the cause of `GRT-0013` is known and its gain measured (0.02 to 0.05 ns at global route).
 - `REVISION` 0x0031, and the identification sequence tells six releases apart.
-- Both sign-offs and every own check gave the same results in runs 33 and 34, and CI (`bash .ci/run`) passed at
-  `8481633` (13 of 13).
+- Both sign-offs and every own check gave the same results in runs 33 and 34, and CI (`bash .ci/run`, empty HOME, new
+  clone) passed at `8481633` and at `cea0094` (13 of 13, 18 min 28 s).
 
 Open:
 
