@@ -86,7 +86,7 @@
     ],
     "timescale": "1ns/1ps",
     "defines": [
-      "EXPECT_REVISION=16'h0031"
+      "EXPECT_REVISION=16'h0040"
     ]
   },
   "spec": "doc/interface.rst",

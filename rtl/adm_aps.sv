@@ -204,6 +204,20 @@ module adm_aps #(
         end
     end
 
+    // NODE as taken at the evaluation, for the walk and the K-bytes that follow it
+    logic [3:0] node_held_q;
+    logic [3:0] ring_size_held_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            node_held_q <= '0;
+            ring_size_held_q <= '0;
+        end else if (frame_tick) begin
+            node_held_q <= node_id;
+            ring_size_held_q <= ring_size_minus_one;
+        end
+    end
+
     // ring walk and squelch mask
     logic [3:0] east_neighbour;
     logic [3:0] west_neighbour;
@@ -213,8 +227,8 @@ module adm_aps #(
         .clk(clk),
         .rst_n(rst_n),
         .start(frame_tick),
-        .node_id(node_id),
-        .ring_size_minus_one(ring_size_minus_one),
+        .node_id(node_held_q),
+        .ring_size_minus_one(ring_size_held_q),
         .ring_map(ring_map),
         .squelch_table(squelch_table),
         .switching(switching),
@@ -239,8 +253,8 @@ module adm_aps #(
     assign east_destination = switching ? switch_destination : east_neighbour;
     assign west_destination = switching ? switch_destination : west_neighbour;
     assign status_next = switching ? STATUS_SWITCHED : STATUS_IDLE;
-    assign k_east_next = {code_q, east_destination, node_id, switching && toward_west, status_next};
-    assign k_west_next = {code_q, west_destination, node_id, switching && !toward_west, status_next};
+    assign k_east_next = {code_q, east_destination, node_held_q, switching && toward_west, status_next};
+    assign k_west_next = {code_q, west_destination, node_held_q, switching && !toward_west, status_next};
 
     // page of the state, clipped to the last page
     logic [2:0] page_field;

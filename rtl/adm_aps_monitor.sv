@@ -20,6 +20,7 @@ module adm_aps_monitor (
     logic        sf_step_q;
     logic        sf_q;
     logic        sd_q;
+    logic        sd_result_q;
     logic [8:0]  count_next;
     logic        window_last;
     logic [14:0] sum_base;
@@ -48,6 +49,7 @@ module adm_aps_monitor (
             sf_step_q <= 1'b0;
             sf_q <= 1'b0;
             sd_q <= 1'b0;
+            sd_result_q <= 1'b0;
         end else if (restart) begin
             sum_q <= '0;
             count_q <= '0;
@@ -55,6 +57,7 @@ module adm_aps_monitor (
             sf_step_q <= 1'b0;
             sf_q <= 1'b0;
             sd_q <= 1'b0;
+            sd_result_q <= 1'b0;
         end else begin
             sum_q <= sum_base + {8'd0, frame_errors};
             sd_step_q <= b2_valid && window_last;
@@ -64,12 +67,14 @@ module adm_aps_monitor (
                 count_q <= window_last ? '0 : count_next[7:0];
             end
 
-            // a declared flag is judged against its clear threshold, a cleared one against its set threshold
+            // A declared flag is judged against its clear threshold, a cleared one against its set threshold. SD's
+            // result waits a cycle, so that both flags of a window change in one cycle
             if (sd_step_q) begin
-                sd_q <= exceeds;
+                sd_result_q <= exceeds;
             end
 
             if (sf_step_q) begin
+                sd_q <= sd_result_q;
                 sf_q <= exceeds;
             end
         end

@@ -21,7 +21,6 @@ module adm_frame (
     localparam logic [3:0]  LAST_BYTE = 4'd11;
     localparam logic [9:0]  MAX_OFFSET = 10'd809;
     localparam logic [3:0]  REQUEST_BYTE = 4'd5;
-    localparam logic [13:0] TX_RESTART_COUNT = 14'd22;
     localparam int          STROBE_DELAY = 18;
     // counters leave reset as if a system frame had just started with TX_OFFSET at 128
     localparam logic [9:0]  RESET_START = 10'd684;
@@ -73,7 +72,6 @@ module adm_frame (
     logic [9:0] offset_clipped;
     logic [9:0] offset_start;
     logic [9:0] next_start_q;
-    logic [9:0] start_position_q;
 
     adm_sync u_sync_offset (
         .clk(ref_clk),
@@ -95,14 +93,6 @@ module adm_frame (
             if (offset_toggle_synced != offset_toggle_seen_q) begin
                 next_start_q <= offset_start;
             end
-        end
-    end
-
-    always_ff @(posedge ref_clk or negedge ref_rst_n) begin
-        if (!ref_rst_n) begin
-            start_position_q <= RESET_START;
-        end else if (frame_restart) begin
-            start_position_q <= next_start_q;
         end
     end
 
@@ -182,7 +172,24 @@ module adm_frame (
 
     assign tx_column_sequence = strobe_sequence_q + 4'd1;
 
-    // transmit counter, one cycle ahead of the pins
+    // Requested positions by request number, for the transmit counter. Requests are at least 6 cycles apart, so no
+    // more than three are between a request and its strobe
+    logic [9:0] position_store_q [4];
+    logic [9:0] strobe_position;
+
+    always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+        if (!ref_rst_n) begin
+            position_store_q <= '{default: '0};
+        end else if (request_due) begin
+            position_store_q[request_sequence_q[1:0] + 2'd1] <= lead_position_q;
+        end
+    end
+
+    assign strobe_position = position_store_q[tx_column_sequence[1:0]];
+
+    // transmit counter, one cycle ahead of the pins. It takes byte 0 of the requested position in the cycle before
+    // each strobe, so every restart whose column was requested reaches the pins, also when the next restart comes
+    // before it has
     logic [9:0] tx_position_q;
     logic [3:0] tx_byte_q;
     logic       tx_frame_start_q;
@@ -190,9 +197,8 @@ module adm_frame (
     logic [9:0] tx_next_position;
     logic [3:0] tx_next_byte;
 
-    // a restart reaches this counter 23 cycles after the request counter, so both stay one delay apart
-    assign tx_restart = (system_count_q == TX_RESTART_COUNT);
-    assign tx_next_position = tx_restart ? start_position_q :
+    assign tx_restart = strobe_q[STROBE_DELAY-2];
+    assign tx_next_position = tx_restart ? strobe_position :
                               (tx_byte_q == LAST_BYTE) ? following_position(tx_position_q) : tx_position_q;
     assign tx_next_byte = (tx_restart || tx_byte_q == LAST_BYTE) ? 4'd0 : tx_byte_q + 4'd1;
 
@@ -212,7 +218,6 @@ module adm_frame (
     assign tx_byte = tx_byte_q;
     assign tx_frame_start = tx_frame_start_q;
 
-    // fsync edges at least 24 cycles apart keep every strobe on byte 0
     assert property (@(posedge ref_clk) tx_column_start |-> tx_byte_q == 4'd0);
 
 endmodule

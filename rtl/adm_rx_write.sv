@@ -85,6 +85,7 @@ module adm_rx_write (
     // bank write
     logic       bank_write_en_q;
     logic [7:0] bank_write_addr_q;
+    logic       write_dropped;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,12 +97,17 @@ module adm_rx_write (
         end
     end
 
-    assign bank_write_en = bank_write_en_q;
+    // After a core clock stop the read side can read at consecutive edges and so reach the address of a write on its
+    // way. The banks take no write and read of one address in a cycle, so that write is dropped. Of two reads at
+    // consecutive edges the second repeats a position unless the first skipped one, so the read that meets the write
+    // is a jump or lies in the recovery that a jump has just started, and the address is not read as data.
+    assign write_dropped = bank_write_en_q && read_valid && (bank_write_addr_q == read_address);
+
+    assign bank_write_en = bank_write_en_q && !write_dropped;
     assign bank_write_addr = bank_write_addr_q;
     assign bank_write_data = column_q;
 
-    // the read side advances at most once before the write lands, and a lead of 2 keeps clear of that
-    assert property (@(posedge clk) !(bank_write_en_q && read_valid && bank_write_addr_q == read_address));
+    assert property (@(posedge clk) !(bank_write_en && read_valid && bank_write_addr == read_address));
 
     // read side jumps (offset change, frame resync, restart)
     // Columns written before a jump sit at addresses of the old pairing, so a jump is a recovery event.
@@ -149,5 +155,7 @@ module adm_rx_write (
     end
 
     assign source_ais = !aligned || loc || slip_q || read_jump || (recovering_q && !first_read);
+
+    a_drop_recovers : assert property (@(posedge clk) write_dropped |-> read_jump || (recovering_q && !first_valid_q));
 
 endmodule

@@ -94,8 +94,8 @@ module adm_spi (
     // release revision: register REVISION (0x70 to 0x7F) is answered here from the held address, where the core
     // answers 0x0000. The metal revision comes from tie cells of its own, so that a release that changes only metal
     // can change it.
-    localparam logic [3:0] BASE_REVISION = 4'd3;
-    localparam logic [3:0] METAL_REVISION = 4'd1;
+    localparam logic [3:0] BASE_REVISION = 4'd4;
+    localparam logic [3:0] METAL_REVISION = 4'd0;
 
     logic [3:0]  metal_revision;
     logic        revision_hit;

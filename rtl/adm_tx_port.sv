@@ -10,6 +10,7 @@ module adm_tx_port (
     input  logic        ref_clk,
     input  logic        ref_rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
     input  logic        tx_column_start,
     input  logic [3:0]  tx_column_sequence,
     input  logic        tx_frame_start,
@@ -113,14 +114,20 @@ module adm_tx_port (
     assign head_early = !read_empty && head_lag == 4'd15;
     assign head_stale = !read_empty && !head_due && !head_early;
 
-    // port enable
+    // The port enable is the forwarded clock gate's enable, so it changes only at a rising ref_clk edge, half a cycle
+    // before the gate's latch closes, and the high phase of the cycle in which the port enters reset is sent whole.
+    // It samples the reset on the free ref_clk, as the port's own clock stops at once. In test mode it is cleared
+    // straight from rst_n, as every reset there
     logic port_enable_q;
+    logic enable_clear_n;
 
-    always_ff @(posedge ref_gated_clk or negedge ref_rst_n) begin
-        if (!ref_rst_n) begin
+    assign enable_clear_n = !test_mode || ref_rst_n;
+
+    always_ff @(posedge ref_clk or negedge enable_clear_n) begin
+        if (!enable_clear_n) begin
             port_enable_q <= 1'b0;
         end else begin
-            port_enable_q <= 1'b1;
+            port_enable_q <= ref_rst_n;
         end
     end
 

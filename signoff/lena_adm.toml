@@ -24,7 +24,7 @@ vars = { CORE_PERIOD = "7.518" }
 [[extra_bench]]
 top = "lena_adm_tb"
 files = ["tb/lena_adm_tb.sv"]
-defines = ["EXPECT_REVISION=16'h0031"]
+defines = ["EXPECT_REVISION=16'h0040"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=range/ais_loc_6p428 +period_ns=6.428",
