@@ -150,7 +150,7 @@ before it stops ``clk``.
 Core clock grades
 -----------------
 
-Releases 3.0 and 3.1 are each one die for 133 MHz and for 155.52 MHz, so every part can take either clock and the
+Releases 3.0, 3.1 and 4.0 are each one die for 133 MHz and for 155.52 MHz, so every part can take either clock and the
 chip has no register that tells the grade. A card's grade is that of the clock it feeds to ``clk``, which its driver knows
 from the card's design. The driver needs it where the specification gives times in ns: loss of clock is declared
 after 48 empty ``clk`` cycles (361 ns at 133 MHz, 309 ns at 155.52 MHz), and a core clock stop of up to 8 cycles has
@@ -175,6 +175,7 @@ runs these accesses once, after reset and before it enables ``irq_n``:
      - Release 2.0
      - Release 3.0
      - Release 3.1
+     - Release 4.0
    * - read 0x70 (``REVISION``)
      - 0x0000
      - 0x0000
@@ -182,7 +183,9 @@ runs these accesses once, after reset and before it enables ``irq_n``:
      - 0x0020
      - 0x0030
      - 0x0031
+     - 0x0040
    * - read 0x1F (``TX_IRQ_MASK``, 0x0000 after reset)
+     - 0x0000
      - 0x0000
      - 0x0000
      - 0x0000
@@ -196,13 +199,14 @@ runs these accesses once, after reset and before it enables ``irq_n``:
      - reads 0x0004
      - reads 0x0004
      - reads 0x0004
+     - reads 0x0004
 
 The driver reads ``ID`` (0xAD12) before and after these accesses, with ``clk`` running, because a read that the core
 does not answer also returns 0x0000, and it reads ``TX_IRQ_MASK`` as 0x0000 at the end. A nonzero ``REVISION`` ends
 the sequence. Bits [7:4] are the major release number (0 in release 1.2, read as 1) and bits [3:0] the minor number,
 whose bits come from pairs of tie cells of the layout, so a later release that changes only metal and vias can give
-another value. Releases 1.2, 2.0, 3.0 and 3.1 have the same host rules, so a release 1.2 driver that takes any nonzero value as
-release 1.2 or later treats releases 2.0, 3.0 and 3.1 correctly. The interface specification (section Release identification)
+another value. Releases 1.2 to 4.0 have the same host rules, so a release 1.2 driver that takes any nonzero value as
+release 1.2 or later treats releases 2.0 to 4.0 correctly. The interface specification (section Release identification)
 states the rule.
 
 Receive frame alignment

@@ -5,10 +5,11 @@ Lena-ADM switches the 36 STS-1 paths of three STS-12 streams (east line, west li
 outputs (east line, west line, drop bus) through a switch memory, and runs the BLSR K1/K2 protocol of a two-fiber ring
 node. This chapter gives everything that can be seen at the pins and in the registers, with the exact rules needed to
 predict every transmitted byte from the received bytes and the host's accesses. The reference model implements it.
-It describes release 3.1, whose function is that of release 1.2 with the wider ``REVISION`` register below, in two
-grades of core clock. Releases 3.0, 2.0 and 1.2 differ only in the value of that register, release 1.1 lacks it, and
-release 1.0 differs from release 1.1 only where section Core clock stops says so and lacks the registers ``TX_EVENT``
-and ``TX_IRQ_MASK``. Section Release identification gives the reads that tell the six apart.
+It describes release 4.0, in two grades of core clock. Releases 3.1, 3.0, 2.0 and 1.2 differ from it in the value of
+the ``REVISION`` register below and in five corner cases of timing that the release history lists (section Release
+4.0), release 1.1 also lacks that register, and release 1.0 differs from release 1.1 only where section Core clock
+stops says so and lacks the registers ``TX_EVENT`` and ``TX_IRQ_MASK``. Section Release identification gives the reads
+that tell the seven apart.
 
 Terms and numbering
 -------------------
@@ -186,8 +187,11 @@ position ``p`` has arrived, the port computes the lead ``d = (p - P_rd) mod 810`
 of one ``clk`` cycle, and writes three cycles later. If ``2 <= d <= 255`` it writes the column at address ``(A_rd + d) mod 256``, STS-1 ``s`` into bank
 ``s div 4``, byte lane ``s mod 4`` (bits ``8*(s mod 4)+7`` to ``8*(s mod 4)``). That is exactly the address at which the
 read side will fetch position ``p``, so every bank is read at one address. A lead below 2 or above 255 is a slip: the
-port raises SLIP and stops writing. A lead of at least 2 also keeps a write away from the address being read in the same
-cycle, which the SRAM does not allow.
+port raises SLIP and stops writing. The banks take no write and read of one address in one cycle. A lead of at least 2
+keeps a write away from the address being read while the read side advances at most once before the write. After a
+core clock stop it can advance at consecutive edges (section Core clock stops), and a write whose address is read in
+its cycle is then dropped. Such a read is a jump, or lies in the recovery that a jump one cycle earlier has started
+(section Recovery), so the dropped column is never read as data.
 
 A port in SLIP keeps computing the lead for every position without writing. It leaves SLIP once the lead has stayed
 within 2 to 255 for 810 completed columns in a row, and writes again from the next position. LOC and realignment do
@@ -303,7 +307,9 @@ edge ``S + 12 * TX_OFFSET`` (128 after reset), and every 9,720 cycles after that
 A write to ``TX_OFFSET`` is applied at the first system frame start on or after the fourth rising ``ref_clk`` edge
 after the write reaches the register file (or one edge later, as it is synchronized). Values above 809 are taken as
 809. A restart (a new ``fsync`` phase or an applied ``TX_OFFSET`` change) at edge ``S`` moves the pins from the old
-timing to the new at edge ``S + 24``. With ``TX_OFFSET`` of 2 or more the first new frame is complete. With 0 or 1 the
+timing to the new at edge ``S + 24``. A second restart at edge ``S2`` before then does not cancel the first when ``S2``
+is ``S + 6`` or later: the pins take the first restart's timing at ``S + 24`` and the second's at ``S2 + 24``. A
+restart followed by another within 5 edges never reaches the pins, which keep the old timing until ``S2 + 24``. With ``TX_OFFSET`` of 2 or more the first new frame is complete. With 0 or 1 the
 new timing is entered at position ``2 - TX_OFFSET`` with no frame pulse. Bytes at edges ``S + 19`` to ``S + 23`` may be
 0x00. The read side follows the new timing after edge ``S``: a read that the old timing requests at edge ``S`` itself
 is still made, and from the next edge on the requests follow the new timing, so a receive port may see a jump or
@@ -323,8 +329,10 @@ A transmit port in reset holds its data and frame pulse low and its forwarded cl
 ``ref_clk`` edge at which the port leaves reset on its ``ref_clk`` side, the third edge after its ``PORT_RESET`` bit
 clears in the core or ``rst_n`` rises, or one edge later. The forwarded clock gives its first rising edge half a cycle
 after ``R``. The port sends from the first transmit frame whose byte 0 is at the pins at edge ``R + 19`` or later, and
-data and frame pulse stay low until then. When the port enters reset, a high phase of the forwarded clock in progress
-completes and the pin then stays low.
+data and frame pulse stay low until then. When the port enters reset, the forwarded clock completes the ``ref_clk``
+cycle in progress (from one rising edge to the next), with its high phase in that cycle whole, and stays low from the
+next rising edge of ``ref_clk``. In test mode, where every reset comes straight from ``rst_n``, a high phase in
+progress completes and the pin then stays low.
 
 APS engine
 ----------
@@ -344,7 +352,8 @@ Each side (east line, west line) sums the B2 error counts of its received frames
 frames (0 taken as 1). A window ends at the checked frame that brings its count to ``WINDOW``, so a ``WINDOW`` lowered
 below the count of a running window ends it at its next checked frame. At the end of a window a clear SD is declared
 if the sum exceeds ``SD_SET``, and a declared SD is cleared if the sum is at most ``SD_CLEAR``. SF follows the same
-rule with ``SF_SET`` and ``SF_CLEAR``. SF of a side is also asserted, without waiting for a window, while that port has
+rule with ``SF_SET`` and ``SF_CLEAR``. Both flags of a side take the result of a window in one ``clk`` cycle, two cycles
+after that frame's count is added to ``B2_COUNT``. SF of a side is also asserted, without waiting for a window, while that port has
 LOC, LOF, line AIS, or is in reset. A port reset clears the window sum, count and both window flags of its side.
 ``SIDE_STATUS`` shows these levels as they are, and the engine acts on them at its next evaluation.
 
@@ -403,8 +412,10 @@ applies sets it:
 A tail end echoes the received code, so without the WTR restriction of rule 3 the restoring head end would take the echo
 of its own WTR as a new request and the two ends would hold each other switched. For the same reason a head end must stay
 in WTR until the echo of its WTR has come back from the tail end over the long path, so ``WTR`` must be at least
-8 x ``RING_SIZE`` frames. The reset value is far above that. ``NODE``, ``RING_SIZE``, the ring map, the squelch table and
-``PAGE_MAP`` are read at each evaluation, and ``WTR`` when the timer is loaded. The K-bytes, page and mask of an
+8 x ``RING_SIZE`` frames. The reset value is far above that. ``NODE``, with ``RING_SIZE``, is taken at the evaluation and
+held until its K-bytes, page and mask are final. The ring map is read in the 2 x ``RING_SIZE`` + 2 ``clk`` cycles after
+the evaluation, ``PAGE_MAP`` when the K-bytes are loaded, ``RING_SIZE`` + 3 cycles after it, and the squelch table in
+the 36 cycles after the ring map. ``WTR`` is read when the timer is loaded. The K-bytes, page and mask of an
 evaluation are final within 100 ``clk`` cycles, and in PASS the K-bytes sent are the pairs accepted at the evaluation.
 
 With ``APS_CONTROL`` bit 0 clear the state is held IDLE.
@@ -491,7 +502,7 @@ Accesses that meet
 - A host write to staging during a pending commit: ignored, ``EVENT`` bit 15 set.
 - A commit and the APS commit of the same boundary: both take effect in the same transmit frame, with the new content.
 - A page selected in the frame in which its content changes: the new content is used.
-- A receive write and the read address: never in one cycle, because the lead is at least 2.
+- A receive write and a read of its address in one cycle: the write is dropped (section Writing the switch memory).
 - Reads have no side effects.
 
 Register map
@@ -709,6 +720,11 @@ changes only metal and vias can step.
      - 0x0031
      - 3
      - 1
+   * - 4.0
+     - fifth
+     - 0x0040
+     - 4
+     - 0
 
 Release 1.2 defined only bits [3:0], so a major number of 0 reads as 1, and 1 is never used. The releases differ in
 what a host driver must do around a core clock stop (section Core clock stops), and the driver tells them apart by
@@ -716,9 +732,9 @@ these accesses, made after reset with ``clk`` running and before it enables ``ir
 
 1. Read ``ID`` (0x00). It must return 0xAD12, which shows that the core answers reads.
 2. Read ``REVISION`` (0x70). A value other than 0x0000 names the release: bits [7:4] give its major number, with 0
-   read as 1, and bits [3:0] its minor number. 0x0031 is release 3.1, 0x0030 is release 3.0,
+   read as 1, and bits [3:0] its minor number. 0x0040 is release 4.0, 0x0031 is release 3.1, 0x0030 is release 3.0,
    0x0020 is release 2.0 and 0x0002 is release 1.2.
-   A driver written for release 1.2, which took the whole value as the minor number, reads releases 2.0, 3.0 and 3.1 as
+   A driver written for release 1.2, which took the whole value as the minor number, reads releases 2.0 to 4.0 as
    later releases with release 1.2's host rules, which is correct.
 3. If it reads 0x0000, read ``TX_IRQ_MASK`` (0x1F). A value other than 0x0000 is release 1.1.
 4. If that also reads 0x0000, write 0x0004 to ``TX_IRQ_MASK``, read it, and write back 0x0000. Release 1.1 reads
@@ -727,7 +743,7 @@ these accesses, made after reset with ``clk`` running and before it enables ``ir
 
 A read that the core does not answer, with ``clk`` stopped for example, also returns 0x0000, which steps 1 and 5
 guard against. Step 4 enables the drop port's ``TX_EVENT`` bit onto ``irq_n`` for the time between its two writes,
-which is why it comes before the host enables the interrupt. Releases 1.2, 2.0, 3.0 and 3.1 have the same host rules, and a driver
+which is why it comes before the host enables the interrupt. Releases 1.2 to 4.0 have the same host rules, and a driver
 treats them alike.
 
 ``REVISION`` is answered by the SPI interface from the address that it holds, and not by the register file: the core

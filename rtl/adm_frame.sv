@@ -177,11 +177,13 @@ module adm_frame (
     logic [9:0] position_store_q [4];
     logic [9:0] strobe_position;
 
-    always_ff @(posedge ref_clk or negedge ref_rst_n) begin
-        if (!ref_rst_n) begin
-            position_store_q <= '{default: '0};
-        end else if (request_due) begin
-            position_store_q[request_sequence_q[1:0] + 2'd1] <= lead_position_q;
+    for (genvar entry = 0; entry < 4; entry++) begin : g_position_store
+        always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+            if (!ref_rst_n) begin
+                position_store_q[entry] <= '0;
+            end else if (request_due && request_sequence_q[1:0] + 2'd1 == 2'(entry)) begin
+                position_store_q[entry] <= lead_position_q;
+            end
         end
     end
 
