@@ -8,9 +8,9 @@ writes them, and ``--check`` compares them with the files in the repository). Th
 every transmit byte, frame pulse and SPI answer, and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together take
 about 40 s.
 
-The bench in ``tb/`` is that of release 1.2, and it judges release 3.1 unchanged. The testbench, the model, the case
+The bench in ``tb/`` is that of release 1.2, and it judges release 4.0 unchanged. The testbench, the model, the case
 generator and the twelve case files are held equal to a locked copy, which the sign-off's lock check compares. The
-design descriptions set the define ``EXPECT_REVISION`` to 16'h0031, the value that release 3.1 answers at
+design descriptions set the define ``EXPECT_REVISION`` to 16'h0040, the value that release 4.0 answers at
 ``REVISION``, in place of release 1.2's 16'h0002. The bench takes a nonzero ``REVISION`` read as the release and
 compares it with the define, so it checks the value alone; the two fields of the register are not decoded by any run.
 The runs are made at the period of the configuration's core clock: 7.518 ns in ``signoff/lena_adm.toml`` and 6.430 ns
@@ -137,8 +137,11 @@ the cases at 6.430 ns hold the one phase in which each ``ref_clk`` edge meets a 
 taken from the timing module at another fixed phase has no case. Within a run only a case's timed stops and its
 ``ref_clk`` hold move one clock against the other, and the generator adds neither for that.
 
-The sign-off builds the bench without assertions, so the RTL's own assertions (``a_read_latency`` among them) are not
-evaluated in its runs, and the five-cycle read is checked through the transmitted bytes. The streams were also carried
+The sign-off builds the bench without Verilator's ``--assert``, yet Verilator 5.046 evaluates the RTL's concurrent
+assertions all the same: with the sign-off's own build command, the receive write assertion of release 3.1 stops the
+run ``test=clock_stop_write`` of the port bench (section Timing corner cases). The RTL's assertions, ``a_read_latency``
+among them, therefore count in the sign-off's runs too, and the five-cycle read is also checked through the
+transmitted bytes. The streams were also carried
 at 12.85 and 12.86 ns (a sweep of the locked runs outside the sign-off), and not at 12.9 ns, where the workload carried
 7.34 Mbit/s.
 
@@ -356,6 +359,57 @@ in the chip, which moves the end of AIS-P by one column. S12 and S13 therefore s
 them in a phase where the model and the chip agree. A receive port that loses more than two column-times of bytes is
 taken to write nothing until its next frame pulse, and the model refuses the case unless that pulse comes before the
 first column that the port writes after the stop is read.
+
+Timing corner cases
+-------------------
+
+Two extra benches of the standard grade's configuration judge, at the pins, cases in which two events meet within a
+few cycles: ``tb/lena_adm_aps_tb.sv`` for the APS engine and ``tb/lena_adm_port_tb.sv`` for the ports. They generate
+their own stimulus and expected values from the rules of the specification, with no case file, and each run fails on
+release 3.1's RTL and passes on release 4.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - ``test=node_change``
+     - node 1 of a ring of 8, idle; ``NODE`` 0x0037 written with its 24th ``spi_sclk`` edge at each of 20 ``clk``
+       cycles from 3 before the request of position 684 to 16 after it, and 0x0071 again before the next evaluation
+     - ``K_TX_EAST``, ``K_TX_WEST`` and the K1 and K2 sent on both lines in the frame of that evaluation are all of the
+       old ``NODE`` (0x02/0x10 east, 0x08/0x10 west) or all of the new (0x07/0x70 on both sides)
+   * - ``test=window_end``
+     - ``WINDOW`` 1, ``SD_SET`` 8, ``SF_SET`` 40, both clears 0, B2 inverted in all 12 STS-1s in every other frame on
+       both lines; ``SIDE_STATUS`` read at each checked frame, the read's address 2 ns later each time, from 36 to
+       82 ns after the last B2 byte, which must cross the change
+     - each side reads SD and SF alike (0x0000 or 0x000C west, 0x0000 or 0x0003 east)
+   * - ``test=window_evaluation``
+     - node 3, ring map 1, 3, 5, 7, ``WTR`` 0, the same errors on the east line, whose frame slips, its B2 check moved
+       one ``clk`` cycle at a time across the evaluation
+     - no frame sends SD-R; every frame is idle (0x05/0x30 east, 0x01/0x30 west) or switched east on SF (0xB5/0x32,
+       0xB5/0x3A)
+   * - ``test=clock_stop_write``
+     - ``clk`` at 7.0 ns, the three lines at one phase, 97.5 column-times behind the system frame (a lead of 28);
+       ``clk`` held low from 9 ns after the request of position 399 for 4.000 us, so that position 425
+       is read at three consecutive edges and each port's write of position 427 meets the third
+     - no write and read of one bank address in a cycle (the RTL's assertions), 0x00 from position 399 to the next
+       frame start, then every byte, K1, K2 and B2 of whole frames, ``TX_EVENT`` and ``STATUS``
+   * - ``test=restart_pair``
+     - a ``TX_OFFSET`` change applied at a free-running system frame start and an ``fsync`` edge 5 to 23 edges later;
+       then both restarts from ``fsync``, for 128 to 2, 2 to 128, 128 to 3 and 3 to 128 and every spacing from 4 to
+       24 edges; receive data that names each column's position
+     - every frame pulse over byte 0 of position 0 of the timing in force, every column-time with its own column or
+       0x00 where the specification allows it
+   * - ``test=reset_entry``
+     - ``rst_n`` falling at 26 phases of a ``ref_clk`` cycle, 0.5 ns apart and at least 0.18 ns from its edges, then
+       26 writes of a ``PORT_RESET`` transmit bit whose core edges fall across the cycle
+     - every edge of each forwarded clock against ``ref_clk``, every high phase 6.43 ns long, and after ``rst_n`` falls
+       the high phase of that cycle and then no rising edge
+
+The lead of 28 in ``test=clock_stop_write`` is the one at which a write and the third read meet; one byte earlier or
+later the case does not arise. In ``test=window_evaluation`` the west line is clean, because with SF on the west an
+evaluation at the window's end and one just before it give the same state, which the pins cannot tell apart.
 
 Review findings
 ---------------

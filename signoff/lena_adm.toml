@@ -134,3 +134,19 @@ plusargs = [
     "+test=range/spi_12p800 +period_ns=12.8",
     "+test=range/workload_12p800 +period_ns=12.8",
 ]
+
+# timing corner cases of the APS engine, judged at the pins: a NODE write across an evaluation, and SIDE_STATUS and
+# an evaluation at the cycle in which a window ends
+[[extra_bench]]
+top = "lena_adm_aps_tb"
+files = ["tb/lena_adm_aps_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=node_change", "+test=window_end", "+test=window_evaluation"]
+
+# timing corner cases of the ports, judged at the pins: a receive write against the reads after a core clock stop,
+# two close restarts of the transmit timing, and the forwarded clocks at reset entry
+[[extra_bench]]
+top = "lena_adm_port_tb"
+files = ["tb/lena_adm_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=clock_stop_write", "+test=restart_pair", "+test=reset_entry"]
