@@ -309,7 +309,9 @@ after the write reaches the register file (or one edge later, as it is synchroni
 809. A restart (a new ``fsync`` phase or an applied ``TX_OFFSET`` change) at edge ``S`` moves the pins from the old
 timing to the new at edge ``S + 24``. A second restart at edge ``S2`` before then does not cancel the first when ``S2``
 is ``S + 6`` or later: the pins take the first restart's timing at ``S + 24`` and the second's at ``S2 + 24``. A
-restart followed by another within 5 edges never reaches the pins, which keep the old timing until ``S2 + 24``. With ``TX_OFFSET`` of 2 or more the first new frame is complete. With 0 or 1 the
+restart followed by another within 5 edges never reaches the pins, which keep the old timing until ``S2 + 24``. Until
+the second timing takes over, column-times that the timing in force did not request before ``S2`` carry 0x00, and its
+frame pulse still marks byte 0 of each of its frames. With ``TX_OFFSET`` of 2 or more the first new frame is complete. With 0 or 1 the
 new timing is entered at position ``2 - TX_OFFSET`` with no frame pulse. Bytes at edges ``S + 19`` to ``S + 23`` may be
 0x00. The read side follows the new timing after edge ``S``: a read that the old timing requests at edge ``S`` itself
 is still made, and from the next edge on the requests follow the new timing, so a receive port may see a jump or
