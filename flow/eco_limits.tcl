@@ -81,7 +81,64 @@ if {$round eq "check"} {
 # round's setup (run 29: a sg13g2_dlygate4sd3_1 on spi_cs_n's reset path, -0.089 ns of recovery at the slow corner
 # with 0.37 ns of hold left at the fast one). Before its limits, the round shortens such buffers one size at a time
 # on every path that misses setup here, until the path meets it.
+#
+# The slow round judges the buffers that it adds without parasitics, so one put beside its driver can carry the
+# whole wire after the route (run 35: fanout30527, a sg13g2_buf_2 for 8 loads 460 um away, 0.41 pF and 1.07 ns of
+# slew, -0.416 ns on the crossbar select here). With no hold buffer left on such a path, the output with the most
+# slew takes the next size of its family if its slew passes eco_upsize_slew, or, for a gate with no larger size whose
+# slew passes eco_weak_slew, a buffer beside it, as the slow round does.
+proc strengthen {path} {
+    global eco_upsize_slew eco_weak_slew eco_weak_buffer guard_buffers guard_buffered
+    set chosen ""
+    set chosen_slew 0.0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1 || [get_property $pin direction] ne "output"
+                || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        set slew [get_property $pin slew_max]
+        set larger [larger_masters $master]
+        if {[llength $larger] > 0 && $slew > $eco_upsize_slew} {
+            set action [list size $cell $master [lindex $larger 0]]
+        } elseif {[llength $larger] == 0 && $slew > $eco_weak_slew && [regexp {^sg13g2_[a-z0-9]+_[0-9]+$} $master]
+                && ![regexp {^sg13g2_(buf|inv|dlygate)} $master] && ![dict exists $guard_buffered [get_full_name $pin]]} {
+            set action [list buffer $pin $master]
+        } else {
+            continue
+        }
+        if {$slew > $chosen_slew} {
+            set chosen $action
+            set chosen_slew $slew
+        }
+    }
+    if {$chosen eq ""} {
+        return ""
+    }
+    if {[lindex $chosen 0] eq "size"} {
+        lassign $chosen action cell master larger
+        replace_cell $cell $larger
+        return "[get_full_name $cell] $master to $larger ([format %.2f $chosen_slew] ns of slew)"
+    }
+    lassign $chosen action pin master
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    # the tool makes the name unique with a suffix of its own, so the buffer is held through the instance it returns
+    set buffer [insert_buffer -buffer_cell $eco_weak_buffer -load_pins $loads \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name guard_buffer_$guard_buffers -net_name guard_$guard_buffers]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    dict set guard_buffered [get_full_name $pin] 1
+    incr guard_buffers
+    return "[get_full_name $pin] ($master, [format %.2f $chosen_slew] ns of slew) $eco_weak_buffer [get_full_name $buffer]\
+        beside it"
+}
+
 set guard_lines {}
+set guard_buffers 0
+set guard_buffered [dict create]
 if {$round eq "repair"} {
     read_spef $limits_spef
     set block [ord::get_db_block]
@@ -112,8 +169,11 @@ if {$round eq "repair"} {
                 }
             }
             if {$shortened eq ""} {
+                set shortened [strengthen $path]
+            }
+            if {$shortened eq ""} {
                 lappend guard_lines "[get_full_name $endpoint]: [format %.3f [get_property $path slack]] ns, no hold\
-                    buffer left to shorten"
+                    buffer left to shorten and no driver to strengthen"
                 break
             }
             set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
