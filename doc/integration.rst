@@ -221,7 +221,7 @@ Test
 In test mode (``test_mode`` high) every reset is driven straight from ``rst_n``, the 24 receive data pins are scan
 inputs and the 24 transmit data pins scan outputs, and every clock gate is opened by ``scan_en``. The tester holds
 ``rst_n`` high while it shifts, and shifts at 25 MHz on every clock. Each chain lies within one clock domain and
-starts and ends on pins of its own. The chains below are those of run 18, from the scan stage's report
+starts and ends on pins of its own. The chains below are those of run 35 (release 4.0), from the scan stage's report
 (``build/flow/reports/scan_chains.txt``). The 240 spare flops are on the chains of their clocks.
 
 .. list-table::
@@ -234,123 +234,123 @@ starts and ends on pins of its own. The chains below are those of run 18, from t
      - Flops
    * - 0
      - ``clk``
-     - ``rxw_data[4]``
-     - ``txd_data[3]``
-     - 382
+     - ``rxw_data[5]``
+     - ``txd_data[4]``
+     - 385
    * - 1
      - ``clk``
-     - ``rxw_data[6]``
-     - ``txd_data[5]``
-     - 382
+     - ``rxa_data[6]``
+     - ``txd_data[3]``
+     - 385
    * - 2
      - ``clk``
-     - ``rxw_data[5]``
+     - ``rxw_data[7]``
      - ``txw_data[0]``
-     - 382
+     - 384
    * - 3
      - ``clk``
-     - ``rxa_data[6]``
-     - ``txw_data[1]``
-     - 382
+     - ``rxa_data[5]``
+     - ``txd_data[5]``
+     - 384
    * - 4
      - ``clk``
-     - ``rxw_data[3]``
-     - ``txw_data[4]``
-     - 382
+     - ``rxa_data[1]``
+     - ``txd_data[0]``
+     - 384
    * - 5
      - ``clk``
-     - ``rxw_data[2]``
-     - ``txw_data[3]``
-     - 382
+     - ``rxa_data[0]``
+     - ``txd_data[1]``
+     - 384
    * - 6
      - ``clk``
-     - ``rxa_data[2]``
-     - ``txw_data[7]``
-     - 382
+     - ``rxe_data[6]``
+     - ``txd_data[6]``
+     - 384
    * - 7
      - ``clk``
-     - ``rxa_data[1]``
-     - ``txw_data[5]``
-     - 382
+     - ``rxe_data[5]``
+     - ``txe_data[2]``
+     - 384
    * - 8
      - ``clk``
-     - ``rxa_data[5]``
-     - ``txd_data[0]``
-     - 382
+     - ``rxw_data[4]``
+     - ``txw_data[2]``
+     - 384
    * - 9
      - ``clk``
      - ``rxa_data[4]``
-     - ``txd_data[2]``
-     - 382
+     - ``txw_data[1]``
+     - 384
    * - 10
      - ``clk``
-     - ``rxe_data[5]``
-     - ``txd_data[4]``
-     - 382
+     - ``rxw_data[3]``
+     - ``txw_data[4]``
+     - 384
    * - 11
      - ``clk``
-     - ``rxe_data[7]``
-     - ``txd_data[6]``
-     - 382
+     - ``rxa_data[2]``
+     - ``txw_data[6]``
+     - 384
    * - 12
      - ``clk``
-     - ``rxw_data[1]``
-     - ``txe_data[0]``
-     - 382
+     - ``rxw_data[2]``
+     - ``txw_data[5]``
+     - 384
    * - 13
      - ``clk``
-     - ``rxw_data[0]``
-     - ``txe_data[3]``
-     - 382
+     - ``rxw_data[1]``
+     - ``txe_data[7]``
+     - 384
    * - 14
      - ``clk``
-     - ``rxe_data[4]``
-     - ``txe_data[2]``
-     - 382
+     - ``rxe_data[1]``
+     - ``txe_data[0]``
+     - 384
    * - 15
      - ``clk``
-     - ``rxe_data[2]``
-     - ``txe_data[7]``
-     - 381
+     - ``rxw_data[0]``
+     - ``txe_data[6]``
+     - 384
    * - 16
      - ``clk``
-     - ``rxe_data[0]``
-     - ``txe_data[6]``
-     - 381
+     - ``rxe_data[7]``
+     - ``txe_data[3]``
+     - 384
    * - 17
      - ``ref_clk``
-     - ``rxa_data[0]``
+     - ``rxe_data[3]``
      - ``txe_data[5]``
-     - 369
+     - 373
    * - 18
      - ``ref_clk``
-     - ``rxe_data[3]``
+     - ``rxe_data[4]``
      - ``txe_data[1]``
-     - 369
+     - 373
    * - 19
      - ``ref_clk``
-     - ``rxe_data[1]``
+     - ``rxe_data[0]``
      - ``txe_data[4]``
-     - 369
+     - 373
    * - 20
      - ``rxa_clk``
      - ``rxa_data[7]``
-     - ``txd_data[1]``
+     - ``txd_data[2]``
      - 101
    * - 21
      - ``rxe_clk``
-     - ``rxe_data[6]``
+     - ``rxe_data[2]``
      - ``txd_data[7]``
-     - 104
+     - 101
    * - 22
      - ``rxw_clk``
-     - ``rxw_data[7]``
-     - ``txw_data[6]``
-     - 101
+     - ``rxw_data[6]``
+     - ``txw_data[7]``
+     - 104
    * - 23
      - ``spi_sclk``
      - ``rxa_data[3]``
-     - ``txw_data[2]``
+     - ``txw_data[3]``
      - 83
 
 Chain 23 starts with the 16 flops that work on the falling edge of ``spi_sclk``. Each hands its bit to a rising-edge

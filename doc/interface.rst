@@ -4,10 +4,11 @@ Lena-ADM interface specification
 Lena-ADM switches the 36 STS-1 paths of three STS-12 streams (east line, west line, add bus) onto three STS-12
 outputs (east line, west line, drop bus) through a switch memory, and runs the BLSR K1/K2 protocol of a two-fiber ring
 node. This chapter gives everything that can be seen at the pins and in the registers, with the exact rules needed to
-predict every transmitted byte from the received bytes and the host's accesses. The reference model implements it.
-It describes release 4.0, in two grades of core clock. Releases 3.1, 3.0, 2.0 and 1.2 differ from it in the value of
-the ``REVISION`` register below and in five corner cases of timing that the release history lists (section Release
-4.0), release 1.1 also lacks that register, and release 1.0 differs from release 1.1 only where section Core clock
+predict every transmitted byte from the received bytes and the host's accesses. The reference model implements it but
+for the five cases in which release 4.0 differs from release 3.1, which benches of their own check (Lena-ADM
+verification, section Timing corner cases). It describes release 4.0, in two grades of core clock. Releases 3.1, 3.0, 2.0 and 1.2 differ from it in the value of
+the ``REVISION`` register below and in five corner cases of timing that Lena-ADM releases lists (section Release 4.0),
+release 1.1 also lacks that register, and release 1.0 differs from release 1.1 only where section Core clock
 stops says so and lacks the registers ``TX_EVENT`` and ``TX_IRQ_MASK``. Section Release identification gives the reads
 that tell the seven apart.
 

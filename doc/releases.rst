@@ -1,3 +1,7 @@
+=================
+Lena-ADM releases
+=================
+
 Releases 1.0 to 1.2
 ===================
 
@@ -609,6 +613,59 @@ capacitance or fan-out at either grade, and on a net whose extraction is in piec
 placement without the buffer step and the gate, reached the GDS with -0.621 ns at 6.430 ns, which the gate now stops.
 ``make clock-report`` judges port B's lead against a window of its own at each grade. Run 33's record gives the
 details and the figures.
+
+Release 4.0
+-----------
+
+Release 4.0 is commit ``RELEASE_COMMIT`` (run 35): release 3.1's die, pad ring, package and grades, with five
+corrections of its logic and ``REVISION`` 0x0040. Its layout is a new build of the corrected sources, so it has a new
+set of base layers and a new major number. It is built from ``main`` at that commit:
+
+.. code-block:: text
+
+   git worktree add ../lena-adm-4v0 RELEASE_COMMIT
+   cd ../lena-adm-4v0
+   make signoff THREADS=4 ROUTE_THREADS=8
+   make reports && make reports GRADE=155
+
+Release 3.1 and the earlier releases differ from release 4.0 in these cases, each of which needs two events within a
+few cycles. The interface specification states release 4.0's behaviour in the section named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Releases 1.0 to 3.1
+     - Release 4.0
+     - Section
+   * - ``NODE`` written while an APS evaluation walks the ring map
+     - the evaluation can use the node ID of one value and the ring size of another, or the old value for the walk
+       and the new one in the K-bytes
+     - ``NODE`` and ``RING_SIZE`` are taken at the evaluation and held to its end
+     - States
+   * - a window end that changes SD and SF of a side
+     - SD changes one ``clk`` cycle before SF, which a ``SIDE_STATUS`` read or an evaluation in that cycle sees
+     - both change in one cycle
+     - Signal failure and degrade
+   * - a receive write and a read of its address in one cycle, after a core clock stop
+     - both reach the bank, whose datasheet allows no such pair; the read carries AIS-P
+     - the write is dropped, within a recovery, so no column is read as data from that address
+     - Writing the switch memory
+   * - two restarts of the transmit timing within 22 ``ref_clk`` edges
+     - the three transmit ports can send position 0's column without its frame pulse, and a frame pulse over another
+       position's column
+     - each restart whose first column was requested reaches the pins 24 edges after it
+     - Transmit port
+   * - a transmit port entering reset
+     - the forwarded clock's gate enable falls at once, so its latch can go metastable and shorten a high phase
+     - the enable changes at a rising ``ref_clk`` edge, and the high phase of the cycle in progress is sent whole
+     - Transmit port
+
+The flow changes from release 3.1 are two. The limits round's setup guard, which shortened hold buffers on a path that
+misses setup on the last route's extraction, also sizes up the path's slowest output within its family, or buffers a
+gate that has no larger size, as the slow ECO round does; the first build of run 35 stopped at the closing gate without
+it. The weak-driver buffers of the slow ECO round are held through the instance that the tool returns. Run 35's record
+gives the details and the figures.
 
 Commands and views
 ------------------
