@@ -190,10 +190,12 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
         set pin [get_pins $name]
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
         set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-        # the tool makes the name unique with a suffix of its own, so the buffer is held through the instance it returns
+        # The tool makes the name unique with a suffix of its own, so the buffer is held through the instance it
+        # returns. Supplies first, since global_connect passes over a held instance
         set buffer [insert_buffer -buffer_cell $eco_weak_buffer -load_pins $loads \
             -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
             -buffer_name eco_weak_buffer_$weak_buffers -net_name eco_weak_$weak_buffers]
+        global_connect
         [sta::sta_to_db_inst $buffer] setDoNotTouch 1
         puts $report "$name ($master): $eco_weak_buffer beside it for [llength $loads] loads"
         incr weak_buffers

@@ -125,10 +125,12 @@ proc strengthen {path} {
     lassign $chosen action pin master
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    # the tool makes the name unique with a suffix of its own, so the buffer is held through the instance it returns
+    # The tool makes the name unique with a suffix of its own, so the buffer is held through the instance it returns.
+    # Supplies first, since global_connect passes over a held instance
     set buffer [insert_buffer -buffer_cell $eco_weak_buffer -load_pins $loads \
         -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
         -buffer_name guard_buffer_$guard_buffers -net_name guard_$guard_buffers]
+    global_connect
     [sta::sta_to_db_inst $buffer] setDoNotTouch 1
     dict set guard_buffered [get_full_name $pin] 1
     incr guard_buffers
