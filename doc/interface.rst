@@ -171,13 +171,14 @@ positions, that is 801 bytes including B2 itself. At position 360 of the next fr
 STS-1 with this value. The B2 error count of a frame is the number of differing bits summed over the 12 STS-1s (0 to
 96). A frame that begins with an alignment or a realignment is received whole, so it is checked at position 360 of the
 frame that follows. The frame in which a port aligns is not checked, and a frame with a missing pulse is checked
-normally. The count of every checked frame, 0 included, is added to the port's ``B2_COUNT`` register and passed to the
-SF/SD monitor of its side.
+normally. An unaligned port checks no B2 and runs no K-byte filter. The count of every checked frame, 0 included, is
+added to the port's ``B2_COUNT`` register and passed to the SF/SD monitor of its side.
 
 K1 and K2 are taken from STS-1 #1 at positions 361 and 362. A pair (K1, K2) is accepted when the same pair has arrived in
-three consecutive frames. The filter restarts at every alignment and at LOC. The accepted pair resets to 0x0000, is
-kept through LOC, and is cleared only by a port reset. Line AIS is an accepted K2 with bits 6 to 8 equal to 111,
-and line RDI an accepted K2 with bits 6 to 8 equal to 110. Line AIS gives no B2 errors, so it is detected from K2 alone.
+three consecutive frames. The filter restarts at every alignment and realignment and at LOC. The accepted pair
+resets to 0x0000, is kept through LOC, and is cleared only by a port reset. Line AIS is an accepted K2 with bits 6 to 8
+equal to 111, and line RDI an accepted K2 with bits 6 to 8 equal to 110. Line AIS gives no B2 errors, so it is
+detected from K2 alone.
 
 Writing the switch memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +207,8 @@ other positions. A jump is a read whose ``P_rd`` is not the previous ``P_rd`` pl
 ``TX_OFFSET``, a new ``fsync`` phase or a restart of the read side, because columns written before it sit at the
 addresses of the old pairing of ``P_rd`` and ``A_rd``. The port therefore marks its source slots as recovering from
 the event, and they carry AIS-P until the read side reads the first position whose write the port decided after the
-event. That read, and every read after it, carries the written data. While the port is in reset, unaligned, in LOC or
+event. That read, and every read after it, carries the written data. Until LOC is declared, a position that the port
+has not written carries the column last written at its address. While the port is in reset, unaligned, in LOC or
 in SLIP its slots carry AIS-P as well.
 
 Slip window
@@ -591,7 +593,8 @@ Registers are 16 bits. Unused bits and unmapped addresses read 0, and writes to 
      - ``COMMIT``
      - RW
      - 0x0000
-     - write: [2:0] target page, 4 staging page, 5 ring map, 6 squelch table. Read: [2:0] last target page, 8 pending
+     - write: [2:0] target page, 4 staging page, 5 ring map, 6 squelch table. Read: [2:0] last target page as
+       written, before the limit to ``N_PAGES - 1``, 8 pending
    * - 0x0E
      - ``ACTIVE``
      - RO
@@ -612,7 +615,8 @@ Registers are 16 bits. Unused bits and unmapped addresses read 0, and writes to 
      - W1C
      - 0x0000
      - [11:0] set one cycle after the ``STATUS`` bit rises (or is high when the core leaves reset), 12 APS state
-       change, 13 accepted K change (east or west), 14 commit done, 15 staging write rejected
+       change, 13 accepted K change (east or west, not set when a port reset clears the pair), 14 commit done, 15
+       staging write rejected
    * - 0x12
      - ``IRQ_MASK``
      - RW
@@ -632,7 +636,7 @@ Registers are 16 bits. Unused bits and unmapped addresses read 0, and writes to 
      - ``K_TX_EAST``, ``K_TX_WEST``
      - RO
      - 0x0000
-     - K1 [15:8], K2 [7:0] being sent
+     - K1 [15:8], K2 [7:0] of the latest evaluation, sent from the next read of positions 361 and 362
    * - 0x18 to 0x1A
      - ``B2_COUNT_EAST``, ``_WEST``, ``_ADD``
      - RW
@@ -671,7 +675,7 @@ Registers are 16 bits. Unused bits and unmapped addresses read 0, and writes to 
    * - 0x70 to 0x7F
      - ``REVISION``
      - RO
-     - 0x0020
+     - see Release identification
      - [3:0] minor release number, [7:4] major release number (see Release identification), the same at every
        address of the range; [15:8] read 0
 
@@ -849,11 +853,12 @@ gap can delay or lose requests:
   sent, 0x00 columns included, so a receiver counts no B2 errors from the stop. K1 and K2 sent as 0x00 in a missed
   column restart a far end's K-byte filter.
 - The first column that a running port misses after one sent in its place sets its bit in ``TX_EVENT``, a few
-  ``clk`` cycles after the miss or, when ``clk`` is stopped, after it returns. A further miss before the port sends a
-  column in its place sets nothing more. The bit stays set until the host writes 1 to it or ``rst_n``, and drives
-  ``irq_n`` low while its ``TX_IRQ_MASK`` bit is set. A gap of 135 ns or less never sets it. A soft reset of the port
-  that takes effect at one of the first two rising edges of ``clk`` after the miss (after ``clk`` returns, for a
-  miss during a stop) can lose the report, and a bit already set stays set through the soft reset.
+  ``clk`` cycles after the miss or, when ``clk`` is stopped, after it returns, also when a restart falls within the
+  gap. A further miss before the port sends a column in its place sets nothing more. The bit stays set until the host
+  writes 1 to it or ``rst_n``, and drives ``irq_n`` low while its ``TX_IRQ_MASK`` bit is set. A gap of 135 ns or less
+  never sets it. A soft reset of the port that takes effect at one of the first two rising edges of ``clk`` after the
+  miss (after ``clk`` returns, for a miss during a stop) can lose the report, and a bit already set stays set through
+  the soft reset.
 - A transmit port in reset is not affected. A port released but not yet sending starts as after release, at a frame
   start whose column of position 0 is due there, and drops every other column. A gap that loses the read of that
   column starts the port one frame later than the rule under Transmit port gives.
@@ -870,4 +875,8 @@ Idle
 
 A standby card has all receive clocks stopped and all transmit ports in reset. The receive ports then detect LOC and
 stop their clocks, the read side and the transmit FIFO write sides are stopped, and the register file is clocked only
-for host writes. A receive port restarts by itself when bytes arrive again.
+for host accesses and commit transfers. A receive port restarts by itself when bytes arrive again.
+
+The read side runs while any transmit port is out of reset or any receive port is out of reset and not in LOC. While
+it is stopped the APS engine still evaluates once a frame, but nothing is committed at position 0, so ``ACTIVE``
+[2:0] and ``MASK_*`` keep their values. A host commit is still transferred at once.
