@@ -205,6 +205,7 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) read-latency idle-power GRADE=155 POWER_DB=$(BUILD)/final.odb POWER_SPEF=$(VIEWS)/$(TOP)_typ.spef \
 		|| status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) extra-gatesim GATESIM_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
 	$(MAKE) clock-report GRADE=155 CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
 	$(MAKE) spare-check SPARE_DB=$(BUILD)/final.odb || status=1; \

@@ -186,3 +186,29 @@ design-pair-selftest:
 		echo "FAIL design-pair-selftest: a description with one more design file passed"; exit 1; \
 	fi
 	@echo "PASS design-pair-selftest: the copy with one more design file refused"
+
+# the extra benches of the sign-off, zero-delay on the netlist of a laid-out database
+GATESIM_DB ?= build/flow/final.odb
+GATESIM_OUT ?= $(CHECKS)/extra_gatesim
+.PHONY: extra-gatesim extra-gatesim-selftest
+extra-gatesim:
+	@mkdir -p $(dir $(GATESIM_OUT))
+	@GATESIM_DB=$(GATESIM_DB) GATESIM_OUT=$(GATESIM_OUT) scripts/extra_gatesim.sh
+
+# east transmit data bits 0 and 1 swapped at their pads must fail a run on its bench verdict
+GATESIM_BAD_CASE := tests/cases/gatesim_swapped_tx_data.tcl
+extra-gatesim-selftest:
+	@mkdir -p $(dir $(GATESIM_OUT))
+	@if GATESIM_DB=$(GATESIM_DB) GATESIM_OUT=$(GATESIM_OUT)_bad GATESIM_CASE=$(GATESIM_BAD_CASE) \
+			scripts/extra_gatesim.sh > $(GATESIM_OUT)_selftest.log 2>&1; then \
+		cat $(GATESIM_OUT)_selftest.log; echo "FAIL extra-gatesim-selftest: swapped transmit data passed"; exit 1; \
+	fi
+	@grep "^case\|^PASS\|^FAIL\|^FIGURE" $(GATESIM_OUT)_selftest.log
+	@grep -q "^case $(GATESIM_BAD_CASE)" $(GATESIM_OUT)_selftest.log \
+		|| { echo "FAIL extra-gatesim-selftest: the case was not applied"; exit 1; }
+	@grep -q "^FAIL lena_adm_[a-z_]* *[a-z_]* *[0-9.]* s  BENCH FAIL" $(GATESIM_OUT)_selftest.log \
+		|| { echo "FAIL extra-gatesim-selftest: the check stopped without a run failing on its verdict"; exit 1; }
+	@! grep -q "^FAIL .*  \(not run\|no result\|timed out\|no verdict\|stopped with\|%Error\|%Fatal\)" \
+			$(GATESIM_OUT)_selftest.log \
+		|| { echo "FAIL extra-gatesim-selftest: a run crashed or did not run"; exit 1; }
+	@echo "PASS extra-gatesim-selftest: $(GATESIM_BAD_CASE) rejected"

@@ -411,6 +411,13 @@ The lead of 28 in ``test=clock_stop_write`` is the one at which a write and the 
 later the case does not arise. In ``test=window_evaluation`` the west line is clean, because with SF on the west an
 evaluation at the window's end and one just before it give the same state, which the pins cannot tell apart.
 
+``make extra-gatesim`` runs the six runs on the netlist of a laid-out database (``GATESIM_DB``, by default
+``build/flow/final.odb``) under Verilator, without delays. Cell models come from the slow Liberty, the banks use the
+kit's functional SRAM model, and pads and clock gates use ``tests/verilator_cells.sv``. Flops start from random values,
+so that the reset must clear them. Icarus cannot compile either bench. ``make signoff`` runs the check on the final
+database, and ``make extra-gatesim-selftest`` swaps the core sides of two east transmit data pads, which must fail a
+run on its bench's verdict.
+
 Review findings
 ---------------
 
