@@ -617,13 +617,13 @@ details and the figures.
 Release 4.0
 -----------
 
-Release 4.0 is commit ``RELEASE_COMMIT`` (run 35): release 3.1's die, pad ring, package and grades, with five
+Release 4.0 is commit ``9ad6bb9`` (run 36): release 3.1's die, pad ring, package and grades, with five
 corrections of its logic and ``REVISION`` 0x0040. Its layout is a new build of the corrected sources, so it has a new
 set of base layers and a new major number. It is built from ``main`` at that commit:
 
 .. code-block:: text
 
-   git worktree add ../lena-adm-4v0 RELEASE_COMMIT
+   git worktree add ../lena-adm-4v0 9ad6bb9
    cd ../lena-adm-4v0
    make signoff THREADS=4 ROUTE_THREADS=8
    make reports && make reports GRADE=155
@@ -663,9 +663,13 @@ few cycles. The interface specification states release 4.0's behaviour in the se
 
 The flow changes from release 3.1 are two. The limits round's setup guard, which shortened hold buffers on a path that
 misses setup on the last route's extraction, also sizes up the path's slowest output within its family, or buffers a
-gate that has no larger size, as the slow ECO round does; the first build of run 35 stopped at the closing gate without
-it. The weak-driver buffers of the slow ECO round are held through the instance that the tool returns. Run 35's record
-gives the details and the figures.
+gate that has no larger size, as the slow ECO round does. The first build of run 35 stopped at the closing gate without
+it. The weak-driver buffers of the slow ECO round and of the guard are connected to the supplies and then held
+through the instance that the tool returns, because ``global_connect`` passes over a held instance. Run 36 built the
+commit from an empty ``build/`` folder on a new machine, both grades gave SIGNOFF OPEN on the rows that release 3.1
+left open, and every own check passed. The record of runs 35 and 36 gives the details and the figures, and
+``runs/signoff.csv`` and the layout picture are run 36's. The commits after ``9ad6bb9`` change documents, records and
+the project's own checks (``make extra-gatesim``), and no input of a flow stage. Release 4.0 supersedes release 3.1.
 
 Commands and views
 ------------------
@@ -699,6 +703,8 @@ sign-off command ``signoff``, which judges every result and which the project ne
      - the locked runs at 7.518 ns and the range cases at 6.430 to 6.500 ns with the RTL's assertions on, in ``build/checks/range_assert/``
    * - ``make scan-shift``, ``make clock-report``
      - shift simulation through every chain; insertion, skew and bank clock lead of every clock branch and the worst paths between branches, at the grade's period (``GRADE=155`` for the fast grade)
+   * - ``make extra-gatesim``, ``make extra-gatesim-selftest``
+     - the six runs of the two timing corner case benches on the netlist of ``GATESIM_DB`` (by default the final database), and the self-test with two transmit data pads swapped
    * - ``make final-gate``, ``make final-gate-selftest``
      - the closing gate of the ECO stage on the final database as it lies, and its self-test on the repair round's database, which must stop it
    * - ``make trace-compare TRACE_B=FOLDER``

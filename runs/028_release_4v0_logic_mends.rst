@@ -1,13 +1,14 @@
-Run 35: five logic faults mended (release 4.0)
-==============================================
+Runs 35 and 36: five logic faults mended (release 4.0)
+======================================================
 
 Release 3.1 (``8481633``) showed five logic faults at its pins with legal input. Each is mended at its cause in the
 RTL, each has a run in an extra bench of the standard grade's configuration that fails on release 3.1's RTL and passes
-on the mended RTL, and the mended sources were laid out anew in run 35. Release 3.1's routed database was not on this
-machine, and the mends add 50 flops (a four-entry position store in the frame timing, the held node fields and an SD
-result per side), move each transmit port's enable flop onto the free ``ref_clk`` and change logic in five units
-(382 cells more in synthesis), so a new build from the commit was chosen over a functional ECO. A new set of base layers with a change of logic takes a new major number: release
-4.0, ``REVISION`` 0x0040.
+on the mended RTL, and the mended sources were laid out anew, in run 35 and, from an empty ``build/`` folder on a new
+machine, in run 36 (``9ad6bb9``). Release 3.1's routed database was not on the machine, and the mends add 50 flops (a
+four-entry position store in the frame timing, the held node fields and an SD result per side), move each transmit
+port's enable flop onto the free ``ref_clk`` and change logic in five units (382 cells more in synthesis), so a new
+build from the commit was chosen over a functional ECO. A new set of base layers with a change of logic takes a new
+major number: release 4.0, ``REVISION`` 0x0040.
 
 Faults and mends
 ----------------
@@ -107,8 +108,8 @@ sign-off's runs did not evaluate them; it now says that they do.
 The closing gate in run 35's first build
 ----------------------------------------
 
-The first build of run 35 (``5d64ed3``, whose sources equal the release's) stopped at the closing gate after the limits
-round, as the gate is meant to:
+The first build of run 35 (``5d64ed3``, whose RTL equals the release's and whose flow lacks the change below) stopped
+at the closing gate after the limits round, as the gate is meant to:
 
 .. code-block:: text
 
@@ -154,18 +155,133 @@ and the same gate was buffered again. The guard and the slow round's weak-driver
 tool returns. The slow round's pad and gate enable buffers use the same lookup by name and are not held either; this is
 listed below and was not changed, since it would change the rounds' results.
 
-Run 35
+The supplies of a held buffer
+-----------------------------
+
+With the guard, run 35's ECO stage was built again at ``adaca84`` on the first build's repair round, whose inputs
+are the same. The gate passed with the figures above, and both sign-offs then failed the grid check on one cell, the
+guard's ``guard_buffer_030536``, whose ``VDD`` and ``VSS`` were on no net, and could not run the IR check for it. The
+guard had held the buffer before ``global_connect``, which passes over a held instance. Both rounds now connect each
+such buffer's supplies and then hold it (``9ad6bb9``). The other checks of run 35's sign-offs that had ended passed
+but the routing check's ``tool:`` row. Its DRC, LVS and mutant checks had not ended when the machine was replaced,
+and its databases went with it.
+
+Run 36
 ------
 
-RUN35_RESULTS
+Run 36 is ``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`` of ``9ad6bb9`` in a new clone with an
+empty ``build/`` folder on a new machine. The flow and views took 92 minutes (13:25 to 14:57, beside a CI run of the
+same commit for the first 19), the two sign-offs 72 minutes and the own checks 15. The limits round's guard made the
+same four changes, under the same names, as on run 35's first build, and the gate passed:
+
+.. code-block:: text
+
+   setup guard, func, slow corner, capacitance scaled by 1.176: 4 steps
+   final, slow corner, func, 7.518 ns: setup 0.217 ns (spi_miso)
+   final, slow corner, func, 6.43 ns: setup 0.163 ns (u_core/u_read/u_xbar/column_q[242]$_DFF_PN0_/D)
+   final, fast corner, func, 6.43 ns: hold 0.061 ns (u_core/u_bank_e2/u_sram/A_DIN[15])
+
+Both sign-offs gave SIGNOFF OPEN on the rows that release 3.1 left open, and the grid and IR checks passed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lena_adm (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN lena_adm_155 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, routing; not applicable: ...
+   OPEN  routing      5 of 6 items passed
+           fail top_layer: 71 nets above Metal5: clk on TopMetal2 at 1297.000 2485.000 um, fsync on TopMetal2 ...
+
+The ``top_layer`` item, a ``tool:`` row, was tried again with sign-off 1.6d and still counts the ports on TopMetal2
+over the bond pads. The fast grade's other open rows are the three locked runs whose cases hold at 7.518 ns alone
+(``ais_loc``, ``commit_switch``, ``idle``) and the gate-level, coverage and mutant checks that need every locked run.
+
+.. list-table:: Release 4.0 (run 36) against release 3.1 (run 33)
+   :header-rows: 1
+
+   * - Figure
+     - Run 33
+     - Run 36
+   * - setup at 7.518 ns
+     - +0.195 ns (``spi_miso``)
+     - +0.217 ns (``spi_miso``)
+   * - setup at 6.430 ns
+     - +0.195 ns (``spi_miso``)
+     - +0.163 ns (``column_q[242]``, crossbar select)
+   * - core clock setup in ``make reports``, 7.518 and 6.430 ns
+     - +1.350 and +0.262 ns
+     - +1.251 and +0.163 ns
+   * - hold, fast corner
+     - +0.058 ns
+     - +0.061 ns
+   * - power, standard and fast grade
+     - 106.54 and 111.23 mW
+     - 107.21 and 112.00 mW
+   * - IR drop
+     - 0.44 and 0.50%
+     - 0.49 and 0.56%
+   * - insertion delay, slow corner
+     - 3.357 ns
+     - 3.454 ns
+   * - bank clock lead, slow and fast
+     - 0.804 to 1.211, 0.345 to 0.504 ns
+     - 0.702 to 1.257, 0.300 to 0.531 ns
+   * - idle power
+     - 11.50 and 11.57%
+     - 12.02 and 12.07%
+   * - cells in synthesis, placed, cell area
+     - 37,364, 54,411, 965,558 um2
+     - 37,746, 54,887, 971,147 um2
+   * - die rule in the 2,594 um outline
+     - 2,586 um
+     - 2,590 um
+   * - spare reach
+     - 91.1%
+     - 94.0%
+   * - CI, new clone, empty HOME
+     - 18 min 28 s (``cea0094``)
+     - 19 min 11 s (``9ad6bb9``, beside run 36's flow)
+
+The core is sized from the synthesized area, so it grew by 3 um a side with the mends, and the die rule now leaves 4
+um of the outline. The insertion delay rose by 0.097 ns to within 0.046 ns of its limit, and the idle share by half a
+point; neither was traced to a unit against run 33, whose reports went with its machine.
+
+Every own check passed at both grades: reset-x, read latency (5 cycles on all nine banks), range-assert (45 runs), die
+rule, idle power, signal layers, fill rules, scan shift (24 chains, the same as run 35's scan stage), clock report at
+both grades (port A to 1.60 ns and port B within 0.70 to 1.70 ns at 6.430 ns and -0.35 to 2.80 ns at 7.518 ns), spare
+check and the ``REVISION`` ties (every bit from its low tie). ``make reports`` read full-load power on the workload's
+activity at 114.99 and 120.08 mW and idle at 5.08 and 5.70 mW. ``make bonding`` rewrote ``doc/pads.rst`` and
+``doc/bonding.png`` unchanged (87 wires, none crossing, longest 2.494 mm). ``runs/signoff.csv`` holds run 36's rows,
+and the layout picture is of its database.
+
+``make extra-gatesim`` on run 36's ``final.odb`` (committed after ``9ad6bb9``, so outside run 36's ``make signoff``)
+ran the six new runs on the routed netlist:
+
+.. code-block:: text
+
+   PASS lena_adm_aps_tb  node_change          28.3 s
+   PASS lena_adm_aps_tb  window_end           16.3 s
+   PASS lena_adm_aps_tb  window_evaluation    13.1 s
+   PASS lena_adm_port_tb clock_stop_write      3.7 s
+   PASS lena_adm_port_tb restart_pair          6.6 s
+   PASS lena_adm_port_tb reset_entry           1.1 s
+   PASS extra-gatesim: 6 runs on the netlist of /work/r36/build/flow/final.odb
+
+With the core sides of ``txe_data[0]`` and ``txe_data[1]`` swapped (``make extra-gatesim-selftest``), four of the
+six runs fail on their verdicts (``node_change``, ``window_evaluation``, ``clock_stop_write``, ``restart_pair``).
 
 What failed or went unchecked
 -----------------------------
 
 - The routing check's ``tool:`` row stays open, so neither grade is signed off.
+- Run 35's sign-offs failed the grid and IR checks on one guard buffer without supplies, and ended before their DRC,
+  LVS and mutant checks when the machine was replaced.
 - The pad and gate enable buffers of the ECO rounds are meant to be held against later repairs, but ``set_dont_touch``
   finds no instance by the requested name, so they are not held. Nothing shows that it mattered.
+- The new runs fail on release 3.1's RTL. Release 3.1's layout was not rebuilt, so they were not run on its netlist.
+- ``make extra-gatesim`` runs without delays. The forwarded clock's gate and its latch window are judged in the RTL
+  run ``test=reset_entry`` and by the sign-off's timing, not by a timed gate-level run.
 - The two new benches repeat the pin list and some host tasks of the locked bench and of each other, because each was
-  written on its own from the specification.
+  written on its own from the specification. ``scripts/extra_gatesim.sh`` repeats the verdict loop of
+  ``scripts/range_assert.sh``, and its self-test case the pin swap of the scan self-test's case.
 - ``test=clock_stop_write`` runs at a fixed 7.0 ns and the other new runs at the configuration's period; the new runs
   are not part of the fast grade's configuration.
+- The rise in insertion delay and idle share was not traced to its cause.

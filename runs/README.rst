@@ -13,7 +13,8 @@ release 1.2's (``lena_adm-1v2``). From release 2.0 on the ``lena_adm`` rows are 
 again by run 23, and from release 3.0 on the ``lena_adm`` and ``lena_adm_155`` rows are release 3.0's at its two
 grades, written by run 26, which emptied the file first. The ``lena_adm-1v1`` and ``lena_adm-1v2`` rows of runs 14
 and 16 went with it, since their configurations stand only in commit ``b5f2f5f``, which holds its own copy. From
-release 3.1 on the two rows are release 3.1's, written by run 33.
+release 3.1 on the two rows are release 3.1's, written by run 33, and from release 4.0 on release 4.0's, written by
+run 36.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +341,22 @@ release 3.1 on the two rows are release 3.1's, written by run 33.
      - 0
      - equal to run 33
      - Every stage database and the GDS equal to run 33's to the byte
+   * - 35
+     - ``make gds`` of ``5d64ed3`` from an empty folder: release 4.0's RTL; the ECO stage again at ``adaca84`` and
+       both sign-offs, cut short when the machine was replaced
+     - -0.225 at 6.430 ns (``column_q[242]``, closing gate); +0.163 at ``adaca84``
+     - not read
+     - +0.061 (fast)
+     - 0
+     - not read
+     - not read
+     - Runs 35 and 36 (the gate stopped the first build; grid and IR failed on one guard buffer without supplies)
+   * - 36
+     - ``make signoff`` of ``9ad6bb9`` from a new checkout with an empty ``build/`` on a new machine: release 4.0
+     - +0.217 (``spi_miso``) at 7.518 ns; +0.163 at 6.430 ns (``column_q[242]``)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0
+     - 971,147 (sign-off)
+     - Release 4.0's sign-off (SIGNOFF OPEN at both grades; every own check passed)
