@@ -19,25 +19,23 @@ chip is **not signed off**.
 
 ## Targets
 
-Every figure is from run 36 of `9ad6bb9`.
-
-| Target | Limit | Standard grade | Fast grade | From |
-|---|---|---|---|---|
-| Full-load power, typical corner | goal 117.4 mW at the standard grade | 107.21 mW | 112.00 mW | sign-off `power`, `goals` |
-| Setup, every mode and corner | 0.25 ns uncertainty, 5% derate | +0.217 ns (`spi_miso`, slow corner; `clk` +1.251 ns) | +0.163 ns (`clk`, crossbar select, slow corner) | sign-off `slack`, `make reports` |
-| Hold, every mode and corner | 0.05 ns uncertainty | +0.061 ns (fast corner) | +0.061 ns | sign-off `slack` |
-| Slew, capacitance | the kit's limits | no pin over | the same | sign-off `electrical` |
-| Core insertion delay | 3.5 ns | 3.454 ns (slow corner) | the same layout | `make clock-report` |
-| Banks' clock lead | plan's windows, port B's by grade | 0.702 to 1.257 ns slow, 0.300 to 0.531 ns fast | the same, within 6.430 ns's port B window | `make clock-report` |
-| Read latency | 5 cycles | 5 on all nine banks | 5 | `make read-latency` |
-| Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | the same | locked bench, `workload` |
-| Idle standard-cell power | 15% of full load | 12.02% | 12.07% | `make idle-power` |
-| Die | rule's square within the 2,594 um outline | rule 2,590 um, die 2,594 um | the same | `make die-rule` |
-| Static IR drop | 3% | 0.49% | 0.56% | sign-off `ir` |
-| DRC, LVS | no marker, clean | 0 markers, clean | the same | sign-off `drc`, `lvs` |
-| Routing | signals on Metal1 to Metal5 | open on the `tool:` row | the same | sign-off `routing` |
-| Testbench | locked bench on RTL and netlists | 12 locked runs and the extra benches, 24 gate-level runs, 99.77% of lines, 93.3% of mutants; the six timing corner case runs also on the routed netlist | 3 locked runs fail (cases for 7.518 ns), so gate-level, coverage and mutants stay open | sign-off `bench`, `gatesim`, `coverage`, `mutants`; `make extra-gatesim` |
-| Cells | ceiling 62,000 | 37,746 in synthesis, 54,887 placed | the same | sign-off `size` |
+| Target | Limit | Standard grade | Fast grade | From | Run |
+|---|---|---|---|---|---|
+| Full-load power, typical corner | goal 117.4 mW at the standard grade | 107.21 mW | 112.00 mW | sign-off `power`, `goals` | 36 |
+| Setup, every mode and corner | 0.25 ns uncertainty, 5% derate | +0.217 ns (`spi_miso`, slow corner; `clk` +1.251 ns) | +0.163 ns (`clk`, crossbar select, slow corner) | sign-off `slack`, `make reports` | 36 |
+| Hold, every mode and corner | 0.05 ns uncertainty | +0.061 ns (fast corner) | +0.061 ns | sign-off `slack` | 36 |
+| Slew, capacitance | the kit's limits | no pin over | the same | sign-off `electrical` | 36 |
+| Core insertion delay | 3.5 ns | 3.454 ns (slow corner) | the same layout | `make clock-report` | 36 |
+| Banks' clock lead | plan's windows, port B's by grade | 0.702 to 1.257 ns slow, 0.300 to 0.531 ns fast | the same, within 6.430 ns's port B window | `make clock-report` | 36 |
+| Read latency | 5 cycles | 5 on all nine banks | 5 | `make read-latency` | 36 |
+| Carried rate | three 622.08 Mb/s streams, no slip | 622.08 Mb/s, 0 slips | the same | locked bench, `workload` | 36 |
+| Idle standard-cell power | 15% of full load | 12.02% | 12.07% | `make idle-power` | 36 |
+| Die | rule's square within the 2,594 um outline | rule 2,590 um, die 2,594 um | the same | `make die-rule` | 36 |
+| Static IR drop | 3% | 0.49% | 0.56% | sign-off `ir` | 36 |
+| DRC, LVS | no marker, clean | 0 markers, clean | the same | sign-off `drc`, `lvs` | 36 |
+| Routing | signals on Metal1 to Metal5 | open on the `tool:` row | the same | sign-off `routing` | 36 |
+| Testbench | locked bench on RTL and netlists | 12 locked runs and the extra benches, 24 gate-level runs, 99.77% of lines, 93.3% of mutants; the six timing corner case runs also on the routed netlist | 3 locked runs fail (cases for 7.518 ns), so gate-level, coverage and mutants stay open | sign-off `bench`, `gatesim`, `coverage`, `mutants`; `make extra-gatesim` | 36 |
+| Cells | ceiling 62,000 | 37,746 in synthesis, 54,887 placed | the same | sign-off `size` | 36 |
 
 ## Releases
 
