@@ -72,7 +72,8 @@ Closed:
   write, two close restarts, reset entry of the forwarded clocks, and nine further rules (`REVISION`'s reset, `COMMIT`
   read, the K filter at realignment, an unaligned port, `EVENT` bit 13, `K_TX_*`, unwritten positions before LOC,
   `TX_EVENT` with a restart in a gap, the read side at idle).
-- CI (`bash .ci/run`, empty HOME, new clone) passed at `9ad6bb9` (13 of 13, 19 min 11 s, beside run 36's flow).
+- CI (`bash .ci/run`, empty HOME, new clone) passed at `9ad6bb9` (13 of 13, 19 min 11 s, beside run 36's flow) and
+  at `1a21949` (13 of 13, 25 min 37 s).
 
 Open:
 
