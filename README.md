@@ -92,8 +92,8 @@ Open:
   fails one slew pin, and release 3.0's own commit does not rebuild its layout. Release 3.1's layout was not rebuilt
   beside release 4.0.
 - The interface specification (Transmit port) gives K1 and K2 as those that the engine holds when positions 361 and
-  362 are read, while the RTL takes them four `clk` edges later, when the column is valid. No evaluation changes them
-  in between, so no pin differs, but the sentence is not exact.
+  362 are read, while the RTL takes them four `clk` edges later, when the column is valid. An evaluation starts at
+  the request of position 684, far from both, so by that reasoning no pin differs, but the sentence is not exact.
 - CI took 25 min 37 s at `1a21949`, over its aim of 20 minutes. The mutant check, whose runs now include the six
   new runs, took 17 min of it.
 - Known weaknesses kept as specified are listed in `doc/design_review.rst`.
