@@ -169,6 +169,7 @@ CI_STEPS := \
 	"$(MAKE) spef-split-selftest" \
 	"$(MAKE) design-pair" \
 	"$(MAKE) design-pair-selftest" \
+	"$(MAKE) antenna-strict-selftest" \
 	"$(MAKE) ci-flow" \
 	"$(MAKE) check-floorplan-selftest" \
 	"$(MAKE) spare-check SPARE_DB=$(BUILD)/scan.odb" \
@@ -206,6 +207,7 @@ signoff: $(BUILD)/final.gds views
 		|| status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) extra-gatesim GATESIM_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) antenna-strict ANTENNA_GDS=$(BUILD)/final.gds || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
 	$(MAKE) clock-report GRADE=155 CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(VIEWS)/$(TOP)_%.spef || status=1; \
 	$(MAKE) spare-check SPARE_DB=$(BUILD)/final.odb || status=1; \

@@ -189,6 +189,33 @@ design-pair-selftest:
 
 # the extra benches of the sign-off, zero-delay on the netlist of a laid-out database
 GATESIM_DB ?= build/flow/final.odb
+# The kit's antenna deck made strict (scripts/antenna_strict.sh) on the GDS, with the metal and the gates inside the
+# SRAMs. Its self-test draws one gate with a Metal1 plate at three halves of the rule and a diode on its net
+# (tests/cases/antenna_diode_join.py): joined to the plate only through Metal2 the check must fail the gate, and
+# joined on Metal1 it must pass it.
+ANTENNA_GDS ?= build/flow/final.gds
+ANTENNA_OUT ?= $(CHECKS)/antenna_strict
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict:
+	@ANTENNA_GDS=$(ANTENNA_GDS) ANTENNA_TOP=$(TOP) ANTENNA_OUT=$(ANTENNA_OUT) scripts/antenna_strict.sh
+
+antenna-strict-selftest:
+	@mkdir -p $(ANTENNA_OUT)_selftest
+	@for join in metal2 metal1; do \
+		klayout -b -r tests/cases/antenna_diode_join.py -rd join=$$join -rd out=$(ANTENNA_OUT)_selftest/$$join.gds \
+			|| { echo "FAIL antenna-strict-selftest: the $$join case was not drawn"; exit 1; }; \
+	done
+	@if ANTENNA_GDS=$(ANTENNA_OUT)_selftest/metal2.gds ANTENNA_TOP=lena_adm ANTENNA_OUT=$(ANTENNA_OUT)_selftest/metal2 \
+			scripts/antenna_strict.sh > $(ANTENNA_OUT)_selftest/metal2.log 2>&1; then \
+		cat $(ANTENNA_OUT)_selftest/metal2.log; echo "FAIL antenna-strict-selftest: a diode joined through Metal2 passed"; exit 1; \
+	fi
+	@grep "^over: gate at (0.75, 0.00) in the top cell: metal ratio 300.0 to Metal1" $(ANTENNA_OUT)_selftest/metal2.log \
+		|| { cat $(ANTENNA_OUT)_selftest/metal2.log; echo "FAIL antenna-strict-selftest: the check stopped without failing the gate"; exit 1; }
+	@ANTENNA_GDS=$(ANTENNA_OUT)_selftest/metal1.gds ANTENNA_TOP=lena_adm ANTENNA_OUT=$(ANTENNA_OUT)_selftest/metal1 \
+			scripts/antenna_strict.sh > $(ANTENNA_OUT)_selftest/metal1.log 2>&1 \
+		|| { cat $(ANTENNA_OUT)_selftest/metal1.log; echo "FAIL antenna-strict-selftest: a diode joined on Metal1 failed"; exit 1; }
+	@echo "PASS antenna-strict-selftest: the diode joined through Metal2 rejected, the one joined on Metal1 passed"
+
 GATESIM_OUT ?= $(CHECKS)/extra_gatesim
 .PHONY: extra-gatesim extra-gatesim-selftest
 extra-gatesim:
