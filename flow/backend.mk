@@ -55,7 +55,7 @@ clock-report-selftest:
 		grep "^FAIL clk: .*$$finding" $$log || { echo "$$case at the $$corner corner stopped without its finding"; exit 1; }; \
 	done
 
-global_route_inputs := flow/global_route.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC)
+global_route_inputs := flow/global_route.tcl flow/macro_diodes.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC)
 $(BUILD)/global_route.stamp: FORCE
 	$(call stamp,global_route)
 
@@ -75,7 +75,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/global_route.odb
 	$(call end,route)
 	@grep "DRT-0199" $(BUILD)/route.log | tail -1
 
-route_repair_inputs := flow/route_repair.tcl flow/route_common.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC)
+route_repair_inputs := flow/route_repair.tcl flow/route_common.tcl flow/macro_diodes.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC)
 $(BUILD)/route_repair.stamp: FORCE
 	$(call stamp,route_repair)
 
@@ -87,7 +87,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.stamp $(BUILD)/route.odb
 
 # the last misses, mended on the routed database a mode and a corner at a time, then routed in detail;
 # the typical round sees to the clock-pin slew, which the sign-off limits there
-eco_inputs := flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_limits.tcl flow/eco_checks.tcl flow/eco_gate.tcl flow/spef_split_nets.py flow/route_common.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
+eco_inputs := flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_limits.tcl flow/eco_checks.tcl flow/eco_gate.tcl flow/spef_split_nets.py flow/route_common.tcl flow/macro_diodes.tcl flow/corners.tcl $(COMMON) flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl $(SDC)
 $(BUILD)/eco.stamp: FORCE
 	$(call stamp,eco)
 

@@ -4,6 +4,7 @@ source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/eco.tcl
 source $::env(FLOW_ROOT)/flow/route_common.tcl
+source $::env(FLOW_ROOT)/flow/macro_diodes.tcl
 source $::env(FLOW_ROOT)/flow/eco_checks.tcl
 
 # One round for each mode and corner, since constraints can't be taken back in a session and two
@@ -205,6 +206,7 @@ if {[lsearch $eco_design_rounds $mode/$corner] >= 0} {
     }
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+puts $report "[macro_diodes $block $output] antenna diodes added at the SRAMs' inputs and the gates that their outputs drive"
 
 legalize_changed $block $placed
 

@@ -4,6 +4,7 @@ source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/settings/eco.tcl
 source $::env(FLOW_ROOT)/flow/route_common.tcl
+source $::env(FLOW_ROOT)/flow/macro_diodes.tcl
 source $::env(FLOW_ROOT)/flow/eco_checks.tcl
 
 # The limits round on the routed database, after the ECO rounds' detailed route. Those rounds judge the nets that
@@ -320,6 +321,7 @@ dict for {driver_name entries} $drivers {
     incr buffered
 }
 puts $report "$sized drivers sized up, $buffered drivers' loads split behind $inserted buffers"
+puts $report "[macro_diodes $block eco_limits] antenna diodes added at the SRAMs' inputs and the gates that their outputs drive"
 
 legalize_changed $block $placed
 check_placement -verbose
@@ -349,6 +351,8 @@ foreach name $split {
     $net setDoNotTouch [lindex $held 1]
     dict set nets $name $net
 }
+set unserved [macro_diodes_unserved $block]
+puts $report "SRAM pins and gates without a diode within $macro_diode_reach um: [llength $unserved] [lrange $unserved 0 19]"
 # with nothing to change, the ECO route's database is kept as it is
 if {[dict size $nets] == 0} {
     puts $report "nothing changed, the ECO route's database kept"

@@ -2,6 +2,7 @@ source $::env(FLOW_ROOT)/flow/settings/common.tcl
 source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
+source $::env(FLOW_ROOT)/flow/macro_diodes.tcl
 
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
@@ -37,6 +38,7 @@ global_route -start_incremental
 repair_design_everywhere
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+set macro_diode_count [macro_diodes $block global_route]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt
 
@@ -51,6 +53,8 @@ estimate_parasitics -global_routing
 puts $report "after repair, antenna repair and fill"
 slack_table $report
 set diodes [llength [get_cells -quiet -filter "ref_name == $antenna_diode" *]]
-puts $report "antenna diodes $diodes"
+puts $report "antenna diodes $diodes, $macro_diode_count of them at the SRAMs' inputs and the gates that their outputs drive"
+set unserved [macro_diodes_unserved $block]
+puts $report "SRAM pins and gates without a diode within $macro_diode_reach um after legalization: [llength $unserved] [lrange $unserved 0 19]"
 close $report
 write_db $build_dir/global_route.odb

@@ -3,6 +3,7 @@ source $::env(FLOW_ROOT)/flow/settings/floorplan.tcl
 source $::env(FLOW_ROOT)/flow/settings/cts.tcl
 source $::env(FLOW_ROOT)/flow/settings/route.tcl
 source $::env(FLOW_ROOT)/flow/route_common.tcl
+source $::env(FLOW_ROOT)/flow/macro_diodes.tcl
 
 # The repair round runs in a session of its own, because an incremental global route after detailed
 # routing in one session crashed the tool (signal 11).
@@ -43,6 +44,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 repair_timing -hold -hold_margin $hold_margin
 puts $report "after the repair round, same estimates"
 slack_table $report
+puts $report "[macro_diodes $block route_repair] antenna diodes added at the SRAMs' inputs and the gates that their outputs drive"
 flush $report
 detailed_placement
 puts $report "repair round: [reroute_nets [changed_nets $block $placed]] nets routed again"
@@ -52,6 +54,8 @@ lassign [detailed_route_with_antennas $build_dir/reports/route_drc.rpt $build_di
     -move_cells] violations antenna_nets rounds
 puts $report "detailed route: $violations violations, $antenna_nets antenna nets after $rounds repair rounds"
 puts $report "[llength [get_cells -quiet -filter "ref_name == $antenna_diode" *]] antenna diodes"
+set unserved [macro_diodes_unserved $block]
+puts $report "SRAM pins and gates without a diode within $macro_diode_reach um: [llength $unserved] [lrange $unserved 0 19]"
 flush $report
 
 # the database keeps the router's patches, which extraction drops

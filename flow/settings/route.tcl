@@ -6,6 +6,9 @@ set congestion_iterations 50
 set antenna_diode {sg13g2_antennanp}
 set antenna_iterations 5
 set antenna_margin 10
+# each SRAM input and each gate that an SRAM output drives has a diode of its own within this distance (um, x plus y;
+# flow/macro_diodes.tcl); the diode at an input lies beyond the pin edge's halo and the capture registers' row
+set macro_diode_reach 60.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # antenna rounds after detailed routing
