@@ -71,6 +71,25 @@ if {[lsearch $eco_clock_rounds $mode/$corner] >= 0} {
             dict lappend over_nets [get_full_name [get_nets -of_objects $pin]] $name
         }
     }
+    # The registers of the same net within eco_clock_neighbour of a register over the limit share its far wire, and
+    # the new route that the split gives the net can put them over, so they join the split.
+    dict for {net_name over_pins} $over_nets {
+        set places [lmap name $over_pins {[sta::sta_to_db_inst [get_cells -of_objects [dict get $clock_pins $name]]] getLocation}]
+        set net [get_nets -of_objects [dict get $clock_pins [lindex $over_pins 0]]]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set name [get_full_name $pin]
+            if {![dict exists $clock_pins $name] || $name in $over_pins} {
+                continue
+            }
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            foreach place $places {
+                if {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) <= [ord::microns_to_dbu $eco_clock_neighbour]} {
+                    dict lappend over_nets $net_name $name
+                    break
+                }
+            }
+        }
+    }
     set split 0
     dict for {net_name over_pins} $over_nets {
         set loads {}
@@ -90,7 +109,8 @@ if {[lsearch $eco_clock_rounds $mode/$corner] >= 0} {
         set new_net [get_nets -of_objects [lindex $loads 0]]
         [sta::sta_to_db_net $new_net] setSigType CLOCK
         set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]]
-        puts $report "[llength $over_pins] clock pins of $net_name over [expr {$clock_pin_slew * (1.0 - $clock_slew_margin)}] ns,\
+        puts $report "[llength $over_pins] clock pins of $net_name over [expr {$clock_pin_slew * (1.0 - $clock_slew_margin)}] ns\
+            or within $eco_clock_neighbour um of one,\
             behind $buffer at ([format %.1f $x], [format %.1f $y])"
         incr split
     }

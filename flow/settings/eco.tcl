@@ -5,6 +5,8 @@ set eco_design_rounds {func/slow}
 set eco_clock_rounds {func/typ}
 set clock_pin_slew 0.150
 set clock_slew_margin 0.1
+# registers on the same clock net within this distance (um, x plus y) of one over the limit join its split
+set eco_clock_neighbour 150.0
 set clock_split_buffer sg13g2_buf_8
 set eco_hold_margin 0.05
 # Setup is repaired to 0.30 ns in the slow round, since release 1.0 kept +0.255 ns at the sign-off with this Liberty
