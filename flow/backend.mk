@@ -116,7 +116,9 @@ $(BUILD)/eco_route.odb: $(BUILD)/eco_shift_fast.odb
 		> $(BUILD)/eco_route.log 2>&1 || { tail -20 $(BUILD)/eco_route.log; exit 1; }
 	@cat $(BUILD)/reports/eco_route.txt
 
-# the limits round: the pins that the last route put over a limit, and the nets that its extraction left in pieces
+# the limits round: the pins that the last route put over a limit, and the nets that its extraction left in pieces.
+# A round that changes nothing copies the ECO route's database with its time cut to the second, so the database is
+# touched once the gate has passed, or the next make would build it again.
 LIMITS_ROUND = FLOW_STAGE=eco LIMITS_ROUND=$(1) openroad -no_init -threads $(2) -exit flow/eco_limits.tcl \
 	> $(BUILD)/eco_limits_$(1).log 2>&1 || { tail -20 $(BUILD)/eco_limits_$(1).log; exit 1; }
 $(BUILD)/final.odb: $(BUILD)/eco_route.odb
@@ -128,6 +130,7 @@ $(BUILD)/final.odb: $(BUILD)/eco_route.odb
 	@LIMITS_MODE=func $(call LIMITS_ROUND,hold,$(THREADS))
 	@LIMITS_MODE=shift $(call LIMITS_ROUND,hold,$(THREADS))
 	@export FLOW_STAGE=eco; $(call ECO_GATE,final) || { rm -f $@; exit 1; }
+	@touch $@
 	@$(call GATE_LINES,final) >> $(BUILD)/reports/final.txt
 	$(call end,eco)
 	@cat $(BUILD)/reports/final.txt
