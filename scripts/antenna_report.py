@@ -1,5 +1,5 @@
 # Verdict on the report of the strict antenna deck (scripts/antenna_strict.sh): klayout -b -r with -rd report=LYRDB,
-# -rd gds=GDS, -rd rules=the kit's rule values (JSON). The deck marks a gate on each layer where its cumulative ratio
+# -rd gds=GDS, -rd top=its top cell, -rd rules=the kit's rule values (JSON). The deck marks a gate on each layer where its cumulative ratio
 # reaches the rule, counting a layer's metal only while no driver or diode is joined to the gate through the layers
 # up to it. A gate fails when its cumulative metal ratio is over the limit that the strict deck allows (220 against
 # the rule's 200, since it counts a diode only from the layer that joins it), or its via ratio reaches the rule, or it
@@ -79,7 +79,9 @@ try:
     layout.read(gds)
 except RuntimeError as error:
     fail(f"{gds} cannot be read: {error}")
-top = layout.top_cell()
+top = layout.cell(top)
+if top is None:
+    fail(f"{gds} has no cell named as its top")
 
 
 def cells_at(polygon):
@@ -88,7 +90,7 @@ def cells_at(polygon):
     ys = [y for _, y in points]
     box = pya.DBox(min(xs), min(ys), max(xs), max(ys)).to_itype(layout.dbu)
     names = sorted({instance.cell.name for instance in top.each_overlapping_inst(box)
-                    if "fill" not in instance.cell.name.lower()})
+                    if "fill" not in instance.cell.name.lower() and not instance.cell.name.upper().startswith("VIA")})
     return f"({min(xs):.2f}, {min(ys):.2f})", ", ".join(names[:3]) or "the top cell"
 
 

@@ -37,7 +37,7 @@ if ! timeout 7200 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="
 fi
 grep -q "Executing rule Ant.i" "$out/antenna.log" || { echo "FAIL antenna-strict: the deck did not reach its last rule"; exit 1; }
 echo "strict antenna deck on $gds: $(( $(date +%s) - start )) s, $threads threads"
-klayout -b -r "$here/antenna_report.py" -rd report="$out/antenna.lyrdb" -rd gds="$gds" \
+klayout -b -r "$here/antenna_report.py" -rd report="$out/antenna.lyrdb" -rd gds="$gds" -rd top="$top" \
     -rd rules="$decks/sg13g2_tech_default.json" > "$out/verdict.txt" 2>&1 || status=$?
 cat "$out/verdict.txt"
 grep -q "^\(PASS\|FAIL\) antenna-strict" "$out/verdict.txt" || { echo "FAIL antenna-strict: the verdict stopped"; exit 1; }
