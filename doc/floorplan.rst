@@ -145,6 +145,12 @@ Routing
 Signals route on Metal2 to Metal5, with Metal1 for cell pins. Tracks on Metal1 to Metal5 follow the cells' grid,
 0.48 um in x and 0.42 um in y.
 
+Each SRAM input has a ``sg13g2_antennanp`` of its own in the rows just beyond the pin edge's blockage and the capture
+registers, and each gate that an SRAM output drives one beside it, within 60 um on the same net: 3,052 diodes in run
+37, 16,600 um2 of cells around the pin edges. The router's antenna check reads the SRAMs' abstract and cannot see the
+metal and the gates inside them, and the kit's rule counts a diode only from the layer that joins it, so these diodes
+are placed whatever the route; the router's own repair adds diodes elsewhere (219 in run 37).
+
 Spare cells
 -----------
 

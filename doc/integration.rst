@@ -45,12 +45,12 @@ Interface timing
 Every budget below is given at the pins, against the clock at its own pin, and holds from the slow corner (1.08 V, 125
 C) to the fast corner (1.32 V, -40 C). Timing constraints (sections Receive capture, Transmit forwarded clock and Host
 interface) derive them. The chip's margin is the worst slack over the three corners in ``func`` that ``make reports``
-and ``make reports GRADE=155`` give on release 4.0's routed chip of run 36, with 5% derate, the board loads and 0.25
+and ``make reports GRADE=155`` give on release 4.0's routed chip of run 37, with 5% derate, the board loads and 0.25
 ns setup and 0.05 ns hold uncertainty. Only the bounded paths of ``fsync``, ``rst_n`` and ``irq_n`` depend on the core
 clock, so the other margins are the same at both grades. The reports and the sign-off read the same standard-cell
 Liberty (revision 0.1.4) and an extraction whose capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
-one, and their worst figures agree (``spi_miso`` +0.217 ns at 7.518 ns and the core clock +0.163 ns at 6.430 ns in
-both).
+one, and their worst figures agree (``spi_miso`` +0.259 ns at both grades, with the core clock at +1.400 ns at
+7.518 ns and +0.312 ns at 6.430 ns).
 
 .. list-table::
    :header-rows: 1
@@ -61,27 +61,27 @@ both).
      - Chip's margin, hold
    * - ``rx?_data``, ``rx?_fp``
      - change between 1.0 ns and 5.8 ns after the rising edge of their ``rx?_clk``
-     - +5.958 (``rxe_data``, slow corner)
-     - +0.454 (``rxw_data``, slow corner)
+     - +5.982 (``rxa_data``, slow corner)
+     - +0.470 (``rxa_data``, slow corner)
    * - ``tx?_data``, ``tx?_fp``
      - sample on the rising edge of ``tx?_clk`` with 5.1 ns setup and 1.0 ns hold, 8 pF at most
-     - +0.771 (``txe_data``, slow corner)
-     - +1.262 (``txd_data``, slow corner)
+     - +0.943 (``txe_data``, slow corner)
+     - +1.647 (``txd_data``, slow corner)
    * - ``spi_mosi``, ``spi_cs_n``
      - change at most 22 ns after the falling edge of ``spi_sclk``
-     - +0.642 (``spi_cs_n``, recovery, slow corner)
-     - +0.201 (``spi_cs_n``, removal, fast corner)
+     - +0.626 (``spi_cs_n``, recovery, slow corner)
+     - +0.209 (``spi_cs_n``, removal, fast corner)
    * - ``spi_miso``
      - sample it on the rising edge of ``spi_sclk`` with at most 18 ns of setup, 10 pF at most
-     - +0.217 (slow corner)
+     - +0.259 (slow corner)
      - more than 20
    * - ``fsync``, ``rst_n``
      - no budget. Each passes a synchronizer, bounded to one core period (7.518 ns or 6.430 ns)
-     - +1.965 at 7.518 ns, +0.877 at 6.430 ns (slow corner)
+     - +1.982 at 7.518 ns, +0.894 at 6.430 ns (slow corner)
      - not timed
    * - ``irq_n``
      - read it as a level, 10 pF at most. Bounded to one core period from its register
-     - +1.947 at 7.518 ns, +0.859 at 6.430 ns (slow corner)
+     - +2.114 at 7.518 ns, +1.026 at 6.430 ns (slow corner)
      - not timed
 
 Power-up and resets
@@ -223,7 +223,7 @@ Test
 In test mode (``test_mode`` high) every reset is driven straight from ``rst_n``, the 24 receive data pins are scan
 inputs and the 24 transmit data pins scan outputs, and every clock gate is opened by ``scan_en``. The tester holds
 ``rst_n`` high while it shifts, and shifts at 25 MHz on every clock. Each chain lies within one clock domain and
-starts and ends on pins of its own. The chains below are those of run 36 (release 4.0), from the scan stage's report
+starts and ends on pins of its own. The chains below are those of run 37 (release 4.0), from the scan stage's report
 (``build/flow/reports/scan_chains.txt``). The 240 spare flops are on the chains of their clocks.
 
 .. list-table::
@@ -408,13 +408,18 @@ signoff`` rebuilds it and runs the whole sign-off with the project's own checks.
 Not signed off
 --------------
 
-The chip is not signed off, because the sign-off's verdict on release 4.0 (run 36) is SIGNOFF OPEN and not SIGNOFF
+The chip is not signed off, because the sign-off's verdict on release 4.0 (run 37) is SIGNOFF OPEN and not SIGNOFF
 PASS at both grades. At 7.518 ns every group passes except one item of the routing check, which counts the 71 ports as
 nets above Metal5. The ports are pins on TopMetal2 over the bond pads, where the package is bonded, and no signal or
 clock wire or via lies above Metal5, which ``make signal-layers`` checks in its place. The item stays open as a
 limitation of the check. At 6.430 ns that item and the three locked runs whose cases hold only at 7.518 ns
 (``ais_loc``, ``commit_switch``, ``idle``) are open, and with them the gate-level, coverage and mutant checks, which
 need every run to pass.
+
+The sign-off's antenna check reads the router's view of the SRAMs, which has neither their metal nor their gates, so
+it passes nets that break the kit's rule inside them. Every SRAM input and every gate that an SRAM output drives has a
+diode beside it, and ``make antenna-strict`` judges the GDS with the kit's antenna deck in its strict form, which counts
+a driver or a diode only from the layer that joins it to the gate: on run 37's GDS no gate reaches the rule's 200.
 
 With release 1.0, a stop of ``clk`` longer than 135 ns while a transmit port runs is outside what the chip supports
 (section Host rules). Release 1.1 realigns by itself.

@@ -617,13 +617,14 @@ details and the figures.
 Release 4.0
 -----------
 
-Release 4.0 is commit ``9ad6bb9`` (run 36): release 3.1's die, pad ring, package and grades, with five
-corrections of its logic and ``REVISION`` 0x0040. Its layout is a new build of the corrected sources, so it has a new
-set of base layers and a new major number. It is built from ``main`` at that commit:
+Release 4.0 is commit ``21a66f5`` (run 37): release 3.1's die, pad ring, package and grades, with five
+corrections of its logic and ``REVISION`` 0x0040, and an antenna diode beside each SRAM input and each gate that an
+SRAM output drives. Its layout is a new build of the corrected sources, so it has a new set of base layers and a new
+major number. It is built from ``main`` at that commit:
 
 .. code-block:: text
 
-   git worktree add ../lena-adm-4v0 9ad6bb9
+   git worktree add ../lena-adm-4v0 21a66f5
    cd ../lena-adm-4v0
    make signoff THREADS=4 ROUTE_THREADS=8
    make reports && make reports GRADE=155
@@ -661,15 +662,21 @@ few cycles. The interface specification states release 4.0's behaviour in the se
      - the enable changes at a rising ``ref_clk`` edge, and the high phase of the cycle in progress is sent whole
      - Transmit port
 
-The flow changes from release 3.1 are two. The limits round's setup guard, which shortened hold buffers on a path that
-misses setup on the last route's extraction, also sizes up the path's slowest output within its family, or buffers a
-gate that has no larger size, as the slow ECO round does. The first build of run 35 stopped at the closing gate without
-it. The weak-driver buffers of the slow ECO round and of the guard are connected to the supplies and then held
-through the instance that the tool returns, because ``global_connect`` passes over a held instance. Run 36 built the
-commit from an empty ``build/`` folder on a new machine, both grades gave SIGNOFF OPEN on the rows that release 3.1
-left open, and every own check passed. The record of runs 35 and 36 gives the details and the figures, and
-``runs/signoff.csv`` and the layout picture are run 36's. The commits after ``9ad6bb9`` change documents, records and
-the project's own checks (``make extra-gatesim``), and no input of a flow stage. Release 4.0 supersedes release 3.1.
+The flow changes from release 3.1 are these. The limits round's setup guard, which shortened hold buffers on a path
+that misses setup on the last route's extraction, also sizes up the path's slowest output within its family, or
+buffers a gate that has no larger size, as the slow ECO round does. The weak-driver buffers of the slow ECO round and
+of the guard are connected to the supplies and then held through the instance that the tool returns, because
+``global_connect`` passes over a held instance. Each SRAM input, and each gate that an SRAM output drives, gets a
+``sg13g2_antennanp`` of its own within 60 um (``flow/macro_diodes.tcl``), since the router's antenna check does not
+see the metal and the gates inside the SRAMs: the global route stage adds them, and the later rounds add those that
+their changes leave without one. The typical ECO round's clock split takes, with each register whose clock pin is over
+the slew limit, the registers of the same net within 150 um of it. The final database is touched once the closing
+gate passes, so that a later ``make`` does not build it again.
+
+Run 37 built the layout from an empty ``build/`` folder on a new machine, with the stages at ``9717460``; the commits
+from there to ``21a66f5`` change no stage input. Both grades gave SIGNOFF OPEN on the rows that release 3.1 left open,
+and every own check passed, ``make antenna-strict`` among them. The record of run 37 gives the details and the
+figures, and ``runs/signoff.csv`` and the layout picture are run 37's. Release 4.0 supersedes release 3.1.
 
 Commands and views
 ------------------
@@ -684,7 +691,7 @@ sign-off command ``signoff``, which judges every result and which the project ne
    * - Command
      - What it does
    * - ``make ci``
-     - the test command: ``signoff`` on the sources of the standard grade (lock, design, bench, mutants and coverage with the range bench) and of the fast grade (lock, design, bench), ``make range-assert`` and its self-test, the self-test of the split-net finder, ``make design-pair`` and its self-test, the flow through scan stitching, the floorplan and scan check and its self-test, the spare check and its self-test, and ``signoff --early`` of both grades on the stitched database
+     - the test command: ``signoff`` on the sources of the standard grade (lock, design, bench, mutants and coverage with the range bench) and of the fast grade (lock, design, bench), ``make range-assert`` and its self-test, the self-test of the split-net finder, ``make design-pair`` and its self-test, the strict antenna check's self-test, the flow through scan stitching, the floorplan and scan check and its self-test, the spare check and its self-test, and ``signoff --early`` of both grades on the stitched database
    * - ``make place``
      - synthesis, floorplan, power grid, global placement, spare cells, scan stitching and detailed placement in ``build/flow/``
    * - ``make gds``
@@ -696,13 +703,15 @@ sign-off command ``signoff``, which judges every result and which the project ne
    * - ``make path-classes GRADE=155``
      - setup paths of the final database under ``CLASSES_MARGIN`` at a grade's period, by edge of the read pipeline and by unit
    * - ``make signoff``
-     - every stage to GDS and the views, then ``signoff run`` of both grades side by side and the project's own checks, those that depend on the core clock at both grades (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``)
+     - every stage to GDS and the views, then ``signoff run`` of both grades side by side and the project's own checks, those that depend on the core clock at both grades, and the strict antenna check (``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``)
    * - ``make checks``, ``make read-latency idle-power GRADE=155``
      - the project's own checks: reset, read latency, assertions across the core clock range, die rule, idle power, signal layers, fill rules; the second at the fast grade
    * - ``make range-assert``
      - the locked runs at 7.518 ns and the range cases at 6.430 to 6.500 ns with the RTL's assertions on, in ``build/checks/range_assert/``
    * - ``make scan-shift``, ``make clock-report``
      - shift simulation through every chain; insertion, skew and bank clock lead of every clock branch and the worst paths between branches, at the grade's period (``GRADE=155`` for the fast grade)
+   * - ``make antenna-strict``, ``make antenna-strict-selftest``
+     - the kit's antenna deck in its strict form on ``ANTENNA_GDS`` (by default the final GDS), with the metal and gates inside the SRAMs, in ``build/checks/antenna_strict/``; the self-test on two drawn cases, a diode joined through Metal2 (must fail) and on Metal1 (must pass)
    * - ``make extra-gatesim``, ``make extra-gatesim-selftest``
      - the six runs of the two timing corner case benches on the netlist of ``GATESIM_DB`` (by default the final database), and the self-test with two transmit data pads swapped
    * - ``make final-gate``, ``make final-gate-selftest``

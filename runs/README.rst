@@ -14,7 +14,7 @@ again by run 23, and from release 3.0 on the ``lena_adm`` and ``lena_adm_155`` r
 grades, written by run 26, which emptied the file first. The ``lena_adm-1v1`` and ``lena_adm-1v2`` rows of runs 14
 and 16 went with it, since their configurations stand only in commit ``b5f2f5f``, which holds its own copy. From
 release 3.1 on the two rows are release 3.1's, written by run 33, and from release 4.0 on release 4.0's, written by
-run 36.
+run 36 and, for the layout with the SRAMs' antenna diodes, by run 37.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +360,14 @@ run 36.
      - 0
      - 971,147 (sign-off)
      - Release 4.0's sign-off (SIGNOFF OPEN at both grades; every own check passed)
+   * - 37
+     - ``make gds views`` from an empty ``build/`` on a new machine (ECO stage again at ``9717460``), then ``make
+       signoff`` at ``5927e1c``: release 4.0 with the SRAMs' antenna diodes
+     - +0.259 (``spi_miso``) at 7.518 and 6.430 ns; first build stopped by the gate on one clock pin's slew at the
+       typical corner
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 986,302 (sign-off)
+     - Run 37: antenna diodes at the SRAMs (SIGNOFF OPEN at both grades; every own check passed)
