@@ -8,8 +8,8 @@ the SRAMs from their abstract, without the metal and gates inside them, and the 
 as protected once any driver or diode joins its net, at any layer; the kit's rule counts a driver or diode only from
 the layer that joins it to the gate. Neither the flow nor the sign-off saw the three nets.
 
-Run 37 built release 4.0's sources with two flow changes, from an empty ``build/`` folder on a new machine, and the
-project now runs the strict form of the kit's deck on the final GDS as an own check.
+Run 37 built release 4.0's sources with the flow changes below, from an empty ``build/`` folder on a new machine,
+and the project now runs the strict form of the kit's deck on the final GDS as an own check.
 
 Changes
 -------
@@ -126,7 +126,7 @@ The deck marks only gates at the rule or over, so no gate of the chip reaches 20
 a probe of the check on this layout, the GDS streamed from the first build's ECO route database (without seal ring
 and fill) was run twice: as streamed it passed with no marker (1,001 s, 3.3 GB), and with all 3,276 instances of
 ``sg13g2_antennanp`` taken out of it (the SRAMs' diodes and the router's) it failed 830 gates, 742 of them inside the
-SRAMs, up to a metal ratio of 638 on an SRAM gate and 876 on a clock gate's. The verdict first stopped on that case
+SRAMs, up to a metal ratio of 638 on an SRAM gate and 876 on a clock gate (``sg13g2_slgcp_1``). The verdict first stopped on that case
 with an error, since the layout then had the diode as a second top cell; it now reads the named top cell
 (``21a66f5``).
 
