@@ -82,7 +82,8 @@ Closed:
   write, two close restarts, reset entry of the forwarded clocks, and nine further rules (`REVISION`'s reset, `COMMIT`
   read, the K filter at realignment, an unaligned port, `EVENT` bit 13, `K_TX_*`, unwritten positions before LOC,
   `TX_EVENT` with a restart in a gap, the read side at idle).
-- CI (`bash .ci/run`, empty HOME, new clone) passed at `2df819d` (14 of 14, 24 min 28 s, beside run 37's flow).
+- CI (`bash .ci/run`, empty HOME, new clone) passed at `68e7f86` (14 of 14, 19 min 58 s, alone on the machine) and
+  at `2df819d` (14 of 14, 24 min 28 s, beside run 37's flow).
 
 Open:
 
@@ -107,8 +108,9 @@ Open:
 - The interface specification (Transmit port) gives K1 and K2 as those that the engine holds when positions 361 and
   362 are read, while the RTL takes them four `clk` edges later, when the column is valid. An evaluation starts at
   the request of position 684, far from both, so by that reasoning no pin differs, but the sentence is not exact.
-- CI took 24 min 28 s at `2df819d`, beside a flow run, over its aim of 20 minutes. The mutant check, whose runs
-  include the six timing corner case runs, took 16 min 37 s of it.
+- CI's time is at its aim of 20 minutes: 19 min 58 s at `68e7f86` alone on the machine, 24 min 28 s at `2df819d`
+  beside a flow run. The mutant check, whose runs include the six timing corner case runs, took 13 min 5 s and
+  16 min 37 s of them.
 - Known weaknesses kept as specified are listed in `doc/design_review.rst`.
 
 ## Use
