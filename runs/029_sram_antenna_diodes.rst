@@ -185,7 +185,7 @@ bank lead 0.725 to 1.194 ns slow and 0.316 to 0.489 ns fast), spare check (reach
 and idle at 5.08 and 5.71 mW. ``make bonding`` rewrote ``doc/pads.rst`` and ``doc/bonding.png`` unchanged (87 wires,
 none crossing, longest 2.494 mm). ``runs/signoff.csv`` holds run 37's rows, and the layout picture is of its
 database. CI (``bash .ci/run``, empty HOME, new clone) passed at ``2df819d``, 14 of 14 in 24 min 28 s, beside run
-37's flow.
+37's flow, and at ``68e7f86``, 14 of 14 in 19 min 58 s, alone on the machine.
 
 What failed or went unchecked
 -----------------------------
